@@ -309,8 +309,9 @@ listed are ignored on a write and read as 0.
      - 14
      - Step-size shift of the tap update.
 
-The control register reads back as 0x0E0A0800 after reset. The
-specification derives the useful ranges of ``kp``, ``ki`` and ``mu``.
+The control register reads back as 0x0E0A0800 after reset. The useful
+ranges of ``kp``, ``ki`` and ``mu`` are derived in the Gingham-EQ
+specification, sections Carrier loop gains and Step size.
 
 Taps
 ~~~~
@@ -630,13 +631,13 @@ Read-back
 ~~~~~~~~~
 
 A READ_TAPS response holds off every commit from edge *e* + 2 until the
-edge at which its last word is taken, so a commit held this way is made
-at the edge after that at the earliest. A commit at edge *e* + 1 is included in the
-read-back. Every read-back therefore shows exactly one tap set. If the
-read-back is held long enough, the next walk waits at read 1,023 and the
-next capture waits too, and adaptation resumes without loss when the
-commit is made. READ_OFFSET and READ_STATUS take a snapshot in cycle
-*e* + 1 and hold off nothing.
+edge at which its last word is taken, so a commit held this way is made at
+the edge after that at the earliest. A commit at edge *e* + 1 is included
+in the read-back. Every read-back therefore shows exactly one tap set. If
+the read-back is held long enough, the next walk waits at read 1,023 and
+the next capture waits too, and adaptation resumes without loss when the
+commit is made. READ_OFFSET and READ_STATUS take a snapshot in cycle *e* +
+1 and hold off nothing.
 
 Freeze
 ~~~~~~

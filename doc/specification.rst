@@ -1,0 +1,839 @@
+Gingham-EQ specification
+========================
+
+Gingham-EQ is the widely linear dual-polarization equalizer with joint
+carrier-frequency recovery of a coherent inter-satellite optical modem.
+It takes one DP-16QAM symbol per clock at 1.0 GHz (1 GBd) as two T/2
+samples of the four rails XI, XQ, YI and YQ, removes the carrier phase,
+filters the derotated samples with a real 4x4 matrix per tap position,
+and returns the soft symbols. The free-running lasers leave a carrier
+offset that Doppler keeps moving, so a second-order carrier loop closes
+through the decisions and tracks it. A time-shared updater adapts the taps
+by block LMS from samples and errors held in 20 SRAM macros. The block is
+implemented flat in ASAP7 with the top module ``gingham_eq``.
+
+The parameter ``TAPS`` sets the number of T/2-spaced tap positions. It is
+3 in this release, and 2 and 4 are legal. What you see at the ports, the
+configuration messages and the exact cycle of every event are given in
+the Gingham-EQ interface specification.
+
+Data flow
+---------
+
+Samples enter at the west edge and are registered. A phase accumulator
+(``theta``) and a quarter-wave sine and cosine table drive a rotator that
+multiplies each sample by exp(-j*phase). The derotated samples of the
+current symbol and of the previous one (held in a delay line) feed the
+filter, whose output ``y`` goes east to the demapper and to the slicer.
+The slicer decides each rail, forms the error ``e = d - y``, and the phase
+detector turns decisions and errors into a phase error ``pd`` that drives
+the loop filter and the phase accumulator.
+
+The taps sit after the rotator, so the terms of the real 4x4 matrix that
+act as conjugate terms turn opposite to the direct terms. The filter is
+therefore widely linear and can correct receiver IQ imbalance as well as
+polarization mixing. The taps and the carrier loop adapt together.
+
+In parallel the capture unit writes the derotated samples and their
+errors into one of two ping-pong blocks of 1,024 symbols, and the updater
+walks the other block one tap position at a time. The configuration unit
+on the north edge takes request packets for the loop gains, the step size,
+the freeze bits, tap preload and read-back.
+
+Pipeline
+--------
+
+Every stage advances every clock and carries a valid bit, so a bubble
+(``in_valid`` low) travels through as an empty slot. The phase
+accumulator, the delay line, the loop filter and the capture counters act
+only on valid symbols. The stage names are register boundaries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Stage
+     - Register
+     - Work
+   * - I0
+     - input
+     - ``in_valid`` and ``in_data`` at the west edge.
+   * - I1, I2
+     - alignment
+     - Delay the samples to meet their sine and cosine at L3.
+   * - L1
+     - angle
+     - Even-sample angle from ``theta``, odd-sample angle from
+       ``theta + freq/2``, 10 bits each.
+   * - L2
+     - sine, cosine
+     - Quarter-wave table lookup and quadrant unfold for both samples.
+   * - L3
+     - rotator products
+     - 16 products, 8 x 10 bits.
+   * - L4
+     - derotated samples
+     - Complex sums, rounded and saturated to 8 bits. Also loads the
+       delay line.
+   * - L5
+     - filter products
+     - 16*TAPS products, 12-bit tap by 8-bit sample, in carry-save form.
+   * - L6
+     - partial sums
+     - Compression of the 4*TAPS terms of each output rail.
+   * - L7
+     - filter output
+     - Final add, round and saturate to four 8-bit soft values ``y``.
+   * - L8
+     - decision, error
+     - DP-16QAM slicer per rail and error ``e = d - y``.
+   * - L9
+     - phase detector
+     - ``pd``, positive when the output leads the decision.
+   * - L0
+     - loop filter, phase
+     - ``freq`` and ``theta`` update in one cycle.
+   * - O1, O2
+     - output
+     - Soft symbol ``y`` from L7 to the east edge.
+
+A symbol accepted at edge *k* is in I0 during cycle *k* + 1 and on
+``out_data`` during cycle *k* + 10.
+
+Carrier loop
+~~~~~~~~~~~~
+
+The loop runs from ``theta`` through the rotator, the main tap, the
+slicer and the phase detector back to ``theta``. The main tap is position
+1 (sample 0 of the current symbol, straight from L4) for every ``TAPS``,
+so the delay line never sits in the loop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - From
+     - Logic
+     - Registers
+   * - L0 to L2
+     - angle, table lookup
+     - 2 (L1, L2)
+   * - L2 to L4
+     - rotator
+     - 2 (L3, L4)
+   * - L4 to L7
+     - filter through the main tap
+     - 3 (L5, L6, L7)
+   * - L7 to L9
+     - slicer, phase detector
+     - 2 (L8, L9)
+   * - L9 to L0
+     - loop filter, phase accumulator
+     - 1 (L0)
+   * - Total
+     -
+     - 10
+
+The limit is 12. The phase detector sits at the east side of the carrier
+region and the loop filter at the west edge, about 100 um apart, so one
+wire stage may be added between L9 and L0 if the placement needs it,
+which gives 11. The remaining cycle is margin. No other stage of the loop
+can be pipelined further, because the loop latency sets the largest
+usable proportional gain (see `Carrier loop gains`_).
+
+Arithmetic
+----------
+
+All values are two's complement unless stated. ``sat8`` clamps to
+[-128, 127] and ``sat12`` to [-2048, 2047]. ``>>>`` is an arithmetic shift
+right.
+
+Phase and table
+~~~~~~~~~~~~~~~
+
+``theta`` is 32 bits with one turn at 2^32 and wraps. ``freq`` is 42 bits:
+32 integer bits in ``theta`` units per symbol and 10 fraction bits below
+them. ``freq_int`` is ``freq[41:10]``. The symbol in I0 during cycle *k*
+is derotated by ``theta`` during cycle *k*.
+
+* Even angle: ``a_e = ((theta + 2^21) mod 2^32) >> 22``, the nearest of
+  1,024 steps.
+* Odd angle: ``a_o`` in the same way from
+  ``(theta + (freq_int >>> 1)) mod 2^32``, because the odd sample lies half
+  a symbol later.
+* Table: ``C[i] = floor(511*cos(2*pi*i/1024) + 0.5)`` and
+  ``S[i] = floor(511*sin(2*pi*i/1024) + 0.5)`` for *i* = 0 to 255.
+
+.. list-table:: Quadrant unfold for angle *a*, *q* = a[9:8], *i* = a[7:0]
+   :header-rows: 1
+
+   * - *q*
+     - cos
+     - sin
+   * - 0
+     - C[i]
+     - S[i]
+   * - 1
+     - -S[i]
+     - C[i]
+   * - 2
+     - -C[i]
+     - -S[i]
+   * - 3
+     - S[i]
+     - -C[i]
+
+Rotator
+~~~~~~~
+
+For each sample and polarization, with the cosine and sine of that
+sample's angle, L3 holds ``p1 = xI*c``, ``p2 = xQ*s``, ``p3 = xQ*c`` and
+``p4 = xI*s`` (18 bits), and L4 holds
+
+* ``rI = sat8((p1 + p2 + 256) >>> 9)``
+* ``rQ = sat8((p3 - p4 + 256) >>> 9)``
+
+which is the sample times exp(-j*phase) at a gain of 511/512.
+
+Filter
+~~~~~~
+
+The delay line holds both samples of the previous valid symbol from L4
+and is reset to zero. The tap vectors for the symbol in L4 are
+``x0`` = L4 sample 1, ``x1`` = L4 sample 0, ``x2`` = delay line sample 1
+and ``x3`` = delay line sample 0, each with rails *i* = 0 to 3. With the
+active taps ``W[k][o][i]`` (12 bits, 1.0 at 512) during the cycle in which
+the symbol is in L4, L7 holds
+
+``y[o] = sat8((sum over k, i of W[k][o][i]*xk[i] + 256) >>> 9)``.
+
+Each product has 20 bits and the sum of 4*TAPS products fits 24 bits at
+``TAPS`` = 4. The split of the sum between L6 and L7 is free.
+
+Slicer and phase detector
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``y``
+     - ``d``
+   * - below -64
+     - -96
+   * - -64 to -1
+     - -32
+   * - 0 to 63
+     - +32
+   * - 64 and above
+     - +96
+
+The error ``e = d - y`` lies in -31 to 32 and is kept in 8 bits. L9 holds
+
+``pd = (eXI*dXQ - eXQ*dXI) + (eYI*dYQ - eYQ*dYI)``
+
+which is Im(y*conj(d)) summed over both polarizations, so it is positive
+when the output leads the decision. Its magnitude is at most
+2 * 2 * 32 * 96 = 12,288, which fits 15 bits.
+
+Loop filter and phase accumulator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At every edge, from the values during the cycle, with
+``apply = L9 valid and not freeze_loop``:
+
+* ``theta <= theta + (I0 valid ? freq_int : 0) + (apply ? pd << kp : 0)``,
+  modulo 2^32
+* ``freq <= apply ? sat42(freq + (pd << ki)) : freq``, where the sum is
+  formed exactly and clamped to [-2^41, 2^41 - 1]
+
+The integral term lands 10 bits below the unit of ``theta`` and only
+``freq_int`` reaches ``theta``. This is the deepest single-cycle stage of
+the loop: a shift of ``pd`` by up to 31 places, a 47-bit add with
+saturation into ``freq`` and a three-input 32-bit add into ``theta``.
+
+Number ranges
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Quantity
+     - Bits
+     - Range and reason
+   * - input rail
+     - 8
+     - Nominal levels +-16 and +-48. A corner point of 48 + 48j under a
+       45 degree carrier phase and a 45 degree polarization mix gives a
+       rail of 48 * 2 = 96, so 31 codes (2.4 dB) of headroom remain.
+   * - ``theta``
+     - 32
+     - One turn at 2^32. One radian is 2^32 / (2*pi) = 6.84e8 units.
+   * - ``freq``
+     - 42
+     - +-2^31 ``theta`` units per symbol, +-500 MHz at 1 GBd. The 10
+       fraction bits let ``ki`` reach the 100 kHz loop.
+   * - angle
+     - 10
+     - Quantization of +-pi/1024 rad, 0.3 codes on a 96-code rail.
+   * - sine, cosine
+     - 10
+     - Amplitude 511.
+   * - rotator product
+     - 18
+     - 128 * 511 < 2^17.
+   * - derotated sample
+     - 8
+     - Saturates only beyond the headroom above.
+   * - tap
+     - 12
+     - -4.0 to +4.0 with 1.0 at 512. The main tap is 2.0 at reset.
+   * - filter product, sum
+     - 20, 24
+     - 2048 * 128 = 2^18, and 16 terms at ``TAPS`` = 4.
+   * - ``e``
+     - 8
+     - -31 to 32.
+   * - ``pd``
+     - 15
+     - At most 12,288.
+   * - update product
+     - 16
+     - 32 * 128 = 2^12.
+   * - accumulator
+     - 26
+     - 1,024 terms of at most 2^12 need 24 bits, so 2 bits are spare.
+
+The nominal levels and the reset taps go together. With the taps at 2.0 a
+clean input at +-16 and +-48 lands on the slicer levels +-32 and +-96,
+while the input keeps the headroom that rotation and polarization mixing
+need. You must scale the front end to these levels.
+
+Carrier loop gains
+------------------
+
+The gains are powers of two, so the loop filter needs only shifters and
+adders. You set them with ``kp`` and ``ki`` in the control register.
+
+For a small phase error of phi radians the output is ``y = d*exp(j*phi)``,
+and ``pd`` is ``|dX|^2 + |dY|^2`` times phi. The mean of ``|d|^2`` over
+the constellation is 2 * (32^2 + 96^2) / 2 = 10,240 per polarization, so
+the detector gain is 20,480 per radian (about 2^14.3). In radians per
+symbol the loop gains are
+
+* ``Kp = 20480 * 2^kp / 6.84e8 = 2.996e-5 * 2^kp``
+* ``Ki = 20480 * 2^ki / (6.84e8 * 1024) = 2.926e-8 * 2^ki``
+
+For loop gains well below 1 the loop behaves as a second-order loop with
+natural frequency ``wn = sqrt(Ki)`` radians per symbol, which is
+``fn = 27.2 kHz * 2^(ki/2)`` at 1 GBd, and damping
+``zeta = Kp / (2*sqrt(Ki)) = 0.088 * 2^(kp - ki/2)``. The loop bandwidth
+below is the natural frequency. Damping near 0.7 therefore needs
+``kp = 3 + ki/2``.
+
+The ten registers of the loop limit ``Kp``. With the proportional path
+alone the loop ``theta[n+1] = theta[n] - Kp*phi[n-9]`` is stable for
+``Kp < 2*sin(pi/38) = 0.165``, so ``kp`` must not exceed 12. The phase
+margins in the table are calculated from the loop transfer function with
+the delay, ``L(z) = z^-9 * (Kp*(z - 1) + Ki) / (z - 1)^2``, and are not
+simulation results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 16 10 16 22
+
+   * - Target
+     - ``ki``
+     - ``kp``
+     - ``fn``
+     - zeta
+     - Phase margin
+     - Note
+   * - 100 kHz
+     - 4
+     - 5
+     - 109 kHz
+     - 0.70
+     - 65 deg
+     -
+   * - 1 MHz
+     - 10
+     - 8
+     - 871 kHz
+     - 0.70
+     - 60 deg
+     - Reset values.
+   * - 10 MHz
+     - 17
+     - 11
+     - 9.86 MHz
+     - 0.50
+     - 8 deg
+     - Too little margin.
+   * - 10 MHz
+     - 17
+     - 12
+     - 9.86 MHz
+     - 0.99
+     - 8 deg
+     - Too little margin.
+   * - highest usable
+     - 16
+     - 11
+     - 6.97 MHz
+     - 0.70
+     - 28 deg
+     -
+   * - 10 MHz at -3 dB
+     - 14
+     - 10
+     - 3.49 MHz
+     - 0.70
+     - 47 deg
+     - Closed-loop -3 dB bandwidth 10.0 MHz.
+
+The range of 100 kHz to 10 MHz therefore takes ``ki`` from 4 to 17 and
+``kp`` from 5 to 12. Note that a natural frequency of 10 MHz is beyond
+what ten registers of delay allow with useful margin. The loop reaches
+7 MHz at a damping of 0.7, or a closed-loop bandwidth of 10 MHz at
+``ki`` = 14 and ``kp`` = 10. The reset values ``kp`` = 8 and ``ki`` = 10
+give a natural frequency of 0.87 MHz at a damping of 0.70.
+
+The 10 fraction bits of ``freq`` are what make the low end reachable. If
+``pd`` were added at the unit of ``theta``, the smallest integral gain
+(the present ``ki`` = 10) would give 0.87 MHz, and a 100 kHz loop would
+need ``kp`` near 4 with a damping of 0.04. With ``ki`` now reaching 0
+(27 kHz), the loop covers the range at the intended damping.
+
+Adaptation
+----------
+
+The taps adapt by block LMS. The gradient of a block is
+``G[k][o][i] = sum over n of e_o(n) * xk_i(n)`` over the 1,024 symbols of
+the block, and the update is ``W <= sat12(W + round(G / 2^mu))``. The
+exact conditions and cycle numbers of every event are given in the
+Gingham-EQ interface specification, section Adaptation.
+
+Capture
+~~~~~~~
+
+A capture takes 1,024 consecutive valid symbols into a FREE block. Each
+symbol's two derotated samples are written from L4, and its error follows
+four cycles later from L8, so the capture ends with the 1,024th error and
+the block becomes FULL. Every sample of a block is filtered by one tap
+set, because a commit waits while a capture runs and a capture waits while
+a commit is pending.
+
+Walk
+~~~~
+
+The updater walks a FULL block in 1024*TAPS clocks. For tap position *k*
+it reads, in clocks *k* * 1024 + *n*, one sample word and one error of
+symbol *n* for *n* = 0 to 1,023, and accumulates the 16 products
+``e_o * x_i`` in 26-bit accumulators. Positions 2 and 3 use the sample of
+symbol *n* - 1, and their term for *n* = 0 (before the block start) is
+zero. At the end of each position the sums are scaled by ``mu`` (a
+rounding arithmetic shift), added to that position's active taps with
+saturation and written into the shadow bank. The accumulators restart on
+the next clock, so positions follow without a gap.
+
+.. list-table:: Read pipeline for a read issued during cycle *c*
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Action
+   * - *c*
+     - Request registered in the SRAM wrapper.
+   * - *c* + 1
+     - Macro reads.
+   * - *c* + 2
+     - Read data registered.
+   * - *c* + 3
+     - 16 products registered.
+   * - *c* + 4
+     - Accumulators updated.
+   * - *c* + 5
+     - For the last read of a position, shadow taps written.
+
+Drain, commit and swap
+~~~~~~~~~~~~~~~~~~~~~~
+
+When the other block is FULL, the next walk issues its first read in the
+clock after the old walk's last read, so reads never pause while input is
+continuous. The last sums of the old walk drain through the read, product
+and accumulator registers during the first clocks of the new walk. The
+shadow bank is complete 5 clocks after the last read, and the commit
+copies it into the active taps in the next clock. Capture into the freed
+block starts one clock after the commit. The new walk's position 0 first
+needs the active taps 1,024 clocks after its start, so it always scales
+against the committed set. If the commit is still held at that point
+(by a long tap read-back), the walk waits before the last read of
+position 0.
+
+With continuous input this gives exactly one tap update per 1024*TAPS
+clocks (3,072 at ``TAPS`` = 3). With bubbles a capture can still be
+running when a walk ends, and the updater waits for it, so a block is
+always walked whole and a macro is never read and written in one clock.
+The update interval is then set by the input rate. The first update after
+reset comes after one capture and one walk, 4,112 clocks after the reset
+ends with continuous input.
+
+A block is captured with the taps of the commit before its walk, and its
+gradient is applied to the taps of the following commit. The update is
+therefore delayed LMS with a delay of one update.
+
+Step size
+~~~~~~~~~
+
+In tap units a gradient ``G`` moves a tap by ``G * 2^-mu / 512`` per
+block. For an eigenmode of the input correlation with eigenvalue
+``lambda`` (in input codes squared) the tap error shrinks by the factor
+``g = lambda * 2^(1 - mu)`` per update. Delayed LMS with one update of
+delay is stable for ``g`` < 1. At the nominal input levels each rail has a
+mean square of (16^2 + 48^2) / 2 = 1,280, and ``lambda`` lies between
+1,280 for uncorrelated samples and 1,280 * TAPS = 3,840 for fully
+correlated neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``mu``
+     - ``g``
+     - Note
+   * - 12
+     - 0.63 to 1.9
+     - Can be unstable.
+   * - 13
+     - 0.31 to 0.94
+     - Smallest stable value.
+   * - 14
+     - 0.16 to 0.47
+     - Reset value. An uncorrelated mode settles by 1/e in about 6
+       updates (20 us at 1 GBd).
+   * - 24 and above
+     - 0
+     - Every update rounds to zero, since ``|G|`` is at most 2^22.
+
+Memory map
+----------
+
+All 20 macros are single-port kit macros behind the wrappers
+``eq_sram_256x32`` (fakeram7_256x32) and ``eq_sram_256x64``
+(fakeram_256x64). A wrapper registers the request (enable, write enable,
+address, write data), so the macro acts one clock after the request, and
+its read data is registered in the clock after the macro read. The kit
+model drives X on the read data in any other clock. A macro is enabled
+only in a clock in which it reads or writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 8 58
+
+   * - Store
+     - Kit macro
+     - Count
+     - Organization
+   * - samples
+     - fakeram7_256x32
+     - 16
+     - 2 blocks x 2 banks (sample 0, sample 1) x 4 macros
+   * - errors
+     - fakeram_256x64
+     - 4
+     - 2 blocks x 2 macros, two symbols per word
+
+For symbol *n* (0 to 1,023) of block *b*:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 16 36
+
+   * - Data
+     - Macro
+     - Address
+     - Word
+   * - sample 0
+     - sample, block *b*, bank 0, macro n[9:8]
+     - n[7:0]
+     - ``{YQ, YI, XQ, XI}`` from L4
+   * - sample 1
+     - sample, block *b*, bank 1, macro n[9:8]
+     - n[7:0]
+     - ``{YQ, YI, XQ, XI}`` from L4
+   * - error
+     - error, block *b*, macro n[9]
+     - n[8:1]
+     - bits [31:0] for even *n*, [63:32] for odd *n*, each
+       ``{YQ, YI, XQ, XI}``
+
+During a capture both sample banks of the block are written for every
+valid symbol, and its error macro every second error, with the first
+error of a pair held in a register. During a walk one sample macro (bank 1
+for positions 0 and 2, bank 0 for positions 1 and 3) and one error macro
+of the block are read per clock. The two blocks change roles only at a
+walk start and a capture start, so no macro is read and written in one
+clock. By the given estimates of 2.0 mW per 256x32 and 3.0 mW per 256x64
+the macros draw 44 mW.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, west to east, set at RTL freeze from 52%
+utilization of the core including the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - standard cells after scan, clock tree and repair (estimate)
+     - 10,000 um2
+   * - macros, 16 x 8.36 x 42 um + 4 x 16.72 x 42 um (LEF)
+     - 8,427 um2
+   * - core at 52% utilization
+     - about 35,400 um2
+   * - outline at 2:1
+     - about 266 x 133 um
+
+These figures are provisional. The cell area is an estimate until the
+first synthesis, and the outline is fixed at RTL freeze from the measured
+area. The first synthesis count and the fixed outline are given in
+section `First synthesis`_.
+
+Regions
+~~~~~~~
+
+The carrier loop takes about the west 114 um over the full height and
+holds about 7,500 um2 of cells at about half density. From west to east
+it holds the input registers, the phase accumulator, the loop filter and
+the table at the west edge, then the rotator, then the filter with its
+active and shadow taps, and the slicer and phase detector on its east
+side. The configuration unit sits on the north edge above the filter,
+under its pins.
+
+The macros take about the east 152 um in two rows flush with the north and
+south edges, block 0 in the south row and block 1 in the north row. Each
+row holds one block as four facing pairs of sample macros and one facing
+pair of error macros. A sample pair is bank 0 and bank 1 of one macro
+number, which are written together at one address. That is 100.3 um of
+macros and five pin channels of about 10 um. The band between the rows,
+about 49 um high, holds the capture unit, the updater and the output
+pipeline to the east edge.
+
+Every pin of a kit macro lies on one side edge on M4. In R0 the pins are
+on the west edge with the clock, enable and address pins at the top and
+the read data at the bottom. The two macros of a pair face each other
+across a pin channel. South-row macros are MY (west of a channel) and R0
+(east of it), and north-row macros R180 and MX, so the clock and address
+pins lie at the end nearest the band. A channel holds only the hold
+buffers and the grid straps that feed them, and the wrapper registers sit
+at its mouth in the band.
+
+Ports and layers
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - west
+     - ``in_valid``, ``in_data``
+   * - east
+     - ``out_valid``, ``out_data``
+   * - north
+     - ``rst_n``, ``cfg_*``
+   * - south
+     - ``clk`` at the center, ``scan_*`` west of it
+
+Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6
+straps, and an M8 and M9 mesh whose M9 straps are the supply pins of the
+block. The static IR drop limit is 3% per rail.
+
+Clocking
+--------
+
+There is one clock, ``clk``, and there are no crossings. The flat design
+has one level, so timing across a hierarchy does not apply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SDC clock
+     - Period
+     - ``scan_en``
+   * - ``func``
+     - ``core_clk``
+     - 1.0 ns
+     - 0
+   * - ``shift``
+     - ``scan_clk``
+     - 10 ns
+     - 1
+
+The tree starts at the south-center pin with a trunk on M6 and M7, which
+enters the band through the nearest south pin channel or over the row on
+M7, and continues as a balanced H-tree over the core with the clock gates
+at the leaf level. The SRAM clock pins hang on the register tree, not on
+a separate macro tree. They are scheduled about 30 ps ahead of the mean
+flop arrival, inside the skew window, to reduce the hold fix that every
+SRAM input needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Plan
+   * - insertion delay, clock pin to every flop and SRAM clock pin
+     - 350 ps
+     - 300 ps at the slow corner
+   * - skew over flops and SRAM clock pins together
+     - 80 ps
+     - SRAM pins 30 ps early
+   * - setup uncertainty, hold uncertainty
+     - 30 ps, 8 ps
+     -
+
+Timing budget
+~~~~~~~~~~~~~
+
+At the slow corner (SS, 0.63 V, 100 C) a stage has 1,000 ps less 30 ps of
+uncertainty, about 60 ps of OCV (5% on the clock and data paths) and
+about 40 ps of local skew, which leaves 870 ps for clock-to-output, logic
+and setup. The SRAM paths use the kit model, which carries one set of
+values for every corner, so these figures are estimates. A read takes
+218 ps from clock to output, 240 ps with a 10% derate, which leaves about
+630 ps for the wire along the pin channel and the read register. Write
+setup and hold are 50 ps, 55 ps with the derate.
+
+Every SRAM input needs a hold fix, because the wrapper register and the
+macro pin are close and the macro's 55 ps hold exceeds a flop's
+clock-to-output at the fast corner (about 34 ps for DFFHQNx1). Scheduling
+the SRAM clock 30 ps early removes most of the difference. There are 968
+SRAM input pins (42 on each 256x32 and 74 on each 256x64). At two hold
+buffers of 0.058 um2 (HB1xp67) per pin that is about 110 um2, about 1% of
+the cell area, against the limit of 10% and a plan of 5%. This too is an
+estimate.
+
+Other cell limits: SLVT cells at most 32% of cells, with a plan under
+20%.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It is registered once at the
+north edge, and that first stage clears the port registers directly. Each
+unit registers it once more, and that second stage clears the rest of the
+reset registers. Every clock gate's enable includes its unit's reset, so
+the gated registers (active taps, configuration) are reset too. The
+minimum reset length is 4 cycles. The exact port timing at both edges of
+``rst_n``, its derivation and the effect on packets in flight are given
+in the Gingham-EQ interface specification, section Reset.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop. The 8 chains (``scan_in[7:0]``,
+``scan_out[7:0]``) are of near-equal length and stitched in placement
+order, about 750 flops each for the planned 6,000 flops, so a load takes
+about 7.5 us at 100 MHz. The scan ports stand in the RTL with
+``scan_out`` tied low until stitching.
+
+Clock gates are the kit's integrated clock gate (ICGx1_ASAP7_75t_R)
+behind the wrapper ``eq_clock_gate``, with the test enable on
+``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gated registers
+     - Enable (each OR the unit reset)
+   * - active taps
+     - commit or preload
+   * - shadow taps, one gate per position
+     - shadow write of that position
+   * - updater
+     - walk active or draining
+   * - capture
+     - capture active
+   * - configuration
+     - register write
+
+Sizes
+-----
+
+``TAPS`` is set once from the first synthesis count, to come nearest
+50,000 standard cells. The filter scales with ``TAPS`` and the rest does
+not.
+
+.. list-table:: Cell estimate at ``TAPS`` = 3
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - filter
+     - 24,000
+   * - rotator
+     - 6,000
+   * - updater
+     - 6,000
+   * - sine and cosine tables
+     - 3,000
+   * - capture and read multiplexer
+     - 3,000
+   * - loop filter, slicer and phase detector
+     - 2,000
+   * - configuration
+     - 2,000
+   * - total
+     - about 46,000
+
+First synthesis
+~~~~~~~~~~~~~~~
+
+The count of the first synthesis and the ``TAPS`` chosen from it are
+entered in this table, and the outline above is then fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - ``TAPS`` chosen
+     - not yet run
+   * - standard cells
+     - not yet run
+   * - flops
+     - not yet run
+   * - standard-cell area
+     - not yet run
+   * - outline
+     - not yet run
+
+Placement results
+~~~~~~~~~~~~~~~~~
+
+The results of the floorplan and placement runs are entered in this
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - utilization
+     - not yet run
+   * - macro order along each row
+     - not yet run
+   * - wire stage between L9 and L0
+     - not yet run
+   * - insertion delay at flops and SRAM clock pins
+     - not yet run
+   * - skew
+     - not yet run
+   * - hold-buffer area
+     - not yet run
