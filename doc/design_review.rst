@@ -1,0 +1,145 @@
+Gingham-EQ design review
+========================
+
+Each row below is a fault of the plan that was shown by working a
+concrete case through it by hand against the requirements. Nothing was
+simulated when the cases were worked. The design takes the fix in every
+row, and the specification and the interface specification describe the
+fixed design. A row stays open until its covering test or run has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A residual rotation of +0.1 rad on d = (96, 0) gives y = (95.5,
+       9.6) and e = (0.5, -9.6). With ``pd = eQ*dI - eI*dQ`` the detector
+       gives -921, ``theta`` falls and the rotation grows until ``freq``
+       runs to its limit.
+     - high
+     - ``pd = sum of (eI*dQ - eQ*dI)``, which is Im(y*conj(d)) and
+       positive when the output leads. The tap update keeps
+       ``e = d - y``.
+     - phase_step (the first correction must reduce the rotation),
+       offset_ramp (must lock)
+     - open
+   * - R2
+     - ``pd`` and ``freq`` were added at the bottom of a 32-bit ``theta``.
+       With ``|pd|`` at most 12,288 and right-shift gains the largest
+       correction is 1.8e-5 rad per symbol (a bandwidth near 5 kHz), a
+       24-bit ``freq`` covers only 1.95 MHz, and ``freq`` did not
+       saturate.
+     - high
+     - One turn of ``theta`` at 2^32, ``freq`` in the same unit with
+       saturation at half a turn per symbol, and ``pd`` entering both by
+       left shifts whose ranges are derived from the loop bandwidths.
+     - phase_step (loop latency figure), offset_ramp (largest offset and
+       a ramp)
+     - open
+   * - R3
+     - The active taps and the configuration registers are clocked
+       through gates enabled only by commit, preload or a write. During
+       reset none of these happens, so the taps never return to the
+       identity and a random freeze bit can stop adaptation for good.
+     - high
+     - Every clock gate's enable includes its unit's reset.
+     - reset runs (tap read-back right after a reset in mid-traffic),
+       four-state simulation of the control outputs after reset
+     - open
+   * - R4
+     - Commit, then swap, then the next walk makes the update interval
+       about 3,077 clocks at ``TAPS`` = 3. With one valid symbol in four,
+       the other block holds 768 symbols when a walk ends, so a swap
+       walks stale data or reads and writes one single-port macro in one
+       clock.
+     - high
+     - The next walk issues its first read in the clock after the old
+       walk's last read, the commit lands during its position 0, and
+       capture into the freed block starts after the commit. A walk
+       starts only on a fully captured block.
+     - workload (clocks per update must equal 1024*TAPS), bubbles (one
+       valid symbol in four)
+     - open
+   * - R5
+     - A tap read-back is back-pressured after word 10, a walk ends with
+       its commit waiting, and a preload completes. The read-back mixes
+       two tap sets, and the late commit writes old taps plus an old
+       gradient over the preload.
+     - medium
+     - No request is taken while a response is sent, a commit waits for
+       a tap read-back, a preload discards a pending commit and a walk in
+       progress, and a preload wins a same-clock tie with a commit.
+     - configuration runs (preload during a walk, against a pending
+       commit and in the commit's clock, read-back under back-pressure)
+     - open
+   * - R6
+     - ``rst_n`` reaches the unit registers two edges after it is
+       sampled, so ``cfg_in_ready`` and ``out_valid`` stay high for up to
+       three cycles and a request word can be taken as its logic resets.
+       A cut response never sends ``last``, and a request resumed after
+       reset has its data parsed as a header.
+     - medium
+     - The first reset stage clears the port registers, the interface
+       specification gives the port timing at both edges of ``rst_n``,
+       and a reset aborts packets in both directions so that the sender
+       starts again with a header.
+     - reset runs (mid-packet in each direction, at the minimum length
+       from a random state, an access in the first cycle after reset)
+     - open
+   * - R7
+     - A macro row is 8 x 8.36 + 2 x 16.72 = 100.3 um of macros plus five
+       pin channels, 140 um at 8 um channels, against 132.5 um for half of
+       a 265 um outline. An 8 um channel leaves too little room for the
+       wrapper registers and hold buffers, and the plan used the Liberty
+       macro area (8,256 um2) in place of the LEF area (8,427 um2).
+     - high
+     - The macro field takes about the east 152 um with 10 um channels
+       that hold only hold buffers and straps, the wrapper registers sit
+       at the channel mouths, and the west region is about 114 um wide.
+     - floorplan run (legal macro placement), floorplan check in CI
+     - open
+   * - R8
+     - With the reset main tap at position floor(TAPS/2), ``TAPS`` = 4
+       puts it on sample 2n - 1, one delay register after L4. The loop
+       becomes 11 registers, 13 with two wire stages, against 12.
+     - medium
+     - The main tap is position 1 (sample 2n, straight from L4) for every
+       ``TAPS``, and the loop budget is ten registers plus at most one
+       wire stage.
+     - phase_step at the ``TAPS`` chosen after the first synthesis
+     - open
+   * - R9
+     - Unity reset taps need input levels of 32 and 96. X = Y = 96 + 96j
+       under a 45 degree carrier phase and a 45 degree polarization mix
+       needs a rail of 192, which clips at 127, and ideal derotation and
+       taps then return 63.5, so 32 is decided for 96 with no noise. At
+       half the level, the reset taps give 16 and 48, both slice to 32,
+       and the mean of e*x drives the taps towards a false solution.
+     - high
+     - Nominal input levels of +-16 and +-48 and reset main taps of 2.0
+       (1,024), with the slicer levels kept at +-32 and +-96. The worst
+       rail is then 96, inside the 8-bit range.
+     - mixed_polarization (rotated and mixed polarizations), workload at
+       the nominal levels
+     - open
+   * - R10
+     - With ``pd`` shifted left into a ``freq`` in the unit of ``theta``,
+       the smallest integral gain (shift 0) is 3.0e-5 per symbol, a
+       natural frequency of 0.0055 rad per symbol (0.87 MHz), and cannot
+       go lower. A 100 kHz loop needs a proportional shift near 4 with a
+       damping of 0.04, and at a shift of 3 the ratio of proportional to
+       integral gain is 8 clocks, less than the loop delay, so the loop
+       is unstable.
+     - high
+     - ``freq`` has ten fraction bits below the unit of ``theta``, the
+       shifted ``pd`` is added at that scale, and only ``freq[41:10]`` is
+       added to ``theta``. ``ki`` = 4 with ``kp`` = 5 then gives 109 kHz
+       at a damping of 0.70.
+     - low_bandwidth (100 kHz setting), offset_ramp
+     - open
