@@ -1,0 +1,36 @@
+# Gingham-EQ block
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/gingham_eq.toml
+CASES := tests/cases
+
+.PHONY: all vectors vectors-check bench mutants coverage early signoff ci clean
+
+all: bench
+
+# Regenerate the model's vectors
+vectors:
+	$(PYTHON) -m model.scenarios $(CASES)
+
+# Check that the committed vectors are the model's
+vectors-check:
+	rm -rf build/vectors
+	$(PYTHON) -m model.scenarios build/vectors
+	diff -r -q $(CASES) build/vectors
+
+# Run the testbench on the RTL
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Run the mutants and coverage
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff/coverage
+
+include flow/flow.mk
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,40 @@
+{
+  "top": "gingham_eq",
+  "files": [
+    "rtl/eq_clock_gate.sv",
+    "rtl/eq_sram_256x32.sv",
+    "rtl/eq_sram_256x64.sv",
+    "rtl/eq_reset_pipe.sv",
+    "rtl/eq_input_stage.sv",
+    "rtl/eq_phase_loop.sv",
+    "rtl/eq_sincos.sv",
+    "rtl/eq_rotator.sv",
+    "rtl/eq_filter.sv",
+    "rtl/eq_slicer.sv",
+    "rtl/eq_phase_detector.sv",
+    "rtl/eq_output_stage.sv",
+    "rtl/eq_capture.sv",
+    "rtl/eq_updater.sv",
+    "rtl/eq_config.sv",
+    "rtl/gingham_eq.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "gingham_eq_tb",
+    "files": ["tb/gingham_eq_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/gingham_eq.py",
+  "macros": ["fakeram7_256x32", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_symbols_per_clock", "claimed": 1.0},
+  "lineage": {"kind": "own", "documents": []}
+}
