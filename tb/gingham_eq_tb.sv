@@ -112,6 +112,7 @@ module gingham_eq_tb;
   // throughput
   int first_output_edge;
   int output_count;
+  int input_count;
 
   // phase step measurement
   int step_state;
@@ -429,6 +430,8 @@ module gingham_eq_tb;
         track_response(c);
       end
       check_ports(c);
+      if (in_valid && reset_history[c-1])
+        input_count++;
       if (out_valid) begin
         if (first_output_edge < 0)
           first_output_edge = c;
@@ -515,6 +518,7 @@ module gingham_eq_tb;
     tap_words_measured = 0;
     first_output_edge = -1;
     output_count = 0;
+    input_count = 0;
     steps_measured = 0;
     max_latency = -1;
     min_latency = -1;
@@ -572,6 +576,7 @@ module gingham_eq_tb;
     end
 
     report_figures();
+    $display("tb: %0d symbols in, %0d out", input_count, output_count);
     $display("tb: %0d cycles, %0d mismatches, %0d port errors", cycles, mismatches, errors);
     if (mismatches == 0 && errors == 0)
       $display("BENCH PASS");
