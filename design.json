@@ -19,22 +19,63 @@
     "rtl/gingham_eq.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "gingham_eq_tb",
-    "files": ["tb/gingham_eq_tb.sv"],
+    "files": [
+      "tb/gingham_eq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=phase_step",
+      "+test=bubbles",
+      "+test=offset_ramp",
+      "+test=low_bandwidth",
+      "+test=mixed_polarization",
+      "+test=preload_commit",
+      "+test=readback_stall",
+      "+test=freeze_gains",
+      "+test=malformed_packets",
+      "+test=reset_traffic",
+      "+test=reset_start"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/gingham_eq.py",
-  "macros": ["fakeram7_256x32", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_symbols_per_clock", "claimed": 1.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_clock",
+    "claimed": 1.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
