@@ -41,34 +41,14 @@ module eq_filter #(
     return rounded[14] ? 8'h80 : 8'h7f;
   endfunction
 
-  // Multiply a tap by the signed high nibble of a sample
-  function automatic logic signed [15:0] multiply_high(input logic signed [11:0] tap, input logic signed [3:0] nibble);
-    return 16'(tap) * 16'(nibble);
-  endfunction
-
-  // Multiply a tap by the unsigned low nibble of a sample
-  function automatic logic signed [15:0] multiply_low(input logic signed [11:0] tap, input logic [3:0] nibble);
-    return 16'(tap) * signed'(16'(nibble));
-  endfunction
-
-  // Add four rails, each as high nibble product times 16 plus low nibble product
-  function automatic logic signed [21:0] rail_sum(input logic signed [15:0] high [4], input logic signed [15:0] low [4]);
-    logic signed [21:0] sum;
-    sum = '0;
-    for (int i = 0; i < 4; i++) begin
-      sum = sum + (22'(high[i]) <<< 4) + 22'(low[i]);
-    end
-    return sum;
-  endfunction
-
-  // Unit reset
+  // Register the unit reset
   logic rst2_n;
 
   always_ff @(posedge clk) begin
     rst2_n <= rst1_n;
   end
 
-  // Shadow taps
+  // Hold the shadow taps, one gate per position
   logic [TAP_BITS-1:0] shadow;
 
   for (genvar k = 0; k < TAPS; k++) begin : g_shadow
@@ -92,7 +72,7 @@ module eq_filter #(
     assign shadow[192*k +: 192] = taps;
   end
 
-  // Active taps
+  // Load the active taps
   logic active_enable;
   logic active_clk;
 
@@ -125,7 +105,7 @@ module eq_filter #(
     assign tap_input[1][i] = l4_data[8*i +: 8];
   end
 
-  // Delay line for positions 2 and 3
+  // Delay the previous symbol for positions 2 and 3
   if (TAPS > 2) begin : g_delay
     localparam int DELAY_BITS = 32 * (TAPS - 2);
 
@@ -147,6 +127,7 @@ module eq_filter #(
     end
   end
 
+  // Unpack the active taps
   for (genvar k = 0; k < TAPS; k++) begin : g_weight
     for (genvar o = 0; o < 4; o++) begin : g_output
       for (genvar i = 0; i < 4; i++) begin : g_rail
@@ -155,7 +136,7 @@ module eq_filter #(
     end
   end
 
-  // Valid bits L5 to L7
+  // Carry the valid bits L5 to L7
   logic l5_valid;
   logic l6_valid;
 
@@ -171,35 +152,31 @@ module eq_filter #(
     end
   end
 
-  // Multiply each tap by the high and low nibble of its sample (L5)
-  // The split keeps a 12 x 4 multiplier and a short adder in this stage, and the
-  // two halves are added with the rails in L6.
-  logic signed [15:0] product_high [TAPS][4][4];
-  logic signed [15:0] product_low [TAPS][4][4];
+  // Multiply taps by samples (L5)
+  logic signed [19:0] product [TAPS][4][4];
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < TAPS; k++) begin
       for (int o = 0; o < 4; o++) begin
         for (int i = 0; i < 4; i++) begin
-          product_high[k][o][i] <= multiply_high(weight[k][o][i], tap_input[k][i][7:4]);
-          product_low[k][o][i]  <= multiply_low(weight[k][o][i], tap_input[k][i][3:0]);
+          product[k][o][i] <= weight[k][o][i] * tap_input[k][i];
         end
       end
     end
   end
 
-  // Sum the rails of each position (L6)
+  // Sum the four input rails of each position (L6)
   logic signed [21:0] partial [TAPS][4];
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < TAPS; k++) begin
       for (int o = 0; o < 4; o++) begin
-        partial[k][o] <= rail_sum(product_high[k][o], product_low[k][o]);
+        partial[k][o] <= (22'(product[k][o][0]) + 22'(product[k][o][1])) + (22'(product[k][o][2]) + 22'(product[k][o][3]));
       end
     end
   end
 
-  // Add positions and rounding constant
+  // Add the positions and the rounding constant
   logic signed [23:0] total [4];
 
   always_comb begin

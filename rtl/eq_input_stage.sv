@@ -10,14 +10,14 @@ module eq_input_stage (
   output logic [63:0] i2_data
 );
 
-  // Unit reset
+  // Register the unit reset
   logic rst2_n;
 
   always_ff @(posedge clk) begin
     rst2_n <= rst1_n;
   end
 
-  // Port register (I0), cleared by the first reset stage
+  // Register the port (I0), valid cleared by the first reset stage
   logic [63:0] i0_data;
 
   always_ff @(posedge clk) begin

@@ -9,14 +9,14 @@ module eq_output_stage (
   output logic [31:0] out_data
 );
 
-  // Unit reset
+  // Register the unit reset
   logic rst2_n;
 
   always_ff @(posedge clk) begin
     rst2_n <= rst1_n;
   end
 
-  // O1 and port register O2, whose valid the first reset stage clears
+  // Delay to the port register O2, whose valid the first reset stage clears
   logic        o1_valid;
   logic [31:0] o1_data;
 

@@ -23,7 +23,7 @@ module eq_phase_detector (
     return 10'(signed'(errors[8*rail +: 8]));
   endfunction
 
-  // Unit reset
+  // Register the unit reset
   logic rst2_n;
 
   always_ff @(posedge clk) begin
@@ -45,7 +45,7 @@ module eq_phase_detector (
   assign cross_x = rail_error(l8_error, 0) * rail_level(l8_decision, 1) - rail_error(l8_error, 1) * rail_level(l8_decision, 0);
   assign cross_y = rail_error(l8_error, 2) * rail_level(l8_decision, 3) - rail_error(l8_error, 3) * rail_level(l8_decision, 2);
 
-  // Phase error (L9), |pd| <= 12288
+  // Register the phase error (L9), |pd| <= 12288
   logic signed [9:0] pd_scaled;
 
   always_ff @(posedge clk) begin

@@ -23,14 +23,14 @@ module eq_rotator (
     return rounded[9] ? 8'h80 : 8'h7f;
   endfunction
 
-  // Unit reset
+  // Register the unit reset
   logic rst2_n;
 
   always_ff @(posedge clk) begin
     rst2_n <= rst1_n;
   end
 
-  // Valid bits L3 and L4
+  // Carry the valid bits L3 and L4
   logic l3_valid;
 
   always_ff @(posedge clk) begin

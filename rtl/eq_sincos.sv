@@ -568,7 +568,7 @@ module eq_sincos (
     angle_odd  <= phase_odd[10:1] + 10'(phase_odd[0]);
   end
 
-  // Table and sign (L2)
+  // Look up both samples (L2)
   always_ff @(posedge clk) begin
     {sin_even, cos_even} <= unfold(angle_even);
     {sin_odd, cos_odd}   <= unfold(angle_odd);

@@ -20,7 +20,7 @@ module eq_slicer (
     endcase
   endfunction
 
-  // Unit reset
+  // Register the unit reset
   logic rst2_n;
 
   always_ff @(posedge clk) begin
@@ -35,7 +35,7 @@ module eq_slicer (
     end
   end
 
-  // Decision and error d - y per rail (L8)
+  // Slice and form the error d - y per rail (L8)
   always_ff @(posedge clk) begin
     for (int r = 0; r < 4; r++) begin
       l8_decision[8*r +: 8] <= decide(y_data[8*r + 6 +: 2]);
