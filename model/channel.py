@@ -3,7 +3,6 @@
 import numpy as np
 
 LEVELS = np.array([-48, -16, 16, 48])
-SLICER_LEVELS = (-96, -32, 32, 96)
 
 
 class Channel:
@@ -88,9 +87,6 @@ class Channel:
         self.symbol_index += count
         return quantized.reshape(count, 2, 4)
 
-    def words(self, symbols):
-        return [pack(sample) for sample in self.receive(symbols)]
-
 
 def pack(sample):
     """Pack (2 samples, 4 rails) into in_data, even sample in the low half."""
@@ -99,15 +95,6 @@ def pack(sample):
         for r in range(4):
             word |= (int(sample[s][r]) & 0xFF) << (8 * (4 * s + r))
     return word
-
-
-def unpack(word):
-    sample = [[0] * 4 for _ in range(2)]
-    for s in range(2):
-        for r in range(4):
-            value = (word >> (8 * (4 * s + r))) & 0xFF
-            sample[s][r] = value - 256 if value >= 128 else value
-    return sample
 
 
 def slice_level(value):

@@ -27,10 +27,19 @@ def preload(taps, index=0, junk=0):
 
 
 def identity_taps(taps, gain=1024):
+    return diagonal_taps(taps, [gain] * 4)
+
+
+def diagonal_taps(taps, gains):
     values = [0] * (16 * taps)
     for o in range(4):
-        values[16 + 5 * o] = gain
+        values[16 + 5 * o] = gains[o]
     return values
+
+
+def large_step(before, after):
+    """True when a tap moved by at least 2048 and stayed inside its range."""
+    return any(abs(b - a) >= 2048 and -2048 < b < 2047 for a, b in zip(before, after))
 
 
 def active_taps(model):
@@ -405,8 +414,17 @@ def readback_stall():
     run.reset(4)
     taps = run.taps
 
+    # These gains sit just above the channel's, so with mu = 1 the first
+    # update moves a tap by more than half the range without saturating it.
+    run.send(write_control(mu=1))
+    start_taps = diagonal_taps(taps, [1045, 1042, 1048, 1047])
+    apply_preload(run, start_taps, 1)
+    advance(run, lambda m: m.walk_active and m.walk_j >= 100, 2000, what="first walk")
+    run.send(write_control(mu=eq.MU_RESET))
+
     # ask for the taps just before the second walk ends
     advance(run, lambda m: m.update_count == 1, 6000, what="first update")
+    run.check(large_step(start_taps, active_taps(run.model)), "readback_stall: no large unsaturated tap step")
     last_read = run.lookahead(4000, until=lambda m: m.walk_active and m.walk_j == 1024 * taps - 1)
     run.run(last_read - 20 - run.cycle)
     before = active_taps(run.model)
@@ -450,7 +468,7 @@ def freeze_gains():
     run.source = Source(mild_channel(902, offset_hz=400e3))
     run.reset(4)
     taps = run.taps
-    control = dict(kp=9, ki=12, mu=12)
+    control = dict(kp=9, ki=12, mu=3)
 
     def write(**changes):
         control.update(changes)
@@ -460,6 +478,10 @@ def freeze_gains():
         run.send(read_request(eq.OP_READ_STATUS, index=run.cycle & 0xFF))
 
     write()
+
+    # With mu = 3 these gains give gradients between -2^15 and -2^14.
+    start_taps = diagonal_taps(taps, [1051, 1052, 1046, 1061])
+    apply_preload(run, start_taps, 0)
 
     # freeze in capture
     advance(run, lambda m: m.cap_active and m.cap_n >= 300, 2000, what="capture")
@@ -484,6 +506,7 @@ def freeze_gains():
     run.check(run.model.freq == frozen, "freeze_gains: freq moved while the loop was frozen")
     write(freeze_loop=0)
     advance(run, lambda m: m.update_count == 1, 4000, what="first update")
+    run.check(large_step(start_taps, active_taps(run.model)), "freeze_gains: no large unsaturated tap step")
     run.run(2)
     run.check(run.model.walk_mu == 15, f"freeze_gains: next walk took mu {run.model.walk_mu}")
 
@@ -665,15 +688,20 @@ def reset_start():
     advance(run, lambda m: m.cap_active and m.cap_n > 700, 2000, what="capture")
     for _ in range(4):
         run.step(rst_n=0, in_valid=1)
-    run.send(write_control(kp=10, ki=13, mu=12))
+    run.send(write_control(kp=10, ki=13, mu=0))
     run.send(read_request(eq.OP_READ_STATUS, index=4))
     settle(run)
-    run.check(response_status(run)[2] == control_word(kp=10, ki=13, mu=12),
+    run.check(response_status(run)[2] == control_word(kp=10, ki=13, mu=0),
               "reset_start: first write after reset lost")
+
+    # let one update run at the smallest step size
+    advance(run, lambda m: m.walk_active and m.walk_j >= 100, 2000, what="first walk")
+    run.send(write_control(kp=10, ki=13, mu=eq.MU_RESET))
+    advance(run, lambda m: m.update_count == 1, 4000, what="first update")
 
     # minimum reset in a walk with bubbles
     valid = chance(run, 0.5)
-    advance(run, lambda m: m.walk_active and m.walk_j > 100, 4000, valid=valid, what="walk")
+    advance(run, lambda m: m.walk_active and m.walk_j > 100, 6000, valid=valid, what="walk")
     for _ in range(4):
         run.step(rst_n=0, in_valid=valid(run.cycle))
     run.send(read_request(eq.OP_READ_STATUS, index=5))

@@ -245,7 +245,7 @@ module gingham_eq_tb;
     input_step_edge = -1;
   endtask
 
-  // request stream: parse every word that transfers
+  // parse each request word that transfers
   task automatic track_request(int c);
     int needed;
     if (!(cfg_in_valid && previous_ready))
@@ -278,7 +278,7 @@ module gingham_eq_tb;
     end
   endtask
 
-  // response stream: whole packets with echoed header
+  // check response framing
   task automatic track_response(int c);
     logic [31:0] header;
     if (!(previous_response_valid && cfg_out_ready))
@@ -328,7 +328,7 @@ module gingham_eq_tb;
     last_update_count = count;
   endtask
 
-  // port rules after edge c
+  // check port rules after edge c
   task automatic check_ports(int c);
     bit ready_expected;
     bit valid_expected;
@@ -352,13 +352,20 @@ module gingham_eq_tb;
         fail(c, "response word changed under back-pressure");
     end
 
+    // The last response word stays on the port while no word is offered. A
+    // reset may still load one word at the two edges after it is sampled.
+    if (!previous_response_valid && !cfg_out_valid && last_reset_edge < c - 2) begin
+      if (cfg_out_data !== previous_response_data || cfg_out_last !== previous_response_last)
+        fail(c, "response data changed with cfg_out_valid low");
+    end
+
     // out_valid follows in_valid nine edges later unless reset cut it
     valid_expected = last_reset_edge < c - 10 && valid_history[c - OUTPUT_LATENCY];
     if (out_valid !== valid_expected)
       fail(c, $sformatf("out_valid is %0b, port rules give %0b", out_valid, valid_expected));
   endtask
 
-  // phase step: latency from the first rotated output to the first corrected one
+  // measure loop latency at a phase step
   task automatic measure_step(int c);
     int turn_before;
     int turn_after;
@@ -417,7 +424,7 @@ module gingham_eq_tb;
     return stimulus[k][127:64];
   endfunction
 
-  // all checks after edge c
+  // run every check after edge c
   task automatic check_edge(int c);
     reset_history[c] = rst_n;
     valid_history[c] = in_valid;
