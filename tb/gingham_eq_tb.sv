@@ -361,6 +361,8 @@ module gingham_eq_tb;
 
     // out_valid follows in_valid nine edges later unless reset cut it
     valid_expected = last_reset_edge < c - 10 && valid_history[c - OUTPUT_LATENCY];
+    if (valid_expected)
+      input_count++;
     if (out_valid !== valid_expected)
       fail(c, $sformatf("out_valid is %0b, port rules give %0b", out_valid, valid_expected));
   endtask
@@ -437,8 +439,6 @@ module gingham_eq_tb;
         track_response(c);
       end
       check_ports(c);
-      if (in_valid && reset_history[c-1])
-        input_count++;
       if (out_valid) begin
         if (first_output_edge < 0)
           first_output_edge = c;
@@ -583,7 +583,7 @@ module gingham_eq_tb;
     end
 
     report_figures();
-    $display("tb: %0d symbols in, %0d out", input_count, output_count);
+    $display("tb: %0d symbols out, %0d due from in_valid", output_count, input_count);
     $display("tb: %0d cycles, %0d mismatches, %0d port errors", cycles, mismatches, errors);
     if (mismatches == 0 && errors == 0)
       $display("BENCH PASS");
