@@ -1,11 +1,9 @@
-"""Gingham-EQ reference model
-
-Cycle-accurate and bit-exact at the ports. Every attribute holds a register's
-value during the current cycle; step() applies one cycle's inputs and moves
-every register across one rising edge.
-"""
+"""Gingham-EQ reference model"""
 
 import math
+
+# Tap positions, as the RTL's default
+TAPS = 2
 
 # Configuration opcodes
 OP_WRITE_CONTROL = 0x01
@@ -110,7 +108,7 @@ def reset_taps(taps):
 class GinghamEq:
     """One Gingham-EQ block; attributes are register values during the current cycle."""
 
-    def __init__(self, taps=3):
+    def __init__(self, taps=TAPS):
         if not 2 <= taps <= 4:
             raise ValueError("TAPS must lie in 2..4")
         self.taps = taps

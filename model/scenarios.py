@@ -375,7 +375,7 @@ def preload_commit():
 
     # preload whose last word lands two edges before a commit
     commit = run.lookahead(6000, until=lambda m: m.commit_now)
-    run.run(commit - 50 - run.cycle)
+    run.run(commit - (16 * run.taps + 2) - run.cycle)
     second = test_taps(run)
     count = run.model.update_count
     run.send(preload(second, index=4, junk=junk_word(run)))

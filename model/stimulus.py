@@ -58,7 +58,7 @@ class Source:
 class Run:
     """One test run: drives the model cycle by cycle and records both vector files."""
 
-    def __init__(self, name, seed, taps=3):
+    def __init__(self, name, seed, taps=eq.TAPS):
         self.name = name
         self.taps = taps
         self.model = eq.GinghamEq(taps)

@@ -1,7 +1,7 @@
 // Gingham-EQ top
 
 module gingham_eq #(
-  parameter int TAPS = 3
+  parameter int TAPS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
