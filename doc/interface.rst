@@ -205,7 +205,9 @@ cycle *c*. A packet is one header word followed by its data words, and
 cycles, since there is no time-out. While ``cfg_out_valid`` is high and
 ``cfg_out_ready`` is low, ``cfg_out_data`` and ``cfg_out_last`` hold their
 value, and ``cfg_out_valid`` never drops before its word is taken except
-by a reset.
+by a reset. After the last word of a response is taken, ``cfg_out_data``
+and ``cfg_out_last`` keep that word while ``cfg_out_valid`` is low, until
+the next response loads its header or a reset intervenes.
 
 Header
 ~~~~~~
