@@ -22,24 +22,22 @@ module eq_capture (
   input  logic        walk_end,
   input  logic        walk_block,
 
-  // Read request, issued in cycle c
-  input  logic        read_issue,
+  // Macro read, fetched in the cycle before the walk's read j
+  input  logic        read_fetch,
   input  logic        read_block,
   input  logic        read_bank,
   input  logic        read_zero,
   input  logic [9:0]  read_sample_index,
   input  logic [8:0]  read_error_word,
 
-  // Macro select for the read registers, cycle c+2
+  // Macro select for the read registers, the cycle after read j
   input  logic        read_load,
+  input  logic [1:0]  read_group,
   input  logic [1:0]  read_macro,
+  input  logic        read_empty,
   input  logic [1:0]  read_error_macro,
 
-  // Word select for the products, cycle c+3
-  input  logic        select_valid,
-  input  logic        select_block,
-  input  logic        select_bank,
-  input  logic        select_zero,
+  // Error half select, two cycles after read j
   input  logic        select_half,
 
   output logic        cap_active,
@@ -201,18 +199,18 @@ module eq_capture (
   always_comb begin
     for (int index = 0; index < 16; index++) begin
       sample_we[index] = sample_write && cap_block == 1'(index / 8) && sample_count[9:8] == 2'(index % 4);
-      sample_ce[index] = sample_we[index] || (read_issue && !read_zero && read_block == 1'(index / 8) && read_bank == 1'((index / 4) % 2) && read_sample_index[9:8] == 2'(index % 4));
+      sample_ce[index] = sample_we[index] || (read_fetch && !read_zero && read_block == 1'(index / 8) && read_bank == 1'((index / 4) % 2) && read_sample_index[9:8] == 2'(index % 4));
     end
     for (int index = 0; index < 4; index++) begin
       error_we[index] = error_store && cap_block == 1'(index / 2) && error_count[9] == 1'(index % 2);
-      error_ce[index] = error_we[index] || (read_issue && read_block == 1'(index / 2) && read_error_word[8] == 1'(index % 2));
+      error_ce[index] = error_we[index] || (read_fetch && read_block == 1'(index / 2) && read_error_word[8] == 1'(index % 2));
     end
   end
 
   // Check that a block is never read and written in one cycle
   always_ff @(posedge clk) begin
     if (rst2_n) begin
-      assert (!(read_issue && cap_active && read_block == cap_block));
+      assert (!(read_fetch && cap_active && read_block == cap_block));
     end
   end
 
@@ -242,11 +240,13 @@ module eq_capture (
   eq_sram_256x64 u_error_b1_m0 (.clk(clk), .rst_n(rst2_n), .ce(error_ce[2]), .we(error_we[2]), .addr(error_addr[1]), .wdata(error_wdata[1]), .rdata(error_rdata[2]));
   eq_sram_256x64 u_error_b1_m1 (.clk(clk), .rst_n(rst2_n), .ce(error_ce[3]), .we(error_we[3]), .addr(error_addr[1]), .wdata(error_wdata[1]), .rdata(error_rdata[3]));
 
-  // Clock gate for the read registers, open in the cycle after a macro read
+  // Clock gate for the read registers, open for a read and the cycle after
+  // it, which clears them
+  logic read_held;
   logic read_enable;
   logic read_clk;
 
-  assign read_enable = read_load || !rst2_n;
+  assign read_enable = read_load || read_held || !rst2_n;
 
   eq_clock_gate u_read_gate (
     .clk     (clk),
@@ -255,32 +255,48 @@ module eq_capture (
     .gclk    (read_clk)
   );
 
-  // Register the macro outputs after the 4:1 select of each block and bank,
-  // because rd_out is only valid in the cycle after the read
+  // Decode the macro that drives each read register
+  logic sample_select [16];
+  logic error_select [4];
+
+  always_comb begin
+    for (int index = 0; index < 16; index++) begin
+      sample_select[index] = read_load && !read_empty && read_group == 2'(index / 4) && read_macro == 2'(index % 4);
+    end
+    for (int index = 0; index < 4; index++) begin
+      error_select[index] = read_load && read_error_macro == 2'(index);
+    end
+  end
+
+  // Register the macro outputs after an AND-OR select of the four macros of
+  // a block and bank. A register whose macros were not read takes zero, so
+  // the product stage needs only an OR of the four sample registers.
   logic [31:0] sample_read [4];
   logic [63:0] error_read;
 
   always_ff @(posedge read_clk) begin
-    for (int group = 0; group < 4; group++) begin
-      sample_read[group] <= sample_rdata[4*group + int'(read_macro)];
+    if (!rst2_n) begin
+      read_held <= 1'b0;
+    end else begin
+      read_held <= read_load;
     end
-    error_read <= error_rdata[read_error_macro];
   end
 
-  // Select the sample and error words, zero for an empty slot
-  always_comb begin
-    if (select_valid && !select_zero) begin
-      read_sample = sample_read[{select_block, select_bank}];
-    end else begin
-      read_sample = '0;
+  always_ff @(posedge read_clk) begin
+    for (int group = 0; group < 4; group++) begin
+      sample_read[group] <= (sample_rdata[4*group] & {32{sample_select[4*group]}})
+                          | (sample_rdata[4*group + 1] & {32{sample_select[4*group + 1]}})
+                          | (sample_rdata[4*group + 2] & {32{sample_select[4*group + 2]}})
+                          | (sample_rdata[4*group + 3] & {32{sample_select[4*group + 3]}});
     end
-    if (!select_valid) begin
-      read_error = '0;
-    end else if (select_half) begin
-      read_error = error_read[63:32];
-    end else begin
-      read_error = error_read[31:0];
-    end
+    error_read <= (error_rdata[0] & {64{error_select[0]}})
+                | (error_rdata[1] & {64{error_select[1]}})
+                | (error_rdata[2] & {64{error_select[2]}})
+                | (error_rdata[3] & {64{error_select[3]}});
   end
+
+  // Merge the sample registers and pick the error half
+  assign read_sample = sample_read[0] | sample_read[1] | sample_read[2] | sample_read[3];
+  assign read_error = select_half ? error_read[63:32] : error_read[31:0];
 
 endmodule

@@ -26,24 +26,22 @@ module eq_updater #(
   output logic                 walk_end,
   output logic                 walk_block,
 
-  // Read request, issued in cycle c
-  output logic                 read_issue,
+  // Macro read, fetched in the cycle before the walk's read j
+  output logic                 read_fetch,
   output logic                 read_block,
   output logic                 read_bank,
   output logic                 read_zero,
   output logic [9:0]           read_sample_index,
   output logic [8:0]           read_error_word,
 
-  // Macro select for the read registers, cycle c+2
+  // Macro select for the read registers, the cycle after read j
   output logic                 read_load,
+  output logic [1:0]           read_group,
   output logic [1:0]           read_macro,
+  output logic                 read_empty,
   output logic [1:0]           read_error_macro,
 
-  // Word select for the products, cycle c+3
-  output logic                 select_valid,
-  output logic                 select_block,
-  output logic                 select_bank,
-  output logic                 select_zero,
+  // Error half select, two cycles after read j
   output logic                 select_half,
 
   // Taps
@@ -63,28 +61,19 @@ module eq_updater #(
   localparam logic [1:0] LAST_POSITION = 2'(TAPS - 1);
   localparam logic [1:0] FULL = 2'd2;
 
-  // Add the scaled gradient to a tap with saturation. The sum is shifted one
-  // place less than mu, so the rounding bit becomes a carry-in. Only 13 bits
-  // of the scaled sum reach the adder, because anything wider saturates the
-  // tap whatever its value.
+  // Add a halved step to a tap with saturation
   function automatic logic [11:0] update_tap(
     input logic [11:0] tap,
-    input logic [25:0] sum,
-    input logic [4:0]  shift
+    input logic [13:0] halved,
+    input logic        overflow,
+    input logic        negative
   );
-    logic signed [13:0] halved;
-    logic               overflow;
+    logic signed [14:0] doubled;
     logic signed [13:0] total;
-    halved = 14'($signed({sum, 1'b0}) >>> shift);
-    overflow = 1'b0;
-    for (int bit_index = 12; bit_index < 25; bit_index++) begin
-      if (sum[bit_index] != sum[25] && bit_index >= 12 + int'(shift)) begin
-        overflow = 1'b1;
-      end
-    end
-    total = 14'($signed(tap)) + 14'($signed(halved[13:1])) + $signed({13'd0, halved[0]});
+    doubled = $signed({tap[11], tap[11], tap, 1'b1}) + 15'($signed(halved));
+    total = 14'(doubled >>> 1);
     if (overflow) begin
-      return sum[25] ? 12'h800 : 12'h7ff;
+      return negative ? 12'h800 : 12'h7ff;
     end
     if (total[13:11] == {3{total[11]}}) begin
       return total[11:0];
@@ -118,6 +107,53 @@ module eq_updater #(
   logic [4:0]  walk_mu;
   logic        shadow_done;
 
+  // Issue read j, holding the last read of position 0 while a commit is pending
+  logic [1:0] position;
+  logic [9:0] symbol;
+  logic [1:0] sample_macro;
+  logic       stall;
+  logic       read_issue;
+  logic       last_read;
+
+  assign position = read_count[11:10];
+  assign symbol = read_count[9:0];
+  assign sample_macro = position[1] && symbol[7:0] == 8'd0 ? symbol[9:8] - 2'd1 : symbol[9:8];
+  assign stall = read_count == STALL_READ && commit_pending;
+  assign read_issue = walk_active && !flush && !stall;
+  assign last_read = read_issue && read_count == LAST_READ;
+
+  assign walk_start = (!walk_active || last_read) && full_exists && !flush;
+  assign walk_start_block = !block0_full;
+  assign walk_end = last_read;
+
+  // Commit when the shadow bank is whole and no capture or read-back runs
+  assign commit = shadow_done && !cap_active && !readback_busy && !flush;
+
+  // Fetch the macro words of the next cycle's read one cycle early, so the
+  // shadow update gets two stages. The fetch assumes that the next cycle
+  // brings no flush. A fetch that a flush cancels is never used, and a
+  // flushed block is not written before its macros are idle again.
+  logic        next_active;
+  logic        next_block;
+  logic [11:0] next_count;
+  logic        next_pending;
+  logic [1:0]  next_position;
+  logic [9:0]  next_symbol;
+
+  assign next_active = walk_start || (walk_active && !flush && !last_read);
+  assign next_block = walk_start ? walk_start_block : walk_block;
+  assign next_count = walk_start ? 12'd0 : read_count + 12'(read_issue);
+  assign next_pending = !flush && (last_read || (commit_pending && !commit));
+  assign next_position = next_count[11:10];
+  assign next_symbol = next_count[9:0];
+
+  assign read_fetch = next_active && !(next_count == STALL_READ && next_pending);
+  assign read_block = next_block;
+  assign read_bank = !next_position[0];
+  assign read_zero = next_position[1] && next_symbol == 10'd0;
+  assign read_sample_index = next_position[1] ? next_symbol - 10'd1 : next_symbol;
+  assign read_error_word = next_symbol[9:1];
+
   // Read tags, stages 1 to 4 and done
   logic       tag1_valid;
   logic       tag1_first;
@@ -135,59 +171,22 @@ module eq_updater #(
   logic       tag2_first;
   logic       tag2_last;
   logic [1:0] tag2_position;
-  logic       tag2_zero;
   logic       tag2_half;
   logic [4:0] tag2_mu;
-  logic       tag2_block;
-  logic       tag2_bank;
-  logic [1:0] tag2_macro;
-  logic       tag2_error_macro;
 
   logic       tag3_valid;
   logic       tag3_first;
   logic       tag3_last;
   logic [1:0] tag3_position;
-  logic       tag3_zero;
-  logic       tag3_half;
   logic [4:0] tag3_mu;
-  logic       tag3_block;
-  logic       tag3_bank;
 
-  logic       tag4_valid;
-  logic       tag4_first;
-  logic       tag4_last;
-  logic [1:0] tag4_position;
-  logic [4:0] tag4_mu;
+  logic        tag4_valid;
+  logic [1:0]  tag4_position;
+  logic [4:0]  tag4_mu;
+  logic [12:0] tag4_mask;
 
-  logic       done;
-  logic [1:0] done_position;
-  logic [4:0] done_mu;
-
-  // Issue reads, holding the last read of position 0 while a commit is pending
-  logic [1:0] position;
-  logic [9:0] symbol;
-  logic       stall;
-  logic       last_read;
-
-  assign position = read_count[11:10];
-  assign symbol = read_count[9:0];
-  assign stall = read_count == STALL_READ && commit_pending;
-  assign read_issue = walk_active && !flush && !stall;
-  assign last_read = read_issue && read_count == LAST_READ;
-
-  assign walk_start = (!walk_active || last_read) && full_exists && !flush;
-  assign walk_start_block = !block0_full;
-  assign walk_end = last_read;
-
-  // Decode the sample and error words of read j
-  assign read_block = walk_block;
-  assign read_bank = !position[0];
-  assign read_zero = position[1] && symbol == 10'd0;
-  assign read_sample_index = position[1] ? symbol - 10'd1 : symbol;
-  assign read_error_word = symbol[9:1];
-
-  // Commit when the shadow bank is whole and no capture or read-back runs
-  assign commit = shadow_done && !cap_active && !readback_busy && !flush;
+  logic        done;
+  logic [1:0]  done_position;
 
   // Clock gate, open while a walk runs, drains or waits for its commit
   logic updater_enable;
@@ -209,15 +208,13 @@ module eq_updater #(
       walk_block <= 1'b0;
       read_count <= '0;
       walk_mu <= '0;
-    end else if (walk_start) begin
-      walk_active <= 1'b1;
-      walk_block <= walk_start_block;
-      read_count <= '0;
-      walk_mu <= mu;
-    end else if (flush || last_read) begin
-      walk_active <= 1'b0;
-    end else if (read_issue) begin
-      read_count <= read_count + 12'd1;
+    end else begin
+      walk_active <= next_active;
+      walk_block <= next_block;
+      read_count <= next_count;
+      if (walk_start) begin
+        walk_mu <= mu;
+      end
     end
   end
 
@@ -227,24 +224,20 @@ module eq_updater #(
       commit_pending <= 1'b0;
       shadow_done <= 1'b0;
       update_count <= '0;
-    end else if (flush) begin
-      commit_pending <= 1'b0;
-      shadow_done <= 1'b0;
-    end else if (commit) begin
-      commit_pending <= 1'b0;
-      shadow_done <= 1'b0;
-      update_count <= update_count + 32'd1;
     end else begin
-      if (last_read) begin
-        commit_pending <= 1'b1;
-      end
-      if (done && done_position == LAST_POSITION) begin
+      commit_pending <= next_pending;
+      if (flush || commit) begin
+        shadow_done <= 1'b0;
+      end else if (done && done_position == LAST_POSITION) begin
         shadow_done <= 1'b1;
+      end
+      if (commit) begin
+        update_count <= update_count + 32'd1;
       end
     end
   end
 
-  // Tag stage 1, request on the macro pins
+  // Tag stage 1, read data on the macro outputs
   always_ff @(posedge updater_clk) begin
     if (!rst2_n) begin
       tag1_valid <= 1'b0;
@@ -263,112 +256,80 @@ module eq_updater #(
       tag1_first <= read_issue && symbol == 10'd0;
       tag1_last <= symbol == 10'd1023;
       tag1_position <= position;
-      tag1_zero <= read_zero;
+      tag1_zero <= position[1] && symbol == 10'd0;
       tag1_half <= symbol[0];
       tag1_mu <= walk_mu;
-      tag1_block <= read_block;
-      tag1_bank <= read_bank;
-      tag1_macro <= read_sample_index[9:8];
-      tag1_error_macro <= read_error_word[8];
+      tag1_block <= walk_block;
+      tag1_bank <= !position[0];
+      tag1_macro <= sample_macro;
+      tag1_error_macro <= symbol[9];
     end
   end
 
-  // Tag stage 2, data on the macro outputs
+  // A flushed read loads zeros into the read registers
+  assign read_load = tag1_valid && !flush;
+  assign read_group = {tag1_block, tag1_bank};
+  assign read_macro = tag1_macro;
+  assign read_empty = tag1_zero;
+  assign read_error_macro = {tag1_block, tag1_error_macro};
+
+  // Tag stages 2 to 4 and done. Stage 4 is the scaling of a finished sum.
   always_ff @(posedge updater_clk) begin
     if (!rst2_n) begin
       tag2_valid <= 1'b0;
       tag2_first <= 1'b0;
       tag2_last <= 1'b0;
       tag2_position <= '0;
-      tag2_zero <= 1'b0;
       tag2_half <= 1'b0;
       tag2_mu <= '0;
-      tag2_block <= 1'b0;
-      tag2_bank <= 1'b0;
-      tag2_macro <= '0;
-      tag2_error_macro <= 1'b0;
-    end else begin
-      tag2_valid <= tag1_valid && !flush;
-      tag2_first <= tag1_first;
-      tag2_last <= tag1_last;
-      tag2_position <= tag1_position;
-      tag2_zero <= tag1_zero;
-      tag2_half <= tag1_half;
-      tag2_mu <= tag1_mu;
-      tag2_block <= tag1_block;
-      tag2_bank <= tag1_bank;
-      tag2_macro <= tag1_macro;
-      tag2_error_macro <= tag1_error_macro;
-    end
-  end
-
-  assign read_load = tag2_valid;
-  assign read_macro = tag2_macro;
-  assign read_error_macro = {tag2_block, tag2_error_macro};
-
-  // Tag stage 3, data in the read registers
-  always_ff @(posedge updater_clk) begin
-    if (!rst2_n) begin
       tag3_valid <= 1'b0;
       tag3_first <= 1'b0;
       tag3_last <= 1'b0;
       tag3_position <= '0;
-      tag3_zero <= 1'b0;
-      tag3_half <= 1'b0;
       tag3_mu <= '0;
-      tag3_block <= 1'b0;
-      tag3_bank <= 1'b0;
-    end else begin
-      tag3_valid <= tag2_valid && !flush;
-      tag3_first <= tag2_first;
-      tag3_last <= tag2_last;
-      tag3_position <= tag2_position;
-      tag3_zero <= tag2_zero;
-      tag3_half <= tag2_half;
-      tag3_mu <= tag2_mu;
-      tag3_block <= tag2_block;
-      tag3_bank <= tag2_bank;
-    end
-  end
-
-  assign select_valid = tag3_valid;
-  assign select_block = tag3_block;
-  assign select_bank = tag3_bank;
-  assign select_zero = tag3_zero;
-  assign select_half = tag3_half;
-
-  // Tag stage 4 and done
-  always_ff @(posedge updater_clk) begin
-    if (!rst2_n) begin
       tag4_valid <= 1'b0;
-      tag4_first <= 1'b0;
-      tag4_last <= 1'b0;
       tag4_position <= '0;
       tag4_mu <= '0;
+      tag4_mask <= '0;
       done <= 1'b0;
       done_position <= '0;
-      done_mu <= '0;
     end else begin
-      tag4_valid <= tag3_valid && !flush;
-      tag4_first <= tag3_first;
-      tag4_last <= tag3_last;
+      tag2_valid <= read_load;
+      tag2_first <= tag1_first;
+      tag2_last <= tag1_last;
+      tag2_position <= tag1_position;
+      tag2_half <= tag1_half;
+      tag2_mu <= tag1_mu;
+      tag3_valid <= tag2_valid && !flush;
+      tag3_first <= tag2_valid && tag2_first && !flush;
+      tag3_last <= tag2_last;
+      tag3_position <= tag2_position;
+      tag3_mu <= tag2_mu;
+      tag4_valid <= tag3_valid && tag3_last && !flush;
       tag4_position <= tag3_position;
       tag4_mu <= tag3_mu;
-      done <= tag4_valid && tag4_last && !flush;
+      for (int bit_index = 0; bit_index < 13; bit_index++) begin
+        tag4_mask[bit_index] <= 5'(bit_index) >= tag3_mu;
+      end
+      done <= tag4_valid && !flush;
       done_position <= tag4_position;
-      done_mu <= tag4_mu;
     end
   end
 
-  // Multiply errors by samples. The capture unit returns zeros for an empty
-  // slot and the first flag is qualified by the issue, so the sums hold
+  assign select_half = tag2_half;
+
+  // Multiply errors by samples, split at the sample nibble to shorten the
+  // product stage. The capture unit returns zeros when no read is in the
+  // slot and the first flag is qualified by the valid bit, so the sums hold
   // through a stall.
-  logic signed [15:0] product [4][4];
+  logic signed [11:0] product_low [4][4];
+  logic signed [11:0] product_high [4][4];
 
   always_ff @(posedge updater_clk) begin
     for (int o = 0; o < 4; o++) begin
       for (int i = 0; i < 4; i++) begin
-        product[o][i] <= $signed(read_error[8*o +: 8]) * $signed(read_sample[8*i +: 8]);
+        product_low[o][i] <= 12'($signed(read_error[8*o +: 8]) * $signed({1'b0, read_sample[8*i +: 4]}));
+        product_high[o][i] <= 12'($signed(read_error[8*o +: 8]) * $signed(read_sample[8*i + 4 +: 4]));
       end
     end
   end
@@ -379,12 +340,29 @@ module eq_updater #(
   always_ff @(posedge updater_clk) begin
     for (int o = 0; o < 4; o++) begin
       for (int i = 0; i < 4; i++) begin
-        sum[o][i] <= (tag4_first ? 26'sd0 : sum[o][i]) + 26'(product[o][i]);
+        sum[o][i] <= (tag3_first ? 26'sd0 : sum[o][i]) + 26'(product_low[o][i]) + 26'($signed({product_high[o][i], 4'd0}));
       end
     end
   end
 
-  // Scale sums into the shadow bank of the finished position
+  // Shift a finished sum by mu less one place, keeping the rounding bit and
+  // 13 bits above it. A sum whose shifted value needs more bits saturates
+  // the tap whatever its value, and only that fact is kept.
+  logic signed [13:0] halved [4][4];
+  logic               overflow [4][4];
+  logic               negative [4][4];
+
+  always_ff @(posedge updater_clk) begin
+    for (int o = 0; o < 4; o++) begin
+      for (int i = 0; i < 4; i++) begin
+        halved[o][i] <= 14'($signed({sum[o][i], 1'b0}) >>> tag4_mu);
+        overflow[o][i] <= |((sum[o][i][24:12] ^ {13{sum[o][i][25]}}) & tag4_mask);
+        negative[o][i] <= sum[o][i][25];
+      end
+    end
+  end
+
+  // Pick the active taps of the finished position
   logic [191:0] position_taps;
 
   always_comb begin
@@ -396,10 +374,13 @@ module eq_updater #(
     end
   end
 
+  // Add the rounded step to each tap with saturation. Twice the tap plus one
+  // is added to the halved sum, so the rounding is a single carry-propagate
+  // add.
   always_comb begin
     for (int o = 0; o < 4; o++) begin
       for (int i = 0; i < 4; i++) begin
-        shadow_taps[12*(4*o + i) +: 12] = update_tap(position_taps[12*(4*o + i) +: 12], sum[o][i], done_mu);
+        shadow_taps[12*(4*o + i) +: 12] = update_tap(position_taps[12*(4*o + i) +: 12], halved[o][i], overflow[o][i], negative[o][i]);
       end
     end
   end
