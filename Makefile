@@ -25,7 +25,7 @@ bench:
 
 # Run the mutants and coverage
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants
+	$(SIGNOFF) run $(CONFIG) --only mutants -j 8 --out build/signoff/mutants
 
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff/coverage

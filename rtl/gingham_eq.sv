@@ -81,19 +81,17 @@ module gingham_eq #(
   logic                walk_start_block;
   logic                walk_end;
   logic                walk_block;
-  logic                read_issue;
+  logic                read_fetch;
   logic                read_block;
   logic                read_bank;
   logic                read_zero;
   logic [9:0]          read_sample_index;
   logic [8:0]          read_error_word;
   logic                read_load;
+  logic [1:0]          read_group;
   logic [1:0]          read_macro;
+  logic                read_empty;
   logic [1:0]          read_error_macro;
-  logic                select_valid;
-  logic                select_block;
-  logic                select_bank;
-  logic                select_zero;
   logic                select_half;
 
   // Scan chains are stitched after placement
@@ -212,19 +210,17 @@ module gingham_eq #(
     .walk_start_block  (walk_start_block),
     .walk_end          (walk_end),
     .walk_block        (walk_block),
-    .read_issue        (read_issue),
+    .read_fetch        (read_fetch),
     .read_block        (read_block),
     .read_bank         (read_bank),
     .read_zero         (read_zero),
     .read_sample_index (read_sample_index),
     .read_error_word   (read_error_word),
     .read_load         (read_load),
+    .read_group        (read_group),
     .read_macro        (read_macro),
+    .read_empty        (read_empty),
     .read_error_macro  (read_error_macro),
-    .select_valid      (select_valid),
-    .select_block      (select_block),
-    .select_bank       (select_bank),
-    .select_zero       (select_zero),
     .select_half       (select_half),
     .cap_active        (cap_active),
     .block_state       (block_state),
@@ -249,19 +245,17 @@ module gingham_eq #(
     .walk_start_block  (walk_start_block),
     .walk_end          (walk_end),
     .walk_block        (walk_block),
-    .read_issue        (read_issue),
+    .read_fetch        (read_fetch),
     .read_block        (read_block),
     .read_bank         (read_bank),
     .read_zero         (read_zero),
     .read_sample_index (read_sample_index),
     .read_error_word   (read_error_word),
     .read_load         (read_load),
+    .read_group        (read_group),
     .read_macro        (read_macro),
+    .read_empty        (read_empty),
     .read_error_macro  (read_error_macro),
-    .select_valid      (select_valid),
-    .select_block      (select_block),
-    .select_bank       (select_bank),
-    .select_zero       (select_zero),
     .select_half       (select_half),
     .active_taps       (active_taps),
     .commit            (commit),
