@@ -4,7 +4,7 @@ module eq_phase_detector (
   input  logic        clk,
   input  logic        rst1_n,
   input  logic        l8_valid,
-  // Decisions are odd multiples of 32, so only bits [7:5] of each rail are read.
+  // Decisions are odd multiples of 32, so only bits [7:6] of each rail are read.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] l8_decision,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -13,14 +13,22 @@ module eq_phase_detector (
   output logic [14:0] pd
 );
 
-  // Take the decision of a rail as a multiple of 32 (-3, -1, 1 or 3)
-  function automatic logic signed [9:0] rail_level(input logic [31:0] decisions, input int rail);
-    return 10'(signed'(decisions[8*rail + 5 +: 3]));
-  endfunction
-
-  // Take the error of a rail
-  function automatic logic signed [9:0] rail_error(input logic [31:0] errors, input int rail);
-    return 10'(signed'(errors[8*rail +: 8]));
+  // Scale the error of a rail by the decision of another, in units of 32.
+  // The level code (bits [7:5]) is -3, -1, 1 or 3; bit 5 is always 1, so the product is a
+  // shift-add and a sign, which keeps a multiplier out of L9.
+  function automatic logic signed [9:0] weighted_error(
+    input logic [31:0] errors,
+    input logic [31:0] decisions,
+    input int          error_rail,
+    input int          level_rail
+  );
+    logic signed [9:0] error;
+    logic        [1:0] level;
+    logic signed [9:0] magnitude;
+    error = 10'(signed'(errors[8*error_rail +: 8]));
+    level = decisions[8*level_rail + 6 +: 2];
+    magnitude = (level[1] ^ level[0]) ? error + (error <<< 1) : error;
+    return level[1] ? -magnitude : magnitude;
   endfunction
 
   // Register the unit reset
@@ -42,8 +50,8 @@ module eq_phase_detector (
   logic signed [9:0] cross_x;
   logic signed [9:0] cross_y;
 
-  assign cross_x = rail_error(l8_error, 0) * rail_level(l8_decision, 1) - rail_error(l8_error, 1) * rail_level(l8_decision, 0);
-  assign cross_y = rail_error(l8_error, 2) * rail_level(l8_decision, 3) - rail_error(l8_error, 3) * rail_level(l8_decision, 2);
+  assign cross_x = weighted_error(l8_error, l8_decision, 0, 1) - weighted_error(l8_error, l8_decision, 1, 0);
+  assign cross_y = weighted_error(l8_error, l8_decision, 2, 3) - weighted_error(l8_error, l8_decision, 3, 2);
 
   // Register the phase error (L9), |pd| <= 12288
   logic signed [9:0] pd_scaled;
