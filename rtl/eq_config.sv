@@ -322,14 +322,13 @@ module eq_config #(
   logic [11:0] tap_word;
   logic [31:0] response_data;
 
-  always_comb begin
-    tap_word = active_taps[11:0];
-    for (int j = 1; j < TAP_WORDS; j++) begin
-      if (response_word == 7'(j + 1)) begin
-        tap_word = active_taps[12*j +: 12];
-      end
-    end
-  end
+  // Select the tap of the current word by index, word j + 1 holding tap j.
+  // An indexed select maps to a balanced mux tree, where a chain of
+  // comparisons placed at -133 ps on the way to cfg_out_data.
+  logic [12*128-1:0] tap_table;
+
+  assign tap_table = {{(12*(127-TAP_WORDS)){1'b0}}, active_taps, 12'd0};
+  assign tap_word = tap_table[12*response_word +: 12];
 
   always_comb begin
     if (response_word == 7'd0) begin
