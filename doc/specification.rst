@@ -437,24 +437,35 @@ rounding arithmetic shift), added to that position's active taps with
 saturation and written into the shadow bank. The accumulators restart on
 the next clock, so positions follow without a gap.
 
-.. list-table:: Read pipeline for a read issued during cycle *c*
+.. list-table:: Read pipeline for read *j*, counted during cycle *c*
    :header-rows: 1
    :widths: 20 80
 
    * - Edge
      - Action
+   * - *c* - 1
+     - Macro request registered in the SRAM wrapper, one cycle ahead of
+       the walk counter.
    * - *c*
-     - Request registered in the SRAM wrapper.
-   * - *c* + 1
      - Macro reads.
+   * - *c* + 1
+     - Read data registered (zero where no macro was read).
    * - *c* + 2
-     - Read data registered.
+     - 16 products registered, each as two partial products split at the
+       sample's nibble.
    * - *c* + 3
-     - 16 products registered.
-   * - *c* + 4
      - Accumulators updated.
+   * - *c* + 4
+     - For the last read of a position, the finished sums shifted by
+       ``mu`` with rounding.
    * - *c* + 5
-     - For the last read of a position, shadow taps written.
+     - Shifted sums added to the active taps with saturation and written
+       into the shadow taps.
+
+Only the timing of the last two rows is visible at the ports, through the
+commit. A fetch in the cycle before a flush still reads its macro, but the
+word is discarded and the flushed block is not written before it is
+captured again.
 
 Drain, commit and swap
 ~~~~~~~~~~~~~~~~~~~~~~
