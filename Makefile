@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/gingham_eq.toml
 CASES := tests/cases
 
-.PHONY: all vectors vectors-check bench mutants coverage early signoff ci clean
+.PHONY: all vectors vectors-check bench mutants coverage early flow-ci clean
 
 all: bench
 
@@ -31,6 +31,13 @@ coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff/coverage
 
 include flow/flow.mk
+
+# Hold the placed database's constraints and taps to the limits
+early: flow-detail-place
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/3_3_place.odb --out build/signoff/early
+
+# Run the flow through placement with every check that CI needs
+flow-ci: flow-timing flow-check flow-check-fails early
 
 clean:
 	rm -rf build/*
