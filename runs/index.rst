@@ -1,0 +1,46 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is
+setup at the slow corner (SS 0.63 V 100 C) with OCV and uncertainty;
+hold, overflow and DRC are given only where the run reached that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `r01 <r01_first_synthesis.rst>`_
+     - 640ac47
+     - synthesis, ``TAPS`` = 2, 3, 4
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 7,166 / 8,928 / 10,683
+   * - `r02 <r02_place_taps3.rst>`_
+     - 640ac47
+     - detailed placement, ``TAPS`` = 3
+     - -177.7
+     - -200.4
+     - not run
+     - not run
+     - not run
+     - about 9,400
+   * - `r03 <r03_place_taps2.rst>`_
+     - 0cd139f
+     - detailed placement, ``TAPS`` = 2
+     - -7.0
+     - -0.027
+     - not run
+     - not run
+     - not run
+     - 7,184
