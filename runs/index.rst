@@ -34,7 +34,7 @@ hold, overflow and DRC are given only where the run reached that stage.
      - not run
      - not run
      - not run
-     - about 9,400
+     - 8,928 at synthesis
    * - `r03 <r03_place_taps2.rst>`_
      - 0cd139f
      - detailed placement, ``TAPS`` = 2

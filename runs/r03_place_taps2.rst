@@ -54,7 +54,7 @@ derates and 30 ps of uncertainty in:
      - -200.4 ns
      - -27.3 ps
    * - placed cells
-     - about 74,000
+     - not recorded
      - 53,311
    * - core
      - 261.8 x 130.7 um
