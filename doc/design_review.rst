@@ -5,7 +5,8 @@ Each row below is a fault of the plan that was shown by working a
 concrete case through it by hand against the requirements. Nothing was
 simulated when the cases were worked. The design takes the fix in every
 row, and the specification and the interface specification describe the
-fixed design. A row stays open until its covering test or run has passed.
+fixed design. A row stays open until its covering test or run has passed. The
+testbench runs named below pass on the RTL under the sign-off bench check.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ fixed design. A row stays open until its covering test or run has passed.
        ``e = d - y``.
      - phase_step (the first correction must reduce the rotation),
        offset_ramp (must lock)
-     - open
+     - passed, bench at ``TAPS`` = 2
    * - R2
      - ``pd`` and ``freq`` were added at the bottom of a 32-bit ``theta``.
        With ``|pd|`` at most 12,288 and right-shift gains the largest
@@ -41,7 +42,7 @@ fixed design. A row stays open until its covering test or run has passed.
        left shifts whose ranges are derived from the loop bandwidths.
      - phase_step (loop latency figure), offset_ramp (largest offset and
        a ramp)
-     - open
+     - passed, bench (loop latency 10)
    * - R3
      - The active taps and the configuration registers are clocked
        through gates enabled only by commit, preload or a write. During
@@ -49,9 +50,9 @@ fixed design. A row stays open until its covering test or run has passed.
        identity and a random freeze bit can stop adaptation for good.
      - high
      - Every clock gate's enable includes its unit's reset.
-     - reset runs (tap read-back right after a reset in mid-traffic),
+     - reset runs reset_traffic and reset_start (tap read-back right after a reset in mid-traffic),
        four-state simulation of the control outputs after reset
-     - open
+     - passed, bench
    * - R4
      - Commit, then swap, then the next walk makes the update interval
        about 3,077 clocks at ``TAPS`` = 3. With one valid symbol in four,
@@ -65,7 +66,7 @@ fixed design. A row stays open until its covering test or run has passed.
        starts only on a fully captured block.
      - workload (clocks per update must equal 1024*TAPS), bubbles (one
        valid symbol in four)
-     - open
+     - passed, bench (2,048 clocks per update)
    * - R5
      - A tap read-back is back-pressured after word 10, a walk ends with
        its commit waiting, and a preload completes. The read-back mixes
@@ -75,9 +76,10 @@ fixed design. A row stays open until its covering test or run has passed.
      - No request is taken while a response is sent, a commit waits for
        a tap read-back, a preload discards a pending commit and a walk in
        progress, and a preload wins a same-clock tie with a commit.
-     - configuration runs (preload during a walk, against a pending
+     - configuration runs preload_commit, readback_stall, freeze_gains and
+       malformed_packets (preload during a walk, against a pending
        commit and in the commit's clock, read-back under back-pressure)
-     - open
+     - passed, bench
    * - R6
      - ``rst_n`` reaches the unit registers two edges after it is
        sampled, so ``cfg_in_ready`` and ``out_valid`` stay high for up to
@@ -89,9 +91,9 @@ fixed design. A row stays open until its covering test or run has passed.
        specification gives the port timing at both edges of ``rst_n``,
        and a reset aborts packets in both directions so that the sender
        starts again with a header.
-     - reset runs (mid-packet in each direction, at the minimum length
+     - reset runs reset_traffic and reset_start (mid-packet in each direction, at the minimum length
        from a random state, an access in the first cycle after reset)
-     - open
+     - passed, bench
    * - R7
      - A macro row is 8 x 8.36 + 2 x 16.72 = 100.3 um of macros plus five
        pin channels, 140 um at 8 um channels, against 132.5 um for half of
@@ -103,7 +105,7 @@ fixed design. A row stays open until its covering test or run has passed.
        that hold only hold buffers and straps, the wrapper registers sit
        at the channel mouths, and the west region is about 114 um wide.
      - floorplan run (legal macro placement), floorplan check in CI
-     - open
+     - passed, run r03 (macro field 150.3 um, west region 89 um)
    * - R8
      - With the reset main tap at position floor(TAPS/2), ``TAPS`` = 4
        puts it on sample 2n - 1, one delay register after L4. The loop
@@ -113,7 +115,7 @@ fixed design. A row stays open until its covering test or run has passed.
        ``TAPS``, and the loop budget is ten registers plus at most one
        wire stage.
      - phase_step at the ``TAPS`` chosen after the first synthesis
-     - open
+     - passed, bench at ``TAPS`` = 2
    * - R9
      - Unity reset taps need input levels of 32 and 96. X = Y = 96 + 96j
        under a 45 degree carrier phase and a 45 degree polarization mix
@@ -127,7 +129,7 @@ fixed design. A row stays open until its covering test or run has passed.
        rail is then 96, inside the 8-bit range.
      - mixed_polarization (rotated and mixed polarizations), workload at
        the nominal levels
-     - open
+     - passed, bench (input peak 100, no decision errors)
    * - R10
      - With ``pd`` shifted left into a ``freq`` in the unit of ``theta``,
        the smallest integral gain (shift 0) is 3.0e-5 per symbol, a
@@ -142,4 +144,4 @@ fixed design. A row stays open until its covering test or run has passed.
        added to ``theta``. ``ki`` = 4 with ``kp`` = 5 then gives 109 kHz
        at a damping of 0.70.
      - low_bandwidth (100 kHz setting), offset_ramp
-     - open
+     - passed, bench

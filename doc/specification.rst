@@ -13,7 +13,7 @@ by block LMS from samples and errors held in 20 SRAM macros. The block is
 implemented flat in ASAP7 with the top module ``gingham_eq``.
 
 The parameter ``TAPS`` sets the number of T/2-spaced tap positions. It is
-3 in this release, and 2 and 4 are legal. What you see at the ports, the
+2 in this release, and 3 and 4 are also legal. What you see at the ports, the
 configuration messages and the exact cycle of every event are given in
 the Gingham-EQ interface specification.
 
@@ -483,7 +483,7 @@ against the committed set. If the commit is still held at that point
 position 0.
 
 With continuous input this gives exactly one tap update per 1024*TAPS
-clocks (3,072 at ``TAPS`` = 3). With bubbles a capture can still be
+clocks (2,048 at ``TAPS`` = 2). With bubbles a capture can still be
 running when a walk ends, and the updater waits for it, so a block is
 always walked whole and a macro is never read and written in one clock.
 The update interval is then set by the input rate. The first update after
@@ -806,30 +806,40 @@ not.
 First synthesis
 ~~~~~~~~~~~~~~~
 
-The count of the first synthesis and the ``TAPS`` chosen from it are
-entered in this table, and the outline above is then fixed.
+The first flat synthesis of the full RTL (run r01 in the run records,
+commit 640ac47) counted logic cells without buffers, ties and macros at
+each legal ``TAPS``. The filter came out about a quarter over the estimate
+above, so ``TAPS`` = 2 is nearest the planned 50,000 cells and was chosen.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Result
-   * - ``TAPS`` chosen
-     - not yet run
-   * - standard cells
-     - not yet run
-   * - flops
-     - not yet run
-   * - standard-cell area
-     - not yet run
-   * - outline
-     - not yet run
+   * - ``TAPS``
+     - Logic cells
+     - Flops
+     - Standard-cell area
+   * - 2 (chosen)
+     - 53,290
+     - 5,407
+     - 7,166 um2
+   * - 3
+     - 66,138
+     - 6,615
+     - 8,928 um2
+   * - 4
+     - 78,950
+     - 7,823
+     - 10,683 um2
+
+At ``TAPS`` = 2 the provisional outline at 52% utilization is a core of
+239.76 x 119.88 um (run r03). It stays provisional until RTL freeze.
 
 Placement results
 ~~~~~~~~~~~~~~~~~
 
-The results of the floorplan and placement runs are entered in this
-table.
+Run r03 placed the ``TAPS`` = 2 design (RTL commit 0cd139f) with scan
+flops stitched into 8 chains, ideal clocks, OCV derates and uncertainty.
+The clock tree and routing have not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -837,14 +847,14 @@ table.
    * - Item
      - Result
    * - utilization
-     - not yet run
-   * - macro order along each row
-     - not yet run
+     - 54.8% placed (52.3% at synthesis)
+   * - worst setup slack, slow corner
+     - -7.0 ps (TNS -27 ps)
+   * - west region width
+     - 89 um (the macro rows take the east 150.3 um)
+   * - scan chains
+     - 8, of 675 and 676 flops
    * - wire stage between L9 and L0
-     - not yet run
-   * - insertion delay at flops and SRAM clock pins
-     - not yet run
-   * - skew
-     - not yet run
-   * - hold-buffer area
+     - not needed at placement
+   * - insertion delay, skew, hold-buffer area
      - not yet run
