@@ -44,3 +44,12 @@ hold, overflow and DRC are given only where the run reached that stage.
      - not run
      - not run
      - 7,184
+   * - `r04 <r04_place_readback.rst>`_
+     - 776def5
+     - detailed placement, ``TAPS`` = 2
+     - -38.0
+     - -0.126
+     - not run
+     - not run
+     - not run
+     - 7,143
