@@ -1,0 +1,53 @@
+# Physical flow from placement to GDS
+
+# Threads, fixed so that routing repeats
+export FLOW_BACKEND_THREADS ?= 8
+
+# Clock tree
+export FLOW_CLOCK_RC_LAYER := M5
+export FLOW_CLOCK_ROOT_BUFFER := BUFx12_ASAP7_75t_SL
+export FLOW_CLOCK_BUFFERS := BUFx12_ASAP7_75t_SL
+export FLOW_HOLD_MARGIN_PS := 5
+
+# Routing
+export FLOW_ROUTE_ADJUSTMENT := 0.25
+export FLOW_ROUTE_ITERATIONS := 64
+export FLOW_FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+
+# Stream
+export FLOW_LAYER_MAP := $(FLOW_PLATFORM)/KLayout/asap7.lyt
+export FLOW_GDS := $(foreach tag,$(FLOW_VT_TAG),$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+FLOW_BACKEND_VARS := $(FLOW_KIT_VARS) FLOW_SDC FLOW_SIGNAL_LAYERS FLOW_CLOCK_LAYERS FLOW_BACKEND_THREADS FLOW_CLOCK_RC_LAYER
+
+.PHONY: flow-cts flow-global-route flow-detail-route flow-final flow-gds flow-route-image flow-backend
+
+flow-backend: flow-gds flow-route-image
+
+flow-cts: flow-detail-place
+	$(FLOW_STAGE) 4_1_cts --after 3_3_place --inputs flow/cts.tcl flow/corners.tcl flow/load.tcl $(FLOW_SDC) \
+	  --vars $(FLOW_BACKEND_VARS) FLOW_CLOCK_ROOT_BUFFER FLOW_CLOCK_BUFFERS FLOW_HOLD_MARGIN_PS \
+	  --outputs 4_1_cts.odb -- $(FLOW_OPENROAD) flow/cts.tcl
+
+flow-global-route: flow-cts
+	$(FLOW_STAGE) 5_1_grt --after 4_1_cts --inputs flow/global_route.tcl flow/corners.tcl flow/load.tcl $(FLOW_SDC) \
+	  --vars $(FLOW_BACKEND_VARS) FLOW_ROUTE_ADJUSTMENT FLOW_HOLD_MARGIN_PS \
+	  --outputs 5_1_grt.odb -- $(FLOW_OPENROAD) flow/global_route.tcl
+
+flow-detail-route: flow-global-route
+	$(FLOW_STAGE) 5_2_route --after 5_1_grt --inputs flow/detail_route.tcl flow/corners.tcl flow/load.tcl \
+	  --vars $(FLOW_BACKEND_VARS) FLOW_ROUTE_ITERATIONS \
+	  --outputs 5_2_route.odb -- $(FLOW_OPENROAD) flow/detail_route.tcl
+
+flow-final: flow-detail-route
+	$(FLOW_STAGE) 6_final --after 5_2_route --inputs flow/final.tcl flow/corners.tcl flow/load.tcl $(FLOW_SDC) \
+	  --vars $(FLOW_BACKEND_VARS) FLOW_FILL_CELLS \
+	  --outputs 6_final.odb 6_final.def 6_final.v -- $(FLOW_OPENROAD) flow/final.tcl
+
+flow-gds: flow-final
+	$(FLOW_STAGE) 6_gds --after 6_final --inputs flow/stream.py \
+	  --vars FLOW_TECH_LEF FLOW_LEFS FLOW_LAYER_MAP FLOW_GDS FLOW_TOP \
+	  --outputs 6_final.gds -- $(FLOW_KLAYOUT_PYTHON) flow/stream.py $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds
+
+flow-route-image: flow-final
+	$(FLOW_KLAYOUT_PYTHON) flow/route_image.py $(FLOW_DIR)/6_final.def $(FLOW_REPORTS)/final.png
