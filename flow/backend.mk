@@ -12,7 +12,7 @@ export FLOW_HOLD_MARGIN_PS := 5
 # Routing
 export FLOW_ROUTE_ADJUSTMENT := 0.25
 export FLOW_ROUTE_ITERATIONS := 64
-export FLOW_FILL_CELLS := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+export FLOW_FILL_CELLS := $(foreach tag,$(FLOW_VT_TAG),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 
 # Stream
 export FLOW_LAYER_MAP := $(FLOW_PLATFORM)/KLayout/asap7.lyt
