@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/gingham_eq.toml
 CASES := tests/cases
 
-.PHONY: all vectors vectors-check bench mutants coverage early flow-ci clean
+.PHONY: all vectors vectors-check bench mutants coverage early flow-ci signoff clean
 
 all: bench
 
@@ -31,6 +31,7 @@ coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff/coverage
 
 include flow/flow.mk
+include flow/backend.mk
 
 # Hold the placed database's constraints and taps to the limits
 early: flow-detail-place
@@ -38,6 +39,10 @@ early: flow-detail-place
 
 # Run the flow through placement with every check that CI needs
 flow-ci: flow-timing flow-check flow-check-fails early
+
+# Build to GDS and run the whole sign-off
+signoff: flow-backend
+	$(SIGNOFF) run $(CONFIG) -j 8 --out build/signoff/full
 
 clean:
 	rm -rf build/*
