@@ -1,0 +1,130 @@
+# Own sign-off checks
+
+CHECKS_DIR := build/checks
+CHECKS_HOLD_NAMES := ^hold[0-9]+$$
+CHECKS_PLACE_DB := $(FLOW_DIR)/3_3_place.odb
+CHECKS_CTS_DB := $(FLOW_DIR)/4_1_cts.odb
+CHECKS_FINAL_DB := $(FLOW_DIR)/6_final.odb
+CHECKS_FINAL_NETLIST := $(FLOW_DIR)/6_final.v
+CHECKS_SYNTH_NETLIST := $(FLOW_DIR)/1_synth.v
+
+# The clock tree is judged on the final database, or on the tree alone
+# until routing is done
+CHECKS_TREE_DB := $(firstword $(wildcard $(CHECKS_FINAL_DB) $(CHECKS_CTS_DB)))
+CHECKS_CLOCK_RUNS := slow-func slow-shift fast-func fast-shift
+
+# Run a check into its report and keep its exit status
+checks_report = $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
+
+# Run a check that must fail, and look for its message
+define checks_must_fail
+	@if $(1) > $(2) 2>&1; then cat $(2); echo "$(3) passed a faulty input"; exit 1; fi
+	@grep -q -e "$(4)" $(2) || { cat $(2); echo "$(3) failed without the expected message"; exit 1; }
+	@echo "$(3) rejects the faulty input, as it must: $$(grep -m1 -e "$(4)" $(2))"
+endef
+
+CHECKS_TARGETS := checks-reset-rtl
+CHECKS_TARGETS += $(if $(wildcard $(CHECKS_SYNTH_NETLIST)),checks-reset-synth)
+CHECKS_TARGETS += $(if $(wildcard $(CHECKS_PLACE_DB)),checks-scan-place checks-reset-place checks-cells-place)
+CHECKS_TARGETS += $(if $(wildcard $(CHECKS_CTS_DB)),checks-cells-cts)
+CHECKS_TARGETS += $(if $(wildcard $(CHECKS_FINAL_DB)),checks-scan-final checks-reset-final checks-cells-final)
+CHECKS_TARGETS += $(if $(CHECKS_TREE_DB),$(addprefix checks-clock-,$(CHECKS_CLOCK_RUNS)))
+
+.PHONY: checks checks-fails checks-reset-rtl checks-reset-synth checks-reset-place checks-reset-final \
+  checks-scan-place checks-scan-final checks-cells-place checks-cells-cts checks-cells-final \
+  $(addprefix checks-clock-,$(CHECKS_CLOCK_RUNS)) \
+  checks-scan-fails checks-reset-fails checks-clock-fails checks-cells-fails
+
+checks: $(CHECKS_TARGETS)
+	@echo "checks run: $(strip $(CHECKS_TARGETS))"
+	@$(if $(wildcard $(CHECKS_PLACE_DB)),,echo "not run: scan shift and cell mix on the placed design, since $(CHECKS_PLACE_DB) is missing")
+	@$(if $(wildcard $(CHECKS_FINAL_DB)),,echo "not run: scan shift, reset and cell mix on the final design, since $(CHECKS_FINAL_DB) is missing")
+	@$(if $(CHECKS_TREE_DB),,echo "not run: clock tree figures, since neither $(CHECKS_CTS_DB) nor $(CHECKS_FINAL_DB) exists")
+
+# Simulation models
+$(CHECKS_DIR)/models/netlist.f $(CHECKS_DIR)/models/rtl.f &: checks/gate_models.py checks/icg_model.v design.json
+	$(PYTHON3) checks/gate_models.py $(CHECKS_DIR)/models
+
+# Netlist and chain order of the placed design
+$(CHECKS_DIR)/place/netlist.v: $(CHECKS_PLACE_DB) checks/write_netlist.tcl
+	@mkdir -p $(@D)
+	CHECKS_DB=$< CHECKS_NETLIST=$@ $(FLOW_OPENROAD) checks/write_netlist.tcl
+
+$(CHECKS_DIR)/%/chains.json: checks/scan_chains.py
+	@mkdir -p $(@D)
+	$(FLOW_ODB_PYTHON) checks/scan_chains.py $(if $(filter place,$*),$(CHECKS_PLACE_DB),$(CHECKS_FINAL_DB)) $@
+
+$(CHECKS_DIR)/place/chains.json: $(CHECKS_PLACE_DB)
+$(CHECKS_DIR)/final/chains.json: $(CHECKS_FINAL_DB)
+
+# Scan shift through every chain
+checks-scan-place: $(CHECKS_DIR)/place/netlist.v $(CHECKS_DIR)/place/chains.json $(CHECKS_DIR)/models/netlist.f
+	@$(call checks_report,$(PYTHON3) checks/scan_shift.py --netlist $< --chains $(CHECKS_DIR)/place/chains.json \
+	  --models $(CHECKS_DIR)/models/netlist.f --out $(CHECKS_DIR)/place/scan,$(CHECKS_DIR)/scan_place.txt)
+
+checks-scan-final: $(CHECKS_FINAL_NETLIST) $(CHECKS_DIR)/final/chains.json $(CHECKS_DIR)/models/netlist.f
+	@$(call checks_report,$(PYTHON3) checks/scan_shift.py --netlist $< --chains $(CHECKS_DIR)/final/chains.json \
+	  --models $(CHECKS_DIR)/models/netlist.f --out $(CHECKS_DIR)/final/scan,$(CHECKS_DIR)/scan_final.txt)
+
+# Four-state reset
+checks-reset-rtl: $(CHECKS_DIR)/models/rtl.f
+	@mkdir -p $(CHECKS_DIR)/rtl
+	@$(call checks_report,$(PYTHON3) checks/reset_check.py --design design.json --models $< \
+	  --out $(CHECKS_DIR)/rtl,$(CHECKS_DIR)/reset_rtl.txt)
+
+checks-reset-synth: $(CHECKS_SYNTH_NETLIST) $(CHECKS_DIR)/models/netlist.f
+	@mkdir -p $(CHECKS_DIR)/synth
+	@$(call checks_report,$(PYTHON3) checks/reset_check.py --netlist $< --models $(CHECKS_DIR)/models/netlist.f \
+	  --out $(CHECKS_DIR)/synth,$(CHECKS_DIR)/reset_synth.txt)
+
+checks-reset-place: $(CHECKS_DIR)/place/netlist.v $(CHECKS_DIR)/models/netlist.f
+	@$(call checks_report,$(PYTHON3) checks/reset_check.py --netlist $< --models $(CHECKS_DIR)/models/netlist.f \
+	  --out $(CHECKS_DIR)/place,$(CHECKS_DIR)/reset_place.txt)
+
+checks-reset-final: $(CHECKS_FINAL_NETLIST) $(CHECKS_DIR)/models/netlist.f
+	@mkdir -p $(CHECKS_DIR)/final
+	@$(call checks_report,$(PYTHON3) checks/reset_check.py --netlist $< --models $(CHECKS_DIR)/models/netlist.f \
+	  --out $(CHECKS_DIR)/final,$(CHECKS_DIR)/reset_final.txt)
+
+# Clock tree by corner and mode
+$(addprefix checks-clock-,$(CHECKS_CLOCK_RUNS)): checks-clock-%:
+	@mkdir -p $(CHECKS_DIR)/clock
+	@$(call checks_report,CHECKS_DB=$(CHECKS_TREE_DB) CHECKS_CORNER=$(word 1,$(subst -, ,$*)) CHECKS_MODE=$(word 2,$(subst -, ,$*)) \
+	  CHECKS_SDC=constraints/$(word 2,$(subst -, ,$*)).sdc CHECKS_OUT=$(CHECKS_DIR)/clock \
+	  $(FLOW_OPENROAD) checks/clock_tree.tcl,$(CHECKS_DIR)/clock_$*.txt)
+
+# Hold buffers, SLVT and utilization
+checks-cells-place checks-cells-cts checks-cells-final: checks-cells-%:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call checks_report,$(FLOW_ODB_PYTHON) checks/cell_mix.py \
+	  $(if $(filter place,$*),$(CHECKS_PLACE_DB),$(if $(filter cts,$*),$(CHECKS_CTS_DB),$(CHECKS_FINAL_DB))) \
+	  --hold-names '$(CHECKS_HOLD_NAMES)',$(CHECKS_DIR)/cells_$*.txt)
+
+# Each check must reject a faulty input
+checks-fails: checks-scan-fails checks-reset-fails checks-clock-fails checks-cells-fails
+
+checks-scan-fails: $(CHECKS_DIR)/place/netlist.v $(CHECKS_DIR)/place/chains.json $(CHECKS_DIR)/models/netlist.f
+	@mkdir -p $(CHECKS_DIR)/bad
+	$(PYTHON3) checks/break_copy.py cut $< $(CHECKS_DIR)/place/chains.json $(CHECKS_DIR)/bad/cut.v
+	$(call checks_must_fail,$(PYTHON3) checks/scan_shift.py --netlist $(CHECKS_DIR)/bad/cut.v --chains $(CHECKS_DIR)/place/chains.json \
+	  --models $(CHECKS_DIR)/models/netlist.f --out $(CHECKS_DIR)/bad/scan_cut,$(CHECKS_DIR)/bad/scan_cut.txt,the scan shift,^FAIL chain 3: .*shifted no match)
+	$(PYTHON3) checks/break_copy.py swap $< $(CHECKS_DIR)/place/chains.json $(CHECKS_DIR)/bad/swap.v
+	$(call checks_must_fail,$(PYTHON3) checks/scan_shift.py --netlist $(CHECKS_DIR)/bad/swap.v --chains $(CHECKS_DIR)/place/chains.json \
+	  --models $(CHECKS_DIR)/models/netlist.f --out $(CHECKS_DIR)/bad/scan_swap,$(CHECKS_DIR)/bad/scan_swap.txt,the scan shift,^FAIL chain 2: stitched \([0-9]*\) flops.*shifted \1 flops)
+
+checks-reset-fails: $(CHECKS_DIR)/models/rtl.f
+	$(PYTHON3) checks/break_copy.py rtl design.json $(CHECKS_DIR)/bad/rtl
+	$(call checks_must_fail,$(PYTHON3) checks/reset_check.py --rtl-list $(CHECKS_DIR)/bad/rtl/files.f --models $< \
+	  --out $(CHECKS_DIR)/bad/reset,$(CHECKS_DIR)/bad/reset.txt,the reset check,a control output is unknown)
+
+checks-clock-fails: $(CHECKS_PLACE_DB)
+	@mkdir -p $(CHECKS_DIR)/bad
+	$(call checks_must_fail,CHECKS_DB=$< CHECKS_CORNER=slow CHECKS_MODE=func CHECKS_SDC=constraints/func.sdc CHECKS_OUT=$(CHECKS_DIR)/bad \
+	  $(FLOW_OPENROAD) checks/clock_tree.tcl,$(CHECKS_DIR)/bad/clock.txt,the clock tree check,^FAIL no clock tree)
+
+checks-cells-fails: $(CHECKS_PLACE_DB)
+	@mkdir -p $(CHECKS_DIR)/bad
+	$(FLOW_ODB_PYTHON) checks/break_copy.py database $< $(CHECKS_DIR)/bad/cells.odb
+	$(call checks_must_fail,$(FLOW_ODB_PYTHON) checks/cell_mix.py $(CHECKS_DIR)/bad/cells.odb --hold-names '$(CHECKS_HOLD_NAMES)',\
+	  $(CHECKS_DIR)/bad/cells.txt,the cell mix check,^FAIL SLVT)
+	@grep -q "^FAIL hold buffers" $(CHECKS_DIR)/bad/cells.txt || { echo "the cell mix check missed the hold buffers"; exit 1; }

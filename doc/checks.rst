@@ -1,0 +1,193 @@
+Project checks
+==============
+
+The sign-off command judges function, timing, layout and the decks, but
+it does not trace scan chains, look for unknown values after reset, or
+hold the clock tree and the cell mix to the specification's targets.
+The scripts in ``checks/`` cover those items. Each one prints its
+progress and its figures, and exits non-zero on a miss or when it cannot
+run. Each one is also run once on a faulty input, where it must fail.
+
+Running the checks
+------------------
+
+``make checks`` runs every check that applies to the databases present
+in ``build/flow``, and ends with a list of what it ran and what it could
+not run. A check that is asked for by name runs even when its input is
+missing, and then fails. Make stops at the first failed check unless you
+give ``-k``, with which every report is written. The reports are written
+to ``build/checks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Target
+     - Input
+     - Report
+   * - ``checks-scan-place``
+     - ``3_3_place.odb``, written out as a netlist
+     - ``scan_place.txt``
+   * - ``checks-scan-final``
+     - ``6_final.v`` against ``6_final.odb``
+     - ``scan_final.txt``
+   * - ``checks-reset-rtl``
+     - the files in ``design.json``
+     - ``reset_rtl.txt``
+   * - ``checks-reset-synth``, ``-place``, ``-final``
+     - ``1_synth.v``, the placed netlist, ``6_final.v``
+     - ``reset_synth.txt`` and so on
+   * - ``checks-clock-slow-func``, ``-slow-shift``, ``-fast-func``,
+       ``-fast-shift``
+     - ``6_final.odb``, else ``4_1_cts.odb``
+     - ``clock_slow-func.txt`` and so on
+   * - ``checks-cells-place``, ``-cts``, ``-final``
+     - ``3_3_place.odb``, ``4_1_cts.odb``, ``6_final.odb``
+     - ``cells_place.txt`` and so on
+
+``make checks-fails`` runs each check on its faulty input and fails if
+the check passes it or fails for another reason. It needs the placed
+database and takes about six minutes, most of it in the two scan
+simulations. A check prints lines that begin with ``FIGURE`` for the
+figures that the README and the run records quote.
+
+Scan shift
+----------
+
+The block has 8 scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``.
+The check first traces each chain in the database, from its scan input
+through buffers and inverters to the ``SI`` pin of each flop in turn,
+and records the order and the number of inversions. Every flop of an
+ASAP7 scan chain is an ``SDFH`` cell with only a ``QN`` output, so each
+flop inverts, and a chain of odd length gives an inverted ``scan_out``.
+The trace fails if a chain branches, loops, ends at the wrong port or
+misses a flop.
+
+It then simulates the netlist in Icarus with ``scan_en`` at 1 and a
+10 ns clock, and shifts a random pattern through all chains at once for
+twice the longest chain and a margin. The check finds the shift length
+and inversion at which each ``scan_out`` repeats its ``scan_in``, and
+compares them with the trace. For 16 cycles after the longest chain is
+full, it also reads the ``QN`` output of every flop by name and compares
+it with the bit that the traced order puts there. The output stream
+alone would not show two flops that have changed places.
+
+Cell models come from the Liberty files that the flow maps to, read by
+Yosys. Liberty gives no function for the clock gate, so
+``checks/icg_model.v`` models ``ICGx1_ASAP7_75t_R`` as a latch and an
+AND. The SRAM models are the kit's, copied without their specify blocks,
+which Icarus cannot parse. The simulation has no delays.
+
+The faulty inputs are the placed netlist with the ``SI`` pin of one flop
+in the middle of chain 3 tied low, and the placed netlist with two flops
+of chain 2 exchanged by name.
+
+Not covered: capture, timing of the shift path (the sign-off timing in
+shift mode covers it), and stuck-at fault coverage.
+
+Reset
+-----
+
+``checks/reset_tb.sv`` drives every input, ``rst_n`` included, unknown
+for 8 cycles and random for 8, so the state is unknown, and then holds
+``rst_n`` low for exactly the minimum of 4 cycles with the other inputs
+still unknown. ``scan_en`` is held at 0 throughout. From the edge after
+the first reset edge to the end of the run, ``cfg_in_ready``,
+``cfg_out_valid`` and ``out_valid`` must be known in every cycle, and
+``cfg_out_last`` in every cycle in which ``cfg_out_valid`` is high.
+
+After reset the inputs are known. Samples arrive with a random
+``in_valid`` while ``cfg_out_ready`` is low, then one READ_STATUS request
+is sent, and its response is taken 8 cycles later. The check also
+requires that ``out_valid`` rose and that the response had 4 words, so
+that both ports were exercised. An assertion of the RTL that fires after
+reset fails the check. Those that fire before reset, from the unknown
+state, are counted and not judged.
+
+The RTL runs with the kit's SRAM and clock gate models. A netlist runs
+with the models of the scan check. The faulty input is a copy of the RTL
+in ``build/checks/bad/rtl`` in which the register behind
+``cfg_out_valid`` has no reset.
+
+Not covered: data outputs, which are not reset, longer runs, and resets
+in mid-traffic, which the testbench covers.
+
+Clock tree
+----------
+
+The check reads the database with the libraries of one corner (slow SS
+or fast FF, the SRAMs with their typical view at both) and the SDC of
+one mode, with propagated clocks. It walks the tree from ``clk`` through
+buffers, inverters and clock gates to the flop and SRAM clock pins, and
+fails if a flop or an SRAM is not reached, if the clock reaches any
+other pin, or if the tree holds no buffer, as on the placed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Figure
+     - Definition
+     - Limit
+   * - Insertion delay
+     - Late rising arrival at each flop and SRAM clock pin, less the
+       arrival at ``clk``, with the SDC's derates
+     - 350 ps
+   * - Skew
+     - Spread of the insertion delay over flops and SRAM clock pins
+       together
+     - 80 ps
+   * - Clock slew
+     - Late slew at every pin of the tree, sinks included
+     - the SDC's ``set_max_transition -clock_path``, if set
+
+The report gives insertion and skew for flops, for SRAM clock pins and
+for both together, at each corner and in each mode. Note that
+``report_clock_skew`` gives a larger figure, because it sets an early
+arrival under the SDC's derate against a late one. The constraints set
+no ``-clock_path`` slew limit at present, so the worst clock slew is
+reported and not judged.
+
+A routed database is extracted with the platform's RC rules. A
+database from the tree stage is estimated from placement, with clock
+wires taken as M5.
+
+In shift mode, OpenSTA passes no rising edge through a clock gate whose
+``SE`` is held at 1, which would leave every gated register without a
+clock. The check therefore moves the case value of ``scan_en`` from the
+port to the ``SE`` pins of the flops and leaves the clock gates free.
+The tree and its delays are the same in both modes.
+
+Not covered: the early arrival and clock reconvergence pessimism, which
+the sign-off timing judges through setup and hold.
+
+Cell mix
+--------
+
+The check counts the standard cells in the database, leaving out taps,
+fillers, decaps and macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - Figure
+     - Definition
+     - Limit
+   * - Hold buffers
+     - Area of the cells named ``hold`` and a number, as
+       ``repair_timing -hold`` names its buffers, over the
+       standard-cell area
+     - under 10%
+   * - SLVT
+     - SLVT cells (suffix ``_SL``) over all standard cells, by count
+     - 32%
+   * - Utilization
+     - Standard cells, taps and macros over the core area
+     - reported only
+
+Buffers that setup repair or the tree builder insert, and hold buffers
+that another step renames, are not counted as hold buffers. The faulty
+input is a copy of the placed database in which every cell is moved to
+its SLVT twin and 12% of the standard-cell area is renamed as hold
+buffers.
