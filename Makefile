@@ -32,6 +32,7 @@ coverage:
 
 include flow/flow.mk
 include flow/backend.mk
+include checks/checks.mk
 
 # Hold the placed database's constraints and taps to the limits
 early: flow-detail-place
@@ -43,6 +44,7 @@ flow-ci: flow-timing flow-check flow-check-fails early
 # Build to GDS and run the whole sign-off
 signoff: flow-backend
 	$(SIGNOFF) run $(CONFIG) -j 8 --out build/signoff/full
+	$(MAKE) -k checks checks-fails
 
 clean:
 	rm -rf build/*
