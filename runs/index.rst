@@ -53,3 +53,12 @@ hold, overflow and DRC are given only where the run reached that stage.
      - not run
      - not run
      - 7,143
+   * - `r05 <r05_route_signoff.rst>`_
+     - 776def5
+     - routed, GDS, whole sign-off
+     - -11.0
+     - not recorded
+     - -8.9
+     - 0
+     - 107 (M6.W.2)
+     - 7,524
