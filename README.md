@@ -2,26 +2,29 @@
 
 Gingham-EQ is the widely linear dual-polarization equalizer with joint carrier-frequency recovery of a coherent inter-satellite optical modem. It takes one DP-16QAM symbol per clock at 1.0 GHz (two T/2 samples of the rails XI, XQ, YI and YQ), removes the carrier phase with a second-order decision-directed loop, filters the derotated samples with a real 4x4 matrix per tap position (`TAPS` = 2), and returns soft symbols. A time-shared updater adapts the taps by block LMS from samples and errors held in 20 SRAM macros. The block is built flat in ASAP7 with the top module `gingham_eq`.
 
-![Placed block, run r03](runs/r03_place.png)
+![Routed block, run r05](runs/r05_route.png)
 
-The design is **not signed off**. The RTL, model and testbench are complete at full size and the block is placed on its designed floorplan; the clock tree, routing, GDS and the whole sign-off run are the next work.
+The design is **not signed off**. The RTL, model and testbench are complete at full size, and the block has been taken through the clock tree, routing and GDS on its designed floorplan. The first whole sign-off run (run r05) ended in SIGNOFF FAIL; every miss is listed in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run and commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 symbol per clock | 1.0 | bench workload, 7dff3e9 |
-| Tap update interval | 1024 x `TAPS` clocks | 2,048 at `TAPS` = 2 | bench workload, 7dff3e9 |
-| Carrier loop latency | at most 12 cycles | 10 | bench phase_step, 7dff3e9 |
-| Clock, setup at SS with OCV | 0 ps | -7.0 ps at placement, ideal clocks | r03, RTL 0cd139f |
-| Insertion delay | at most 350 ps | not yet run | |
-| Skew, flops and SRAM clock pins | at most 80 ps | not yet run | |
-| Hold at FF | 0 ps | not yet run | |
-| Hold buffers | under 10% of cell area | not yet run | |
-| SLVT share | at most 32% of cells | 17.3% placed | r03 |
-| Static IR drop | at most 3% per rail | not yet run | |
-| Standard cells | about 50,000 | 51,636 synthesized, 53,311 placed | r03 |
-| Line and branch coverage | 90% | passed (coverage check) | CI |
+| Throughput | 1 symbol per clock | 1.0 | bench workload |
+| Tap update interval | 1024 x `TAPS` clocks | 2,048 at `TAPS` = 2 | bench workload |
+| Carrier loop latency | at most 12 cycles | 10 | bench phase_step |
+| Setup at SS, 1.0 GHz with OCV | 0 ps | -11.0 ps (27 endpoints) | r05, sign-off slack |
+| Hold at FF | 0 ps | -8.9 ps (SRAM inputs) | r05, sign-off slack |
+| Insertion delay | at most 350 ps | 385.8 ps at SS, 255.8 ps at FF | r05, own clock check |
+| Skew, flops and SRAM clock pins | at most 80 ps | 86.4 ps at SS, 63.0 ps at FF | r05, own clock check |
+| Hold buffers | under 10% of cell area | 2.34% | r05, own cell check |
+| SLVT share | at most 32% of cells | 15.7% | r05, own cell check |
+| Static IR drop | at most 3% per rail | 2.0% | r05, sign-off ir |
+| DRC | no marker | 107 markers of M6.W.2 | r05, sign-off drc |
+| Standard cells | about 50,000 | 51,636 synthesized, 56,155 routed | r01 to r05 |
+| Line and branch coverage | 90% | passed | CI |
+
+The bench figures come from every CI run; runs r01 to r05 are recorded in `runs/`. Run r05 was made from RTL commit 776def5 with the back-end stages of commit 2677c56.
 
 ## What you need
 
@@ -37,6 +40,9 @@ The tools are those installed on the project's machines: Yosys (with `read_slang
 | `make flow` | Runs synthesis, floorplan, pins, macros, taps, power grid, scan swap, placement, stitching and detailed placement into `build/flow/`. Each stage reruns only when the content of its inputs changes. |
 | `make flow-check` | Holds the placed database to the floorplan and scan targets. |
 | `make early` | Runs `signoff run --early` on the placed database. |
+| `make flow-backend` | Builds the clock tree, routes, fills and writes `build/flow/6_final.odb`, the netlist and the GDS. |
+| `make checks` | Runs the project's own checks: scan shift, four-state reset, insertion and skew, hold-buffer and SLVT shares (`doc/checks.rst`). |
+| `make signoff` | Builds to GDS, runs the whole sign-off and the own checks. It takes about an hour. |
 | `bash .ci/run` | Runs what CI runs: vectors, bench, mutants, coverage and `make flow-ci`. |
 
 `build/` may be a link to a folder elsewhere; a clean checkout builds it from nothing.
@@ -59,13 +65,13 @@ The tools are those installed on the project's machines: Yosys (with `read_slang
 
 Closed:
 - The specification, the interface specification and the review table (cases R1 to R10).
-- The bit-exact, cycle-accurate model and twelve scenarios, and the full-size RTL, which passes all of them with every port compared in every cycle.
+- The bit-exact, cycle-accurate model and twelve scenarios, and the full-size RTL, which passes all of them with every port compared in every cycle, on the RTL and, under gatesim, on the synthesized and final netlists.
 - `TAPS` = 2, chosen from the first synthesis count (run r01).
-- The constraints for both modes, and the flow to placement on the designed floorplan, within 7 ps of the period at the slow corner (run r03).
+- The constraints for both modes, the flow to placement within 50 ps of the period (runs r03, r04), and a first pass through the clock tree, routing and GDS with the whole sign-off and the own checks (run r05).
 
 Open:
-- The clock tree, hold repair, routing, GDS and the whole sign-off run.
-- The project's own scripts for scan shift, four-state reset, insertion and skew, hold-buffer share and SLVT share.
+- The sign-off misses of run r05, listed in `signoff/pending`: setup (-11 ps) and hold (-9 ps), port skew, clock and data slew, the M6.W.2 rule at the power grid's stacked vias, the RTL proof, and the run record. The own clock check misses insertion (386 ps) and skew (86 ps) at the slow corner.
+- RTL freeze is not declared, because the setup miss and the RTL proof may still call for RTL changes. The outline (239.76 x 119.88 um core) stays provisional until then.
 - One mutant survives: `rst2_n` inverted in the capture unit's clock-gate enable. It shows only when the capture registers hold non-reset values while no capture is active, which the bench's zero start state does not produce.
 - The carrier loop pulls in from a zero frequency estimate only up to about 2.5 MHz of offset (measured with the model); larger offsets need an outside coarse estimate.
-- The RTL is not frozen, and the outline is provisional.
+- The west region is 89 um wide, against the 114 um of the first estimate, because the macro rows take the east 150.3 um.
