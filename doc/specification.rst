@@ -839,7 +839,8 @@ Placement results
 
 Run r03 placed the ``TAPS`` = 2 design (RTL commit 0cd139f) with scan
 flops stitched into 8 chains, ideal clocks, OCV derates and uncertainty.
-The clock tree and routing have not been run yet.
+Run r05 then built the clock tree and routed the block; its clock
+figures are added below and miss the insertion and skew limits.
 
 .. list-table::
    :header-rows: 1
@@ -856,5 +857,9 @@ The clock tree and routing have not been run yet.
      - 8, of 675 and 676 flops
    * - wire stage between L9 and L0
      - not needed at placement
-   * - insertion delay, skew, hold-buffer area
-     - not yet run
+   * - insertion delay, slow / fast corner (run r05)
+     - 385.8 / 255.8 ps against 350 ps
+   * - skew across flops and SRAM clock pins (run r05)
+     - 86.4 / 63.0 ps against 80 ps
+   * - hold-buffer area (run r05)
+     - 2.34% of standard-cell area
