@@ -1,0 +1,12 @@
+name,figure,value
+gingham_eq,cell_area_um2,7523.85
+gingham_eq,core_area_um2,28742.4
+gingham_eq,die_area_um2,30314.7
+gingham_eq,excepted_endpoints,0
+gingham_eq,exceptions,1
+gingham_eq,hold_slack_ns,-0.008911
+gingham_eq,period_ns,1
+gingham_eq,power_mw,131.213
+gingham_eq,setup_slack_ns,-0.01101
+gingham_eq,timed_endpoints,29228
+gingham_eq,wire_length_um,377936

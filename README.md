@@ -70,7 +70,7 @@ Closed:
 - The constraints for both modes, the flow to placement within 50 ps of the period (runs r03, r04), and a first pass through the clock tree, routing and GDS with the whole sign-off and the own checks (run r05).
 
 Open:
-- The sign-off misses of run r05, listed in `signoff/pending`: setup (-11 ps) and hold (-9 ps), port skew, clock and data slew, the M6.W.2 rule at the power grid's stacked vias, the RTL proof, and the run record. The own clock check misses insertion (386 ps) and skew (86 ps) at the slow corner.
+- The sign-off misses of run r05, listed in `signoff/pending`: setup (-11 ps) and hold (-9 ps), port skew, clock and data slew, the M6.W.2 rule at the power grid's stacked vias and the RTL proof. The main figures of run r05 are recorded in `runs/signoff.csv` (written by `signoff run --record`). The own clock check misses insertion (386 ps) and skew (86 ps) at the slow corner.
 - RTL freeze is not declared, because the setup miss and the RTL proof may still call for RTL changes. The outline (239.76 x 119.88 um core) stays provisional until then.
 - One mutant survives: `rst2_n` inverted in the capture unit's clock-gate enable. It shows only when the capture registers hold non-reset values while no capture is active, which the bench's zero start state does not produce.
 - The carrier loop pulls in from a zero frequency estimate only up to about 2.5 MHz of offset (measured with the model); larger offsets need an outside coarse estimate.
