@@ -138,6 +138,11 @@ The project's own checks on the same database:
 What was not done
 -----------------
 
+The run's main figures were then written to ``runs/signoff.csv`` by a
+second run with ``--record`` on the same database, so the record check
+has a row to compare against from now on.
+
+
 No ECO round has been run on this database, and the clock tree has had
 one attempt only. The RTL proof's failure is read as a naming problem of
 synthesis, because the final netlist is proved equal to the synthesized
