@@ -19,17 +19,27 @@ read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $top {*}$para
 setattr -unset init
 hierarchy -check -top $top
 
-# Keep each SRAM's own request registers. Flat optimization would merge the
-# equal write-data registers of every macro in a bank into one flop, far
-# from most of the macros it feeds.
-select -assert-min 20 {eq_sram_256x*/t:$*dff*}
-setattr -set keep 1 {eq_sram_256x*/t:$*dff*}
-select -clear
+# Map register arrays and the sine table to flops and logic before
+# flattening. Left to the memory passes, the table would absorb its address
+# registers and the arrays would be regrouped and renamed.
+memory_collect
+memory_map
 
-# Optimize flat at word level
-synth -flatten -top $top -run :fine -noabc {*}$::env(FLOW_SYNTH_ARGS)
+# Keep every register that is read one for one with the RTL. Flat
+# optimization would otherwise merge equal registers, such as the write data
+# of the macros in a bank, and drop those it finds constant, which the RTL
+# proof cannot follow.
+flatten
+opt_clean
+setattr -set keep 1 {t:$*dff*}
+
+# Optimize at word level
+synth -top $top -run :fine -noabc {*}$::env(FLOW_SYNTH_ARGS)
 synth -top $top -run fine: -noabc {*}$::env(FLOW_SYNTH_ARGS)
-renames -wire
+
+# Name each flop after its register bit
+renames -wire {t:$_*DFF*}
+select -assert-none {t:$_*DFF*} {n:$*} %i
 opt -purge
 
 # Map flip-flops to the primary Vt
