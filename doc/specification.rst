@@ -608,10 +608,9 @@ utilization of the core including the macros.
    * - outline at 2:1
      - about 266 x 133 um
 
-These figures are provisional. The cell area is an estimate until the
-first synthesis, and the outline is fixed at RTL freeze from the measured
-area. The first synthesis count and the fixed outline are given in
-section `First synthesis`_.
+These figures were the plan's estimate. The outline was fixed at RTL
+freeze from the measured synthesized area, as given in section
+`RTL freeze`_.
 
 Regions
 ~~~~~~~
@@ -831,8 +830,8 @@ above, so ``TAPS`` = 2 is nearest the planned 50,000 cells and was chosen.
      - 7,823
      - 10,683 um2
 
-At ``TAPS`` = 2 the provisional outline at 52% utilization is a core of
-239.76 x 119.88 um (run r03). It stays provisional until RTL freeze.
+At ``TAPS`` = 2 the outline at 52% utilization is a core of
+239.76 x 119.88 um (run r03), which was kept at RTL freeze.
 
 Placement results
 ~~~~~~~~~~~~~~~~~
@@ -863,3 +862,50 @@ figures are added below and miss the insertion and skew limits.
      - 86.4 / 63.0 ps against 80 ps
    * - hold-buffer area (run r05)
      - 2.34% of standard-cell area
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 776def5. From this point an RTL change needs a
+reason from a report, a review finding or a failing test, and the reason is
+given in the commit and in the run record that follows it. The flow,
+constraints and tests may still change.
+
+The areas below come from run r06, which synthesized the frozen RTL with
+every register kept one for one and named after its RTL bit. Standard-cell
+areas are LEF areas without tap cells. Utilization counts the standard
+cells and the 20 macros (8,426.9 um2) against the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Standard cells
+     - Standard-cell area
+     - Utilization
+   * - synthesized
+     - 51,069
+     - 6,568.6 um2
+     - 52.2%
+   * - scan-inserted (scan flops swapped in)
+     - 51,069
+     - 6,962.5 um2
+     - 53.5%
+   * - placed (port buffers and placement repair)
+     - 52,870
+     - 7,144.0 um2
+     - 54.2%
+
+The outline is set from 52% utilization of the synthesized cells and the
+macros, which gives 28,837 um2 of core. At 2:1, with the height rounded to
+whole row pairs and the width to the site and M5 pitch, the core is
+239.76 x 119.88 um (28,742 um2, 52.2%). The die adds a 2.16 um margin on
+every side and is 244.08 x 124.20 um. This outline is fixed in the flow
+(``FLOW_CORE_SIZE``), and the floorplan check fails on any other core, so
+it can be taken as the block's die-area target.
+
+The floorplan check, which counts the tap cells too, reads 54.7% after
+placement. Scan, the clock tree and repair add about 4 points of
+utilization in all. Run r05 routed the same outline at 56% without overflow, so the
+outline is not grown for them.
+

@@ -85,6 +85,11 @@ def check_utilization(block, core, dbu):
     aspect = core.dx() / core.dy()
     if abs(aspect - 2.0) > 0.02:
         problems.append(f"the core is {aspect:.3f}:1, not 2:1")
+    frozen = os.environ.get("FLOW_CORE_SIZE", "").split()
+    if frozen:
+        width, height = (round(float(size) * dbu) for size in frozen)
+        if (core.dx(), core.dy()) != (width, height):
+            problems.append(f"the core is not the frozen outline of {frozen[0]} x {frozen[1]} um")
     check("utilization and outline", problems)
 
 

@@ -57,7 +57,9 @@ export FLOW_TIELO := TIELOx1_ASAP7_75t_L L
 # Floorplan
 export FLOW_CORE_UTILIZATION ?= 0.52
 export FLOW_ASPECT := 2
-export FLOW_CORE_SIZE ?=
+
+# Outline fixed at RTL freeze: 52% of the synthesized cells and macros
+export FLOW_CORE_SIZE ?= 239.760 119.880
 export FLOW_CHANNEL_UM := 10
 export FLOW_MACRO_HALO_UM := 1.08
 export FLOW_TAP_DISTANCE_UM := 25
