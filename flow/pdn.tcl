@@ -15,10 +15,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# The mesh joins the M5 straps where M8 crosses them. M6 and M8 run the same
-# way and cannot be joined, and a stack from M6 to M9 stops pdngen's channel
-# repair. The M8 straps lie in the gaps between M6 pairs, so that no stack
-# lands on an M6 strap of the other net.
+# M7 straps carry the M8 straps down to M6. A stack from M5 straight to M8
+# would leave M6 pads as tall as the M8 strap, over M6's maximum width of
+# 0.64 um. The straps are 0.544 um wide, because at 0.288 the static drop
+# at the east SRAMs rose to 3.5%. The pairs sit between the M5 pairs, and
+# the offset puts the last one over the east SRAM column.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 7.9
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 21.6 -offset 4.0 -extend_to_boundary
 
@@ -26,8 +28,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Default via arrays from V6 up break the cut spacing rules, so they take a wider cut pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+# Widen the cut pitch from V6 up, because the default arrays break the cut spacing rules
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM supply pins are M4 bars, joined by the M5 straps that cross them
