@@ -20,7 +20,7 @@ export FLOW_GDS := $(foreach tag,$(FLOW_VT_TAG),$(FLOW_PLATFORM)/gds/asap7sc7p5t
 
 FLOW_BACKEND_VARS := $(FLOW_KIT_VARS) FLOW_SDC FLOW_SIGNAL_LAYERS FLOW_CLOCK_LAYERS FLOW_BACKEND_THREADS FLOW_CLOCK_RC_LAYER
 
-.PHONY: flow-cts flow-global-route flow-detail-route flow-final flow-gds flow-route-image flow-backend
+.PHONY: flow-cts flow-global-route flow-detail-route flow-eco flow-final flow-gds flow-route-image flow-backend
 
 flow-backend: flow-gds flow-route-image
 
@@ -39,8 +39,13 @@ flow-detail-route: flow-global-route
 	  --vars $(FLOW_BACKEND_VARS) FLOW_ROUTE_ITERATIONS \
 	  --outputs 5_2_route.odb -- $(FLOW_OPENROAD) flow/detail_route.tcl
 
-flow-final: flow-detail-route
-	$(FLOW_STAGE) 6_final --after 5_2_route --inputs flow/final.tcl flow/corners.tcl flow/load.tcl $(FLOW_SDC) \
+flow-eco: flow-detail-route
+	$(FLOW_STAGE) 5_3_eco --after 5_2_route --inputs flow/eco.tcl flow/corners.tcl flow/load.tcl $(FLOW_SDC) \
+	  --vars $(FLOW_BACKEND_VARS) FLOW_ROUTE_ITERATIONS \
+	  --outputs 5_3_eco.odb -- $(FLOW_OPENROAD) flow/eco.tcl
+
+flow-final: flow-eco
+	$(FLOW_STAGE) 6_final --after 5_3_eco --inputs flow/final.tcl flow/corners.tcl flow/load.tcl $(FLOW_SDC) \
 	  --vars $(FLOW_BACKEND_VARS) FLOW_FILL_CELLS \
 	  --outputs 6_final.odb 6_final.def 6_final.v -- $(FLOW_OPENROAD) flow/final.tcl
 

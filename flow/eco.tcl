@@ -1,0 +1,205 @@
+# Timing ECO on the routed block
+source flow/corners.tcl
+suppress_message STA 1111
+read_stage 5_2_route
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_backend_rc
+set block [ord::get_db_block]
+remove_fillers
+
+# Extract a written database in a separate session, and read its
+# parasitics at both corners as the final stage does. Extraction rewrites
+# the wires it reads and drops the router's patches, after which the
+# router finds violations all over the block.
+proc read_extracted {odb} {
+  set script $::flow_dir/5_3_eco_extract.tcl
+  set file [open $script w]
+  puts $file "read_db $odb"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules"
+  puts $file "write_spef $::flow_dir/5_3_eco.spef"
+  close $file
+  exec openroad -no_init -no_splash -exit $script >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::flow_dir/5_3_eco.spef
+  }
+}
+
+# Count the setup, hold and slew misses
+proc count_misses {} {
+  set misses 0
+  if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
+    incr misses
+  }
+  foreach corner {slow fast} {
+    if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0} {
+      incr misses
+    }
+  }
+  set slews [sta::max_slew_violation_count]
+  puts "max slew violations $slews"
+  return [expr {$misses + $slews}]
+}
+
+# Key each net by its pins' cells, footprints and places. A change of
+# threshold voltage keeps the footprint, so its wires can stay.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(SL|L|R)$} [$master getName] {}
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [footprint [$inst getMaster]] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  lsort $pins
+}
+
+proc routed_nets {} {
+  lmap net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set net
+  }
+}
+
+# Give each hold endpoint that repair left one more hold buffer, where
+# setup has room for it
+proc mend_hold {} {
+  set mended 0
+  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    set pin [$path pin]
+    set setup [sta::time_sta_ui [get_property $pin slack_max]]
+    if {$setup < 100} {
+      puts "hold endpoint [get_full_name $pin] left, setup slack $setup ps"
+      continue
+    }
+    incr mended
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+      -buffer_name hold_eco_$::round\_$mended -net_name hold_eco_net_$::round\_$mended
+  }
+  puts "mended $mended hold endpoints"
+}
+
+# Route again, destroying the wires of any net whose pin has no access
+# point. The router stops on such pins (DRT-1231) even on nets that no
+# edit touched.
+proc run_router {} {
+  detailed_route \
+    -output_drc $::reports/eco_drc.rpt \
+    -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) \
+    -verbose 1
+}
+
+proc route_changed {} {
+  global reports
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    file delete $reports/eco_drc.rpt $reports/eco_route.log
+    if {![catch {tee -file $reports/eco_route.log run_router} message]} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [exec cat $reports/eco_route.log]]
+    if {![llength $pins]} {
+      error "detailed route failed: $message"
+    }
+    foreach {match pin} $pins {
+      set iterm [[ord::get_db_block] findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "detailed route finds no access point at $pin, outside any cell"
+      }
+      set net [$iterm getNet]
+      puts "no access point at $pin, rerouting [$net getName]"
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  error "detailed route still finds pins without access points after three attempts"
+}
+
+read_extracted $flow_dir/5_2_route.odb
+file delete $reports/eco_slack.txt
+report_slack $reports/eco_slack.txt "routed, before the ECO"
+
+# Repair hold to a 12 ps margin. Detailed routing took 14 ps from the
+# hold repaired at global route in the first routed run.
+set setup_margin 5
+set hold_margin 12
+for {set round 1} {$round <= 2 && [count_misses]} {incr round} {
+  puts "ECO round $round"
+  set signatures [dict create]
+  foreach net [routed_nets] {
+    dict set signatures [$net getName] [net_pins $net]
+  }
+  set footprints [dict create]
+  foreach inst [$block getInsts] {
+    dict set footprints [$inst getName] [footprint [$inst getMaster]]
+  }
+
+  # Repair slew, setup and hold
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  mend_hold
+  report_slack $reports/eco_slack.txt "round $round, repaired"
+
+  # Legalize only the new and resized cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $footprints $name] && [dict get $footprints $name] eq [footprint [$inst getMaster]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  check_placement -verbose
+
+  # Reroute the nets whose pins changed or moved
+  set changed 0
+  foreach net [routed_nets] {
+    set name [$net getName]
+    if {[$net getWire] eq "NULL"} continue
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_pins $net]} {
+      odb::dbWire_destroy [$net getWire]
+      incr changed
+    }
+  }
+  puts "round $round: [llength $locked] cells held, wires of $changed nets destroyed"
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+  route_changed
+
+  # Stop on any router violation
+  set violations 0
+  if {[file exists $reports/eco_drc.rpt]} {
+    set violations [llength [regexp -all -inline {violation type:} [exec cat $reports/eco_drc.rpt]]]
+  }
+  puts "router violations $violations"
+  if {$violations} {
+    error "ECO round $round left $violations router violations, listed in $reports/eco_drc.rpt"
+  }
+
+  write_stage 5_3_eco
+  read_extracted $flow_dir/5_3_eco.odb
+  report_slack $reports/eco_slack.txt "round $round, routed"
+}
+
+# Check the result
+set misses [count_misses]
+if {$misses} {
+  puts "the ECO leaves timing or slew misses, reported in $reports/eco_slack.txt"
+}
+report_cells $reports/eco_slack.txt hold
+check_antennas -report_file $reports/eco_antennas.txt
+report_wire_length -detailed_route -summary
+check_supplies
+check_constrained
+report_design_area
+
+write_stage 5_3_eco
