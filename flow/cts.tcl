@@ -1,88 +1,215 @@
 # Clock tree
 source flow/corners.tcl
+source flow/clock_tree.tcl
 suppress_message STA 1111
 read_stage 3_3_place
 read_constraints $::env(FLOW_SDC)
 set_backend_rc
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# Take the SRAM clock pins off the net, so that the tree builder puts
-# them on no macro tree of their own. They are hung on the register tree
-# below, once it is built.
+# Sort the clock port's loads
+set register_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set register_clock_pins [sta::sta_to_db_pin $pin] 1
+}
+set clock_net [[$block findBTerm clk] getNet]
+set free_flops {}
+set gates {}
 set sram_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set iterm [$inst findITerm clk]
-  lappend sram_pins $iterm
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend sram_pins $iterm
+  } elseif {[string match ICG* [$master getName]]} {
+    lappend gates $inst
+  } elseif {[dict exists $register_clock_pins $iterm]} {
+    lappend free_flops [list $iterm {*}[iterm_location $iterm]]
+  } else {
+    error "clk reaches [$inst getName]/[[$iterm getMTerm] getName] ([$master getName]), which is neither register, clock gate nor SRAM"
+  }
   $iterm disconnect
 }
-puts "took [llength $sram_pins] SRAM clock pins off the tree"
+puts "clk drives [llength $free_flops] flops, [llength $gates] clock gates and [llength $sram_pins] SRAMs"
 
-# Build the tree
-estimate_parasitics -placement
-clock_tree_synthesis \
-  -root_buf $::env(FLOW_CLOCK_ROOT_BUFFER) \
-  -buf_list $::env(FLOW_CLOCK_BUFFERS) \
-  -sink_clustering_enable \
-  -balance_levels \
-  -apply_ndr none \
-  -repair_clock_nets
-
-# Walk up a clock net through buffers, and return 1 where it reaches the
-# clock port without passing a clock gate
-proc on_free_branch {net} {
-  while {1} {
-    if {[llength [$net getBTerms]]} {
-      return 1
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set master [[$driver getInst] getMaster]
-    if {![regexp {^(BUF|INV)} [$master getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-
-# Hang each SRAM clock pin on the input net of the nearest free leaf buffer.
-# That net arrives one buffer ahead of the flops, which puts the SRAM a
-# little ahead of the mean flop arrival and eases the hold fix on its
-# inputs.
+# Split each clock gate into copies by location. Every copy keeps the
+# enable and test enable nets, so it gates exactly the same clock.
+set leaf_sinks $::env(FLOW_CLOCK_LEAF_SINKS)
+set leaf_span [expr {$::env(FLOW_CLOCK_LEAF_SPAN_UM) * $dbu}]
+set gate_master $::env(FLOW_CLOCK_GATE)
 set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]]} continue
-  set input [[$inst findITerm A] getNet]
-  if {[on_free_branch $input]} {
-    lappend leaves [list $inst $input]
+set leaf_drivers {}
+foreach gate $gates {
+  set name [$gate getName]
+  set output [$gate findITerm GCLK]
+  set gated_net [$output getNet]
+  set gated {}
+  foreach iterm [$gated_net getITerms] {
+    if {$iterm eq $output} continue
+    if {![dict exists $register_clock_pins $iterm]} {
+      error "clock gate $name drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName], which is no register clock pin"
+    }
+    lappend gated [list $iterm {*}[iterm_location $iterm]]
   }
+  if {![llength $gated]} {
+    error "clock gate $name drives no register"
+  }
+  set groups [split_sinks $gated $leaf_sinks $leaf_span]
+  set enable [[$gate findITerm ENA] getNet]
+  set test_enable [[$gate findITerm SE] getNet]
+  set copy 0
+  foreach group $groups {
+    lassign [centroid $group] x y
+    if {$copy == 0} {
+      $gate swapMaster [[ord::get_db] findMaster $gate_master]
+      lassign [off_macros $x $y] x y
+      set master [$gate getMaster]
+      $gate setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+      set inst $gate
+    } else {
+      set inst [place_cell $gate_master ${name}_copy$copy $x $y]
+      [$inst findITerm ENA] connect $enable
+      [$inst findITerm SE] connect $test_enable
+      set net [clock_net [$gated_net getName]_copy$copy]
+      [$inst findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    lappend leaves [list [$inst findITerm CLK] $x $y [cluster_reach $x $y $group]]
+    lappend leaf_drivers $inst
+    incr copy
+  }
+  puts [format "%-40s %5d registers on %2d copies of %s" $name [llength $gated] $copy $gate_master]
 }
-if {![llength $leaves]} {
-  error "no leaf buffer of the tree reaches the clock port ungated"
+
+# Drive the free registers by leaf buffers
+set groups [split_sinks $free_flops $leaf_sinks $leaf_span]
+set index 0
+foreach group $groups {
+  lassign [centroid $group] x y
+  set inst [place_cell $::env(FLOW_CLOCK_LEAF_BUFFER) clkleaf_$index $x $y]
+  set net [clock_net clknet_leaf_$index]
+  [$inst findITerm Y] connect $net
+  foreach sink $group {
+    [lindex $sink 0] connect $net
+  }
+  lappend leaves [list [$inst findITerm A] $x $y [cluster_reach $x $y $group]]
+  lappend leaf_drivers $inst
+  incr index
 }
+puts "[llength $free_flops] free registers on $index leaf buffers of $::env(FLOW_CLOCK_LEAF_BUFFER)"
+
+# Put the SRAM clock pins among the leaves. The tree gives each its own
+# buffer above the taps, so that the SRAM leads the registers, which eases
+# the hold fix at every SRAM input.
 foreach iterm $sram_pins {
-  set pin_box [$iterm getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  set best_distance 1e18
-  foreach leaf $leaves {
-    lassign [[lindex $leaf 0] getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best [lindex $leaf 1]
+  lappend leaves [list $iterm {*}[iterm_location $iterm] 0.0]
+}
+
+# Build the tree above the leaves. An inverting tree needs an even number
+# of stages above the leaves, that is an odd depth below the root.
+set depth [expr {int(round(log(double([llength $leaves]) / $::env(FLOW_CLOCK_TAP_FANOUT)) / log(2)))}]
+set inverting [regexp {^(INV|CKINV)} $::env(FLOW_CLOCK_BUFFERS)]
+if {$inverting != [regexp {^(INV|CKINV)} $::env(FLOW_CLOCK_ROOT_BUFFER)]} {
+  error "the root and tree cells must both invert or both buffer"
+}
+if {$inverting && $depth % 2 == 0} {
+  set fanout [expr {double([llength $leaves]) / (1 << $depth)}]
+  incr depth [expr {$fanout > $::env(FLOW_CLOCK_TAP_FANOUT) ? 1 : -1}]
+}
+if {$inverting && $::env(FLOW_CLOCK_SRAM_LEVELS) % 2} {
+  error "an inverting tree hangs the SRAM buffers an even number of levels above the taps"
+}
+if {$depth <= $::env(FLOW_CLOCK_SRAM_LEVELS)} {
+  error "the tree has $depth levels, too few to hang the SRAMs $::env(FLOW_CLOCK_SRAM_LEVELS) levels above the taps"
+}
+if {[regexp {^(INV|CKINV)} $::env(FLOW_CLOCK_TRUNK_BUFFER)]} {
+  error "the trunk cell $::env(FLOW_CLOCK_TRUNK_BUFFER) must not invert"
+}
+set ::clock_taps {}
+set root [build_tree $leaves $depth ""]
+lassign $root root_input root_x root_y root_reach
+
+# Drive the trunk to the root from a buffer at the clock pin, so that the
+# root's input slew does not depend on the pin's outside driver
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set trunk_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - $dbu)}]
+set trunk_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - $dbu)}]
+set trunk [place_cell $::env(FLOW_CLOCK_TRUNK_BUFFER) clktrunk $trunk_x $trunk_y]
+[$trunk findITerm A] connect $clock_net
+set trunk_net [clock_net clknet_trunk]
+[$trunk findITerm Y] connect $trunk_net
+$root_input connect $trunk_net
+puts [format "%d leaves under %d taps, %d levels, root at %.1f %.1f um" [llength $leaves] [expr {1 << $depth}] $depth \
+  [expr {$root_x / $dbu}] [expr {$root_y / $dbu}]]
+
+# Legalize the tree
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Balance the last two stages by size, one step a round. Each leaf driver
+# is sized towards the median register arrival at the slow corner, each
+# tap towards the median arrival at its leaves, and a tap that drives an
+# SRAM towards the SRAM lead ahead of the registers. A cell whose load
+# pins are over the slew limit is made larger whatever its arrival, and
+# one near the limit is never made smaller.
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set ladders [list $::env(FLOW_CLOCK_LEAF_SIZES) $::env(FLOW_CLOCK_GATE_SIZES) $::env(FLOW_CLOCK_TAP_SIZES)]
+set tolerance $::env(FLOW_CLOCK_SIZE_TOLERANCE_PS)
+set slew_limit $::env(FLOW_CLOCK_SLEW_PS)
+for {set round 1} {$round <= $::env(FLOW_CLOCK_SIZE_ROUNDS)} {incr round} {
+  estimate_parasitics -placement
+  set leaf_arrivals [lmap inst $leaf_drivers {mean_arrival [load_pins $inst]}]
+  set leaf_target [median $leaf_arrivals]
+  set plain_taps {}
+  set tap_arrivals {}
+  set sram_arrivals {}
+  foreach tap $::clock_taps {
+    set srams [load_pins $tap fakeram*]
+    if {[llength $srams]} {
+      lappend sram_arrivals [list $tap [mean_arrival $srams]]
+    } else {
+      lappend plain_taps $tap
+      lappend tap_arrivals [mean_arrival [load_pins $tap]]
     }
   }
-  $iterm connect $best
-  puts [format "%s/clk on %s, %.1f um away" [[$iterm getInst] getName] [$best getName] \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  set tap_target [median $tap_arrivals]
+  set sram_target [expr {$leaf_target - $::env(FLOW_CLOCK_SRAM_LEAD_PS)}]
+  set moves [concat \
+    [lmap inst $leaf_drivers arrival $leaf_arrivals {list $inst $arrival $leaf_target}] \
+    [lmap inst $plain_taps arrival $tap_arrivals {list $inst $arrival $tap_target}] \
+    [lmap sram $sram_arrivals {list {*}$sram $sram_target}]]
+  set changed 0
+  foreach move $moves {
+    lassign $move inst arrival target
+    set step [expr {$arrival < $target - $tolerance ? -1 : $arrival > $target + $tolerance ? 1 : 0}]
+    set slew [max_slew [load_pins $inst]]
+    if {$slew > $slew_limit} {
+      set step 1
+    } elseif {$step < 0 && 1.5 * $slew > $slew_limit} {
+      set step 0
+    }
+    if {$step && [step_size $inst $ladders $step]} {
+      incr changed
+    }
+  }
+  puts [format "sizing round %d: leaves %.1f to %.1f ps around %.1f, taps %.1f to %.1f, SRAMs %.1f to %.1f, %d resized" $round \
+    [tcl::mathfunc::min {*}$leaf_arrivals] [tcl::mathfunc::max {*}$leaf_arrivals] $leaf_target \
+    [tcl::mathfunc::min {*}$tap_arrivals] [tcl::mathfunc::max {*}$tap_arrivals] \
+    [tcl::mathfunc::min {*}[lmap sram $sram_arrivals {lindex $sram 1}]] \
+    [tcl::mathfunc::max {*}[lmap sram $sram_arrivals {lindex $sram 1}]] $changed]
+  if {!$changed} break
 }
+detailed_placement
 
 # Put the port budgets on the tree
-set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_clock_arrival $reports/cts_clock.txt
