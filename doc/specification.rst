@@ -692,6 +692,18 @@ a separate macro tree. They are scheduled about 30 ps ahead of the mean
 flop arrival, inside the skew window, to reduce the hold fix that every
 SRAM input needs.
 
+As built (commit f64c8e8), the flow splits each of the 40 clock gates of
+the RTL into copies by location, each with the same enable and test
+enable, so that every gate drives at most 24 registers within 30 um. The
+free registers get leaf buffers alike, and each SRAM clock pin gets a
+buffer of its own two levels above the leaves. Above the leaves a binary
+inverter tree of seven levels rises to a buffer at the clock pin, with each
+merge point placed where the wire reach of its two branches is equal. The
+leaf drivers and the stage above them are then sized in rounds towards the
+median arrival, under a 55 ps slew limit. Clock nets route on M4 to M7 and
+are estimated on M5. The trunk has no non-default rule and is not held to
+M6 and M7.
+
 .. list-table::
    :header-rows: 1
 

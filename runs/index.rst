@@ -62,3 +62,39 @@ hold, overflow and DRC are given only where the run reached that stage.
      - 0
      - 107 (M6.W.2)
      - 7,524
+   * - `r06 <r06_synthesis_names.rst>`_
+     - 776def5
+     - synthesis and RTL proof, then detailed placement
+     - -48.0
+     - -0.172
+     - not run
+     - not run
+     - not run
+     - 7,144
+   * - `r07 <r07_power_grid.rst>`_
+     - 776def5
+     - power grid alone (DRC), grid on r05's routed block (IR)
+     - -13.1 at global route
+     - not recorded
+     - -3.7 at global route
+     - 0
+     - 0 on the grid alone
+     - not changed
+   * - `r08 <r08_eco_on_r05.rst>`_
+     - 776def5
+     - ECO stage on r05's routed block, sign-off timing
+     - +6.2
+     - 0
+     - +8.1
+     - not run
+     - not run
+     - 7,623
+   * - `r09 <r09_clock_tree.rst>`_
+     - 776def5
+     - own clock tree on r05's placement, routed, ECO stage
+     - +7.9
+     - 0
+     - +11.6
+     - 0
+     - not run
+     - not recorded
