@@ -43,8 +43,8 @@ flow-ci: flow-timing flow-check flow-check-fails early
 
 # Build to GDS and run the whole sign-off
 signoff: flow-backend
-	$(SIGNOFF) run $(CONFIG) -j 8 --out build/signoff/full
-	$(MAKE) -k checks checks-fails
+	$(SIGNOFF) run $(CONFIG) -j 8 --out build/signoff/full; status=$$?; \
+	  $(MAKE) -k checks checks-fails || status=1; exit $$status
 
 clean:
 	rm -rf build/*

@@ -1,5 +1,6 @@
 # Simulation models for RTL and netlists
 
+import gzip
 import json
 import os
 import re
@@ -46,6 +47,24 @@ def main():
             handle.write(f"module {name};\nendmodule\n")
     print(f"wrote {len(physical)} empty modules for tap, filler and decap cells")
 
+    # Give every clock gate of the kit the latch-and-AND model, since the
+    # flow resizes the gates of the RTL
+    gates = set()
+    for lib in libs:
+        with (gzip.open(lib, "rt") if lib.endswith(".gz") else open(lib)) as handle:
+            gates.update(re.findall(r"^\s*cell\s*\(\s*\"?(ICG\w+?)\"?\s*\)", handle.read(), re.M))
+    if not gates:
+        sys.exit("FAIL no clock gate cell in the Liberty files")
+    with open(os.path.join(here, "icg_model.v")) as handle:
+        template = handle.read()
+    if "module ICGx1_ASAP7_75t_R " not in template:
+        sys.exit("FAIL icg_model.v does not define ICGx1_ASAP7_75t_R")
+    icg = os.path.join(out, "icg.v")
+    with open(icg, "w") as handle:
+        for name in sorted(gates):
+            handle.write(template.replace("module ICGx1_ASAP7_75t_R ", f"module {name} "))
+    print(f"wrote {len(gates)} clock gate models to {icg}")
+
     # Copy the kit's SRAM models without their specify blocks, whose
     # edge-sensitive full paths Icarus cannot parse
     with open("design.json") as handle:
@@ -74,7 +93,7 @@ def main():
         if not os.path.isfile(path):
             sys.exit(f"FAIL no kit model {path}")
     lists = {
-        "netlist.f": [cells, empty, os.path.join(here, "icg_model.v")] + sram_models,
+        "netlist.f": [cells, empty, icg] + sram_models,
         "rtl.f": kit + sram_models,
     }
     for name, files in lists.items():
