@@ -851,7 +851,8 @@ Placement results
 Run r03 placed the ``TAPS`` = 2 design (RTL commit 0cd139f) with scan
 flops stitched into 8 chains, ideal clocks, OCV derates and uncertainty.
 Run r05 then built the clock tree and routed the block; its clock
-figures are added below and miss the insertion and skew limits.
+figures are added below and miss the insertion and skew limits. Run r10
+built the own tree of section `Clocking`_ and meets both.
 
 .. list-table::
    :header-rows: 1
@@ -868,12 +869,16 @@ figures are added below and miss the insertion and skew limits.
      - 8, of 675 and 676 flops
    * - wire stage between L9 and L0
      - not needed at placement
-   * - insertion delay, slow / fast corner (run r05)
+   * - insertion delay, slow / fast corner (run r05, stock tree)
      - 385.8 / 255.8 ps against 350 ps
-   * - skew across flops and SRAM clock pins (run r05)
+   * - skew across flops and SRAM clock pins (run r05, stock tree)
      - 86.4 / 63.0 ps against 80 ps
-   * - hold-buffer area (run r05)
-     - 2.34% of standard-cell area
+   * - insertion delay, slow / fast corner (run r10, own tree)
+     - 246.6 / 168.9 ps against 350 ps
+   * - skew across flops and SRAM clock pins (run r10, own tree)
+     - 52.5 / 31.9 ps against 80 ps
+   * - hold-buffer area (run r10, without the ECO stage)
+     - 1.41% of standard-cell area
 
 RTL freeze
 ----------

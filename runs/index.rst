@@ -98,3 +98,12 @@ hold, overflow and DRC are given only where the run reached that stage.
      - 0
      - not run
      - not recorded
+   * - `r10 <r10_route_signoff.rst>`_
+     - 776def5
+     - routed, GDS and whole sign-off without the ECO stage, which stopped
+     - -4.2
+     - -0.025
+     - -5.2
+     - 0
+     - 1 (V1.S.2)
+     - 7,391
