@@ -75,7 +75,8 @@ alone would not show two flops that have changed places.
 Cell models come from the Liberty files that the flow maps to, read by
 Yosys. Liberty gives no function for the clock gate, so
 ``checks/icg_model.v`` models ``ICGx1_ASAP7_75t_R`` as a latch and an
-AND. The SRAM models are the kit's, copied without their specify blocks,
+AND, and every other ICG cell of the Liberty files gets a copy of that
+model, because the clock-tree stage resizes and copies the gates. The SRAM models are the kit's, copied without their specify blocks,
 which Icarus cannot parse. The simulation has no delays.
 
 The faulty inputs are the placed netlist with the ``SI`` pin of one flop
