@@ -121,10 +121,13 @@ read_extracted $flow_dir/5_2_route.odb
 file delete $reports/eco_slack.txt
 report_slack $reports/eco_slack.txt "routed, before the ECO"
 
-# Repair hold to a 12 ps margin. Detailed routing took 14 ps from the
-# hold repaired at global route in the first routed run.
+# Repair hold to a 4 ps margin. This extraction read the same fast-corner
+# hold as sign-off in run r10 (-5.2 ps), so the margin only covers the
+# coupling of the rerouted nets. In r10 a 12 ps margin took 1,360 hold
+# buffers (1,341 endpoints lay under 12 ps, 80 under 4 ps), and the router
+# then stopped on pins without access points among them.
 set setup_margin 5
-set hold_margin 12
+set hold_margin 4
 for {set round 1} {$round <= 2 && [count_misses]} {incr round} {
   puts "ECO round $round"
   set signatures [dict create]
