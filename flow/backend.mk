@@ -34,7 +34,7 @@ export FLOW_GDS := $(foreach tag,$(FLOW_VT_TAG),$(FLOW_PLATFORM)/gds/asap7sc7p5t
 
 FLOW_BACKEND_VARS := $(FLOW_KIT_VARS) FLOW_SDC FLOW_SIGNAL_LAYERS FLOW_CLOCK_LAYERS FLOW_BACKEND_THREADS FLOW_CLOCK_RC_LAYER
 
-.PHONY: flow-cts flow-global-route flow-detail-route flow-eco flow-final flow-gds flow-route-image flow-backend
+.PHONY: flow-cts flow-global-route flow-detail-route flow-eco flow-cuts flow-final flow-gds flow-route-image flow-backend
 
 flow-backend: flow-gds flow-route-image
 
@@ -61,8 +61,13 @@ flow-eco: flow-detail-route
 	  --vars $(FLOW_BACKEND_VARS) FLOW_ROUTE_ITERATIONS \
 	  --outputs 5_3_eco.odb -- $(FLOW_OPENROAD) flow/eco.tcl
 
-flow-final: flow-eco
-	$(FLOW_STAGE) 6_final --after 5_3_eco --inputs flow/final.tcl flow/corners.tcl flow/load.tcl $(FLOW_SDC) \
+flow-cuts: flow-eco
+	$(FLOW_STAGE) 5_4_cuts --after 5_3_eco --inputs flow/cuts.tcl flow/corners.tcl flow/load.tcl \
+	  --vars $(FLOW_BACKEND_VARS) FLOW_ROUTE_ITERATIONS \
+	  --outputs 5_4_cuts.odb -- $(FLOW_OPENROAD) flow/cuts.tcl
+
+flow-final: flow-cuts
+	$(FLOW_STAGE) 6_final --after 5_4_cuts --inputs flow/final.tcl flow/corners.tcl flow/load.tcl $(FLOW_SDC) \
 	  --vars $(FLOW_BACKEND_VARS) FLOW_FILL_CELLS \
 	  --outputs 6_final.odb 6_final.def 6_final.v -- $(FLOW_OPENROAD) flow/final.tcl
 

@@ -1,7 +1,7 @@
 # Fill and final views
 source flow/corners.tcl
 suppress_message STA 1111
-read_stage 5_3_eco
+read_stage 5_4_cuts
 
 # Fill every row. Plain fillers only, because decap cells placed after
 # routing can break the spacing to the wires.
