@@ -662,6 +662,13 @@ Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6
 straps, and an M8 and M9 mesh whose M9 straps are the supply pins of the
 block. The static IR drop limit is 3% per rail.
 
+After detailed routing the flow repairs setup, hold (to a 4 ps margin on
+extracted parasitics) and slew in one ECO round, and then keeps every
+router V1 cut at least 23 nm corner to corner from the V1 cuts inside the
+cells. That rule (V1.S.2) is in the DRC deck but not in the technology
+LEF, so the router does not see it; the flow moves each such via by a
+temporary obstruction and a reroute of its net.
+
 Clocking
 --------
 
