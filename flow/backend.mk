@@ -34,9 +34,15 @@ export FLOW_GDS := $(foreach tag,$(FLOW_VT_TAG),$(FLOW_PLATFORM)/gds/asap7sc7p5t
 
 FLOW_BACKEND_VARS := $(FLOW_KIT_VARS) FLOW_SDC FLOW_SIGNAL_LAYERS FLOW_CLOCK_LAYERS FLOW_BACKEND_THREADS FLOW_CLOCK_RC_LAYER
 
-.PHONY: flow-cts flow-global-route flow-detail-route flow-eco flow-cuts flow-final flow-gds flow-route-image flow-backend
+.PHONY: flow-klayout flow-cts flow-global-route flow-detail-route flow-eco flow-cuts flow-final flow-gds flow-route-image flow-backend
 
-flow-backend: flow-gds flow-route-image
+flow-backend: flow-klayout flow-gds flow-route-image
+
+# The GDS and the pictures need a Python with the klayout module. Check it
+# before the long stages rather than after them.
+flow-klayout:
+	@test -n "$(FLOW_KLAYOUT_PYTHON)" || { echo "set PYTHON_EXE or FLOW_KLAYOUT_PYTHON to a Python with the klayout module"; exit 1; }
+	$(FLOW_KLAYOUT_PYTHON) -c "import klayout.db"
 
 flow-cts: flow-detail-place
 	$(FLOW_STAGE) 4_1_cts --after 3_3_place --inputs flow/cts.tcl flow/clock_tree.tcl flow/corners.tcl flow/load.tcl $(FLOW_SDC) \
