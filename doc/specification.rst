@@ -884,8 +884,8 @@ built the own tree of section `Clocking`_ and meets both.
      - 246.6 / 168.9 ps against 350 ps
    * - skew across flops and SRAM clock pins (run r10, own tree)
      - 52.5 / 31.9 ps against 80 ps
-   * - hold-buffer area (run r10, without the ECO stage)
-     - 1.41% of standard-cell area
+   * - hold-buffer area (run r13, with the ECO stage)
+     - 1.49% of standard-cell area
 
 RTL freeze
 ----------

@@ -107,3 +107,30 @@ hold, overflow and DRC are given only where the run reached that stage.
      - 0
      - 1 (V1.S.2)
      - 7,391
+   * - `r11 <r11_eco_cuts.rst>`_
+     - 776def5
+     - ECO stage at 4 ps and V1 cut stage on r10's routed block, GDS, whole sign-off
+     - +5.2
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 7,398
+   * - `r12 <r13_clean_signoff.rst>`_
+     - 776def5
+     - clean checkout; stopped at the GDS stage (no klayout Python in the run's environment), then resumed
+     - +5.2
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 7,398
+   * - `r13 <r13_clean_signoff.rst>`_
+     - 776def5
+     - clean checkout, one ``make signoff`` to GDS and whole sign-off
+     - +5.8
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 7,398

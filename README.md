@@ -2,9 +2,9 @@
 
 Gingham-EQ is the widely linear dual-polarization equalizer with joint carrier-frequency recovery of a coherent inter-satellite optical modem. It takes one DP-16QAM symbol per clock at 1.0 GHz (two T/2 samples of the rails XI, XQ, YI and YQ), removes the carrier phase with a second-order decision-directed loop, filters the derotated samples with a real 4x4 matrix per tap position (`TAPS` = 2), and returns soft symbols. A time-shared updater adapts the taps by block LMS from samples and errors held in 20 SRAM macros. The block is built flat in ASAP7 with the top module `gingham_eq`.
 
-![Routed block, run r10](runs/r10_route.png)
+![Routed block, run r13](runs/r13_route.png)
 
-The design is **not signed off**. The RTL is frozen at commit 776def5, with the outline fixed at 239.76 x 119.88 um (die 244.08 x 124.20 um). The block has been taken through the clock tree, routing and GDS twice. The last whole sign-off run (run r10) ended in SIGNOFF FAIL on setup, hold and data slew, which the ECO stage should close but which stopped on a pin without an access point, and on one DRC marker. Every miss is listed in `signoff/pending` with its figure and cause.
+The RTL is frozen at commit 776def5, with the outline fixed at 239.76 x 119.88 um (die 244.08 x 124.20 um). One `make signoff` from a clean checkout (run r13, commit 6a54c93) builds the block to GDS and runs the whole sign-off in both modes at every corner and the own checks. On that build, with the stale pending rows removed and the figures recorded, `signoff run signoff/gingham_eq.toml` ends in **SIGNOFF PASS** (29 checks passed). What that run leaves out, and the weaknesses found, are listed under Status.
 
 ## Targets and results
 
@@ -13,20 +13,21 @@ The design is **not signed off**. The RTL is frozen at commit 776def5, with the 
 | Throughput | 1 symbol per clock | 1.0 | bench workload |
 | Tap update interval | 1024 x `TAPS` clocks | 2,048 at `TAPS` = 2 | bench workload |
 | Carrier loop latency | at most 12 cycles | 10 | bench phase_step |
-| Setup at SS, 1.0 GHz with OCV | 0 ps | -4.2 ps (17 endpoints, no ECO stage) | r10, sign-off slack |
-| Hold at FF | 0 ps | -5.2 ps (3 SRAM inputs, no ECO stage) | r10, sign-off slack |
-| Insertion delay | at most 350 ps | 246.6 ps at SS, 168.9 ps at FF | r10, own clock check |
-| Skew, flops and SRAM clock pins | at most 80 ps | 52.5 ps at SS, 31.9 ps at FF | r10, own clock check |
-| Port skew, clock slew at TT | 50 ps, 60 ps | 25.5 ps, 42.9 ps | r10, sign-off clocks |
-| Hold buffers | under 10% of cell area | 1.41% | r10, own cell check |
-| SLVT share | at most 32% of cells | 14.7% | r10, own cell check |
-| Static IR drop | at most 3% per rail | 1.43% VDD, 1.83% VSS | r10, sign-off ir |
-| DRC | no marker | 1 marker of V1.S.2 | r10, sign-off drc |
-| RTL proof | every register | passes (643 points on random runs) | r10, sign-off rtl |
-| Standard cells | about 50,000 | 51,069 synthesized, 54,807 routed | r06, r10 |
-| Line and branch coverage | 90% | 99.6% and 99.7% | r10, sign-off coverage |
+| Setup at SS, 1.0 GHz with OCV | 0 ps | +5.8 ps | r13, sign-off slack |
+| Hold at FF | 0 ps | +0.8 ps (+1.7 ps in r12) | r13, sign-off slack |
+| Data slew and capacitance | Liberty and SDC | no miss | r13, sign-off electrical |
+| Insertion delay | at most 350 ps | 246.6 ps at SS, 168.7 ps at FF | r13, own clock check |
+| Skew, flops and SRAM clock pins | at most 80 ps | 51.7 ps at SS, 31.3 ps at FF | r13, own clock check |
+| Port skew, clock slew at TT | 50 ps, 60 ps | 25.5 ps, 42.7 ps | r13, sign-off clocks |
+| Hold buffers | under 10% of cell area | 1.49% | r13, own cell check |
+| SLVT share | at most 32% of cells | 14.7% | r13, own cell check |
+| Static IR drop | at most 3% per rail | 1.43% VDD, 1.83% VSS | r13, sign-off ir |
+| DRC | no marker | none in the 65 windows drawn | r13, sign-off drc |
+| RTL proof | every register | passes (no difference in 64 random runs) | r13, sign-off rtl |
+| Standard cells | about 50,000 | 51,069 synthesized, 54,894 routed | r13 |
+| Line and branch coverage | 90% | 99.6% and 99.7% | r13, sign-off coverage |
 
-The bench figures come from every CI run; runs r01 to r10 are recorded in `runs/`. Run r10 was made from RTL commit 776def5 with the flow of commit f64c8e8, and its final stage read the routed database without the ECO stage (see its record).
+The bench figures come from every CI run; runs r01 to r13 are recorded in `runs/`. Run r13 was made from RTL commit 776def5 with the flow of commit 6a54c93.
 
 ## What you need
 
@@ -42,9 +43,9 @@ The tools are those installed on the project's machines: Yosys (with `read_slang
 | `make flow` | Runs synthesis, floorplan, pins, macros, taps, power grid, scan swap, placement, stitching and detailed placement into `build/flow/`. Each stage reruns only when the content of its inputs changes. |
 | `make flow-check` | Holds the placed database to the floorplan and scan targets. |
 | `make early` | Runs `signoff run --early` on the placed database. |
-| `make flow-backend` | Builds the clock tree, routes, runs the ECO stage, fills and writes `build/flow/6_final.odb`, the netlist and the GDS. |
+| `make flow-backend` | Builds the clock tree, routes, runs the ECO stage and the V1 cut stage, fills and writes `build/flow/6_final.odb`, the netlist and the GDS. It first checks that `PYTHON_EXE` (or `FLOW_KLAYOUT_PYTHON`) names a Python with the klayout module. |
 | `make checks` | Runs the project's own checks: scan shift, four-state reset, insertion and skew, hold-buffer and SLVT shares (`doc/checks.rst`). |
-| `make signoff` | Builds to GDS, runs the whole sign-off and the own checks. It takes about 90 minutes, and it stops today at the ECO stage (see Status). |
+| `make signoff` | Builds to GDS, runs the whole sign-off and the own checks. It took 84 minutes at 8 threads in run r13 and peaks at about 12.5 GB, in the ECO stage. |
 | `bash .ci/run` | Runs what CI runs: vectors, bench, mutants, coverage and `make flow-ci`. |
 
 `build/` may be a link to a folder elsewhere; a clean checkout builds it from nothing.
@@ -69,15 +70,17 @@ Closed:
 - The specification, the interface specification and the review table (cases R1 to R10).
 - The bit-exact, cycle-accurate model and twelve scenarios, and the full-size RTL, which passes all of them with every port compared in every cycle, on the RTL and, under gatesim, on the synthesized and final netlists.
 - `TAPS` = 2, chosen from the first synthesis count (run r01), and RTL freeze at commit 776def5 with the outline fixed (specification, section RTL freeze).
-- Synthesis that keeps every register one for one with the RTL, so that the RTL proof passes (runs r06, r10).
-- The power grid with M7 straps, clean of M6.W.2 (runs r07, r10).
-- The own clock tree with the clock gates at the leaf level, which meets insertion, skew, port skew and clock slew at every corner (runs r09, r10).
+- Synthesis that keeps every register one for one with the RTL, so that the RTL proof passes (runs r06, r13).
+- The power grid with M7 straps, clean of M6.W.2 (runs r07, r13).
+- The own clock tree with the clock gates at the leaf level, which meets insertion, skew, port skew and clock slew at every corner (runs r09, r13).
+- The ECO stage, which repairs setup, hold and slew on the routed block and reroutes only what changed (runs r08, r11, r13), and the V1 cut stage, which moves router vias off the corners of the cells' own V1 cuts (runs r11, r13).
+- One `make signoff` from a clean checkout to GDS and the whole sign-off (run r13). Its own verdict was SIGNOFF FAIL only because r10's pending rows no longer failed and one new figure was not yet recorded; with the pending file removed and the figures recorded, a plain `signoff run` on the same build ended in SIGNOFF PASS with 29 checks passed.
 - The own checks (scan shift, four-state reset, insertion, skew and slew, hold-buffer and SLVT shares), each seen to fail on a faulty input, and coverage in CI.
 
 Open:
-- The ECO stage stopped in run r10 on a pin without an access point (DRT-1231) at the scan pins of the configuration's staging registers, after three attempts. The committed flow therefore stops there, and `make signoff` from a clean checkout does not reach GDS today. A trial that routes the whole block again after the first stop left 238 router violations. On r05's and r09's routed databases the same stage cleared setup, hold and slew.
-- Run r10's sign-off, taken on the routed database without the ECO stage, misses setup (-4.2 ps), hold (-5.2 ps) and data slew (391 ps against 320 ps), and has one V1.S.2 marker, all in `signoff/pending`.
-- The tree's trunk has no non-default rule and is not held to M6 and M7, as the plan asks; the clock nets route on M4 to M7. The SRAM clock pins lead the register mean by about 16 ps, not 30 ps.
+- The DRC deck runs on 65 of the die's 325 windows in each draw. The default draw found no marker on r13's GDS, and `--seed` 2 to 4 none on r11's; the windows that no draw took have not been checked.
+- Hold at FF has 0.8 ps of slack in r13, from `scan_in[0]` to a scan input of the rotator. The ECO stage repairs to 4 ps on its own extraction (3.3 ps after its reroute), and sign-off reads 2.5 ps less. Runs r12 and r13 had equal stage inputs but first differ in the clock-tree stage's detailed placement (HPWL 334,371.7 against 334,371.8 um), so a run does not repeat exactly; r12 read 1.7 ps.
+- The tree's trunk has no non-default rule and is not held to M6 and M7, as the plan asks; the clock nets route on M4 to M7. The SRAM clock pins lead the register mean by 11.9 ps at SS, not 30 ps.
 - One mutant survives: `rst2_n` inverted in the capture unit's clock-gate enable. It shows only when the capture registers hold non-reset values while no capture is active, which the bench's zero start state does not produce.
 - The carrier loop pulls in from a zero frequency estimate only up to about 2.5 MHz of offset (measured with the model); larger offsets need an outside coarse estimate.
 - The west region is 89 um wide, against the 114 um of the first estimate, because the macro rows take the east 150.3 um.
