@@ -134,3 +134,12 @@ hold, overflow and DRC are given only where the run reached that stage.
      - 0
      - 0
      - 7,398
+   * - `r14 <r14_eco_margin6_probe.rst>`_
+     - 776def5
+     - probe on r13's routed block: ECO stage at a 6 ps hold margin, stopped with 22 router violations (not adopted)
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 22 router violations
+     - not recorded

@@ -27,7 +27,7 @@ The RTL is frozen at commit 776def5, with the outline fixed at 239.76 x 119.88 u
 | Standard cells | about 50,000 | 51,069 synthesized, 54,894 routed | r13 |
 | Line and branch coverage | 90% | 99.6% and 99.7% | r13, sign-off coverage |
 
-The bench figures come from every CI run; runs r01 to r13 are recorded in `runs/`. Run r13 was made from RTL commit 776def5 with the flow of commit 6a54c93.
+The bench figures come from every CI run; runs r01 to r14 are recorded in `runs/`. Run r13 was made from RTL commit 776def5 with the flow of commit 6a54c93.
 
 ## What you need
 
@@ -79,7 +79,7 @@ Closed:
 
 Open:
 - The DRC deck runs on 65 of the die's 325 windows in each draw. The default draw found no marker on r13's GDS, and `--seed` 2 to 4 none on r11's; the windows that no draw took have not been checked.
-- Hold at FF has 0.8 ps of slack in r13, from `scan_in[0]` to a scan input of the rotator. The ECO stage repairs to 4 ps on its own extraction (3.3 ps after its reroute), and sign-off reads 2.5 ps less. Runs r12 and r13 had equal stage inputs but first differ in the clock-tree stage's detailed placement (HPWL 334,371.7 against 334,371.8 um), so a run does not repeat exactly; r12 read 1.7 ps.
+- Hold at FF has 0.8 ps of slack in r13, from `scan_in[0]` to a scan input of the rotator. The ECO stage repairs to 4 ps on its own extraction (3.3 ps after its reroute), and sign-off reads 2.5 ps less. Runs r12 and r13 had equal stage inputs but first differ in the clock-tree stage's detailed placement (HPWL 334,371.7 against 334,371.8 um), so a run does not repeat exactly; r12 read 1.7 ps. A probe at a 6 ps margin in the ECO stage (run r14) inserted 227 hold buffers and stopped with 22 router violations, so more margin would have to come earlier, before detailed routing; that has not been tried.
 - The tree's trunk has no non-default rule and is not held to M6 and M7, as the plan asks; the clock nets route on M4 to M7. The SRAM clock pins lead the register mean by 11.9 ps at SS, not 30 ps.
 - One mutant survives: `rst2_n` inverted in the capture unit's clock-gate enable. It shows only when the capture registers hold non-reset values while no capture is active, which the bench's zero start state does not produce.
 - The carrier loop pulls in from a zero frequency estimate only up to about 2.5 MHz of offset (measured with the model); larger offsets need an outside coarse estimate.
