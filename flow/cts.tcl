@@ -141,10 +141,9 @@ lassign $root root_input root_x root_y root_reach
 
 # Drive the trunk to the root from a buffer near the clock pin, so that
 # the root's input slew does not depend on the pin's outside driver. The
-# pin sits at the center of the south edge, below an SRAM of the south
-# row, so the buffer is placed on the pin's line just north of the macro
-# and its halo. The global router takes the pin's net past the macro
-# through the pin channel to its east, not over it (run r21).
+# pin sits at the center of the south edge over an SRAM of the south row,
+# and its net runs north on M5 above the macro. The buffer is placed on
+# the pin's line where that net leaves the macro and its halo.
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set core [$block getCoreArea]
 set halo [expr {int(2.0 * $dbu)}]
