@@ -6,7 +6,15 @@ concrete case through it by hand against the requirements. Nothing was
 simulated when the cases were worked. The design takes the fix in every
 row, and the specification and the interface specification describe the
 fixed design. A row stays open until its covering test or run has passed. The
-testbench runs named below pass on the RTL under the sign-off bench check.
+testbench runs named in rows R1 to R10 pass on the RTL under the sign-off
+bench check.
+
+Rows R11 to R13 come from the review of release 1.2, the frequency load,
+in which the plan for the load was also read against the frozen design's
+interface specification and RTL. The decode, the load edge against the
+word register, the meeting rules, a reset at each edge of the packet,
+saturation and the gated clock of the new flag register were worked
+through there with no fault found.
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +157,58 @@ testbench runs named below pass on the RTL under the sign-off bench check.
        at a damping of 0.70.
      - low_bandwidth (100 kHz setting), offset_ramp
      - passed, bench
+   * - R11
+     - The bench has twelve runs (workload to reset_start), and the
+       sign-off's design check accepts at most twelve. The plan added a
+       thirteenth run for the load, so the ``gingham_eq_freq``
+       configuration fails its design check in CI and in
+       ``make signoff``.
+     - high
+     - The bench keeps its twelve runs and no case is removed. The new
+       cases extend existing runs: offset_ramp takes the acquisition
+       with a load, freeze_gains the load at the loop's update edge, the
+       load while running and a READ_OFFSET right after the load,
+       malformed_packets the rejected counts and a truncated packet, and
+       reset_traffic a reset in the packet and a load in the first cycle
+       after reset.
+     - design and bench checks of the ``gingham_eq_freq`` configuration
+       in CI
+     - open
+   * - R12
+     - Release 1.1's worst hold path at FF is a direct QN to SI scan
+       link at +4.0 ps (30.4 ps clock to QN, 4.8 ps hold, 8 ps
+       uncertainty, 12.2 ps reconvergence credit), which holds only while
+       capture lags launch by about 30 ps. The new flop is on the
+       configuration unit's gated clock, and a chain neighbour on another
+       leaf can lag by up to the 33.7 ps skew at FF, which gives about
+       -2 ps. The plan went from placement to routing, fill and
+       extraction with no timing step, and 33 new long nets add coupling
+       beside paths at the 5 ps setup margin.
+     - medium
+     - After the ECO's detailed route, both corners are timed on
+       extracted parasitics, hold is repaired on the touched endpoints to
+       the frozen ECO stage's 4 ps margin with only new cells legalized,
+       and setup is checked. The new flop's chain position is chosen so
+       that its scan neighbours share its clock leaf where possible.
+       Buffers added count in the ECO's own targets.
+     - the ECO run's record (slack at SS and FF before and after, every
+       touched endpoint listed), timing checks of the
+       ``gingham_eq_freq`` configuration
+     - open
+   * - R13
+     - The technology LEF allows V1 cuts 18 nm apart, while the DRC deck
+       asks 23 nm corner to corner (V1.S.2). Run r10 had a router via
+       20.6 nm from a clock gate's own cut, which is why the frozen flow
+       runs its V1 cut stage after its ECO routing. The plan routed new
+       nets to a scan flop, a clock leaf and new muxes and went straight
+       to fill, so such a via fails a drawn DRC window or stays in the
+       GDS unseen in an undrawn one.
+     - medium
+     - The frozen V1 cut stage's search and reroute run on the ECO
+       database after its detailed route, the database is written before
+       extraction as in the final stage, and the ECO stage's retry for a
+       pin without access point is kept.
+     - the ECO run's cut-stage log (nets found and rerouted), drc check
+       of the ``gingham_eq_freq`` configuration with the further draws
+       of ``make drc-draws``
+     - open

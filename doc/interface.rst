@@ -253,6 +253,12 @@ Messages
      - none
      - Loads every active tap, discards the adaptation in progress and
        restarts capture.
+   * - 0x03
+     - WRITE_FREQ
+     - 1
+     - none
+     - Loads ``freq[41:10]`` and clears ``freq[9:0]``, see `Carrier
+       estimate`_.
    * - 0x10
      - READ_TAPS
      - 0
@@ -294,7 +300,8 @@ listed are ignored on a write and read as 0.
      - ``freeze_loop``
      - 0, 1
      - 0
-     - Holds ``freq``. ``theta`` keeps advancing by the held ``freq``.
+     - Holds ``freq`` against the loop. ``theta`` keeps advancing by
+       the held ``freq``. WRITE_FREQ still loads ``freq``.
    * - [11:8]
      - ``kp``
      - 0 to 15
@@ -341,6 +348,26 @@ units of 2^-10 of a ``theta`` unit per symbol, and it saturates. Its upper
 so a positive ``freq`` removes a carrier that turns from I towards Q. At
 1 GBd one unit of ``freq[41:10]`` is 0.233 Hz, and the range is +-500 MHz.
 Both are 0 after reset.
+
+WRITE_FREQ loads ``freq`` from its one data word, which has the layout of
+READ_OFFSET data word 1. The load clears ``freq[9:0]``, and it sends no
+response. Every 32-bit word is a legal value, so the load never
+saturates.
+
+.. list-table:: WRITE_FREQ data word
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [31:0]
+     - ``freq[41:10]``
+     - Frequency estimate in units of 0.233 Hz at 1 GBd, two's
+       complement, with the sign of ``freq``.
+
+WRITE_FREQ exists from release 1.2. Release 1.1 rejects opcode 0x03 as an
+unknown opcode, so there the packet only increments ``reject_count``.
 
 Responses
 ~~~~~~~~~
@@ -411,7 +438,7 @@ the data words. ``cfg_out_last`` is high on the final data word.
 Packet checks
 ~~~~~~~~~~~~~
 
-A packet is executed only when its opcode is one of the five above, its
+A packet is executed only when its opcode is one of the six above, its
 header count equals the request data words of that opcode, and the number
 of words after the header up to and including the word with
 ``cfg_in_last`` equals the count. Any other packet is taken in up to its
@@ -420,6 +447,11 @@ length 0. Note that a truncated packet (``last`` too early) and an
 overlong one are both rejected this way. A rejection increments
 ``reject_count`` and has no other visible effect, and a rejected read
 sends no response. The word after a ``last`` is always parsed as a header.
+
+A WRITE_FREQ packet must have a count of exactly 1 and one data word. Any
+other count, and a packet whose ``last`` comes early or late, is rejected
+like every bad packet. It increments ``reject_count`` and leaves ``freq``
+as it was.
 
 Request timing
 ~~~~~~~~~~~~~~
@@ -439,6 +471,11 @@ transfers.
        *e* + 2. A new ``freeze_taps`` acts from cycle *e* + 2, see
        `Freeze`_. A new ``mu`` is taken by the first walk that starts at
        edge *e* + 2 or later, and a walk already running keeps its own.
+   * - WRITE_FREQ
+     - ``freq`` loads at edge *e* + 1, the edge at which WRITE_CONTROL
+       loads the control register. ``theta`` advances by the loaded
+       ``freq[41:10]`` from its update at edge *e* + 2, and by the
+       previous value at edge *e* + 1.
    * - PRELOAD_TAPS
      - Data words go into a staging bank as they arrive, so the active
        taps do not change until the packet is complete. The active taps
@@ -674,7 +711,53 @@ edge *e* + 2. With continuous input the first commit follows at edge
 edge *e* + 2 on, while ``theta`` keeps advancing by the held
 ``freq[41:10]`` on every accepted symbol and the proportional correction
 stops. Clearing it restarts both corrections from the update at edge
-*e* + 2. ``freeze_loop`` and ``freeze_taps`` are independent.
+*e* + 2. ``freeze_loop`` and ``freeze_taps`` are independent. The freeze
+holds ``freq`` against the loop only, and a WRITE_FREQ loads it while the
+loop is frozen (see `Frequency load`_).
+
+Frequency load
+~~~~~~~~~~~~~~
+
+Here *e* is the edge at which the WRITE_FREQ data word transfers, so
+``freq`` loads at edge *e* + 1. The intended sequence is to set
+``freeze_loop``, load the estimate and clear ``freeze_loop``. Packets act
+in stream order, so the loop restarts from the loaded value. The earliest
+WRITE_CONTROL after the load has its data word at edge *e* + 2, and when
+it clears ``freeze_loop`` the loop runs again from its update at edge
+*e* + 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Load meets
+     - Outcome
+   * - ``freeze_loop`` set
+     - The load acts as with the loop running. ``freq`` loads at edge
+       *e* + 1 and holds the loaded value until the freeze is cleared,
+       and ``theta`` advances by it from edge *e* + 2.
+   * - A loop update at edge *e* + 1 (L9 valid, ``freeze_loop`` clear)
+     - The load wins. That symbol's integral term is dropped and
+       ``freq`` takes the loaded value. Its proportional term still
+       enters ``theta`` at edge *e* + 1.
+   * - Loop updates after the load
+     - Each adds its integral term to the loaded value from edge *e* + 2
+       on. Only these integral steps saturate.
+   * - A READ_OFFSET right after the load
+     - Its header can transfer at edge *e* + 1, and its snapshot in cycle
+       *e* + 2 holds the load. Data word 1 returns the loaded value and
+       data word 2 returns ``freq[9:0]`` as 0.
+   * - Another WRITE_FREQ
+     - Each loads in turn, and the later one remains.
+   * - A reset during the packet
+     - With *r* the first edge that samples ``rst_n`` low, a packet whose
+       data word has not transferred by edge *r* + 1 is aborted and
+       nothing loads. A load made before the units reset at edge *r* + 2
+       is cleared there, so ``freq`` is 0 after the reset in both cases.
+   * - The first cycle after a reset
+     - With *f* the first edge that samples ``rst_n`` high again, the
+       header can transfer at edge *f* + 2 and the data word at edge
+       *f* + 3, so ``freq`` loads at edge *f* + 4 at the earliest.
 
 Gains and step size
 ~~~~~~~~~~~~~~~~~~~

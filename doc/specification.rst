@@ -17,6 +17,10 @@ The parameter ``TAPS`` sets the number of T/2-spaced tap positions. It is
 configuration messages and the exact cycle of every event are given in
 the Gingham-EQ interface specification.
 
+Release 1.2 adds one configuration message, WRITE_FREQ, which loads a
+coarse estimate of the carrier offset into ``freq`` (section
+`Acquisition`_). It is made as a functional ECO (section `RTL freeze`_).
+
 Data flow
 ---------
 
@@ -38,7 +42,8 @@ In parallel the capture unit writes the derotated samples and their
 errors into one of two ping-pong blocks of 1,024 symbols, and the updater
 walks the other block one tap position at a time. The configuration unit
 on the north edge takes request packets for the loop gains, the step size,
-the freeze bits, tap preload and read-back.
+the freeze bits, tap preload and read-back, and from release 1.2 the load
+of ``freq``.
 
 Pipeline
 --------
@@ -140,6 +145,39 @@ wire stage may be added between L9 and L0 if the placement needs it,
 which gives 11. The remaining cycle is margin. No other stage of the loop
 can be pipelined further, because the loop latency sets the largest
 usable proportional gain (see `Carrier loop gains`_).
+
+Acquisition
+^^^^^^^^^^^
+
+The carrier offset can lie anywhere in +-500 MHz, and the loop pulls in
+only a small part of that range from a zero ``freq``. From release 1.2 you
+load a coarse estimate of the offset from the modem's acquisition
+firmware, so that the loop has to pull in only the error of the estimate.
+You acquire in three steps:
+
+1. Set ``freeze_loop`` with WRITE_CONTROL, keeping the other fields.
+2. Load the estimate with WRITE_FREQ.
+3. Clear ``freeze_loop`` with WRITE_CONTROL.
+
+The load acts whether the loop is frozen or not, but the freeze keeps the
+loop from moving ``freq`` while the estimate is sent. While frozen,
+``theta`` turns by the loaded estimate on every symbol, and when the
+freeze is cleared the loop starts from that value. The edge of each step
+and the outcome of a load that meets a loop update are given in the
+Gingham-EQ interface specification, section Frequency load.
+
+The estimate must be close enough for the loop to lock at the gains in
+use. At the reset gains (``kp`` = 8, ``ki`` = 10, a natural frequency of
+0.87 MHz at a damping of 0.70) and with a Doppler ramp of 200 Hz/us, the
+bit-exact model locks at offsets of +380 MHz and -340 MHz from estimate
+errors between -0.25 MHz and +2.35 MHz. The range is lopsided because the
+ramp runs away from an estimate that is too low. Your acquisition firmware
+must therefore estimate the offset to within 0.25 MHz, including any drift
+between its measurement and the load. Within that error the loop locks
+within 3,000 symbols. Without a load, the loop pulls in about 1 MHz from a
+zero estimate at the reset gains and about 2.4 MHz at ``kp`` = 11 and
+``ki`` = 15. The model test ``python3 -m model.pull_in``, run in the patched
+source copy of release 1.2 (``build/freq/src``), prints these figures.
 
 Arithmetic
 ----------
@@ -243,13 +281,25 @@ At every edge, from the values during the cycle, with
 
 * ``theta <= theta + (I0 valid ? freq_int : 0) + (apply ? pd << kp : 0)``,
   modulo 2^32
-* ``freq <= apply ? sat42(freq + (pd << ki)) : freq``, where the sum is
-  formed exactly and clamped to [-2^41, 2^41 - 1]
+* ``freq <= freq_load ? {freq_value, 10'b0} : apply ? sat42(freq + (pd << ki)) : freq``,
+  where the sum is formed exactly and clamped to [-2^41, 2^41 - 1]
 
 The integral term lands 10 bits below the unit of ``theta`` and only
 ``freq_int`` reaches ``theta``. This is the deepest single-cycle stage of
 the loop: a shift of ``pd`` by up to 31 places, a 47-bit add with
 saturation into ``freq`` and a three-input 32-bit add into ``theta``.
+
+Release 1.2 adds the load term. The configuration unit decodes WRITE_FREQ
+with a count of 1 into one new packet flag register (``packet_freq``). At
+the packet's data word it raises the load strobe ``freq_load``, decoded
+from its word register and that flag, and drives ``freq_value`` straight
+from the word register. In the phase loop the load enters on the hold
+side of the enable of ``freq``. ``freq`` takes ``freq_next`` when
+``apply`` is set and no load is present, the load value when a load is
+present, and otherwise holds. Only the select gains a term, so the
+``freq_next`` input keeps its single mux level and the deepest stage is
+not lengthened. The change is about 45 muxes and decode gates and one
+flop by estimate.
 
 Number ranges
 ~~~~~~~~~~~~~
@@ -866,6 +916,13 @@ behind the wrapper ``eq_clock_gate``, with the test enable on
    * - configuration
      - register write
 
+Release 1.2 adds one flop, ``packet_freq``, to the configuration
+registers on the configuration unit's gated clock. It is a scan flop in
+the nearest chain. Its position in the chain is chosen so that its scan
+neighbours share its clock leaf where possible, not by placement order
+alone, because a direct scan link between leaves about 30 ps apart can
+miss hold at FF.
+
 Sizes
 -----
 
@@ -976,6 +1033,11 @@ The RTL is frozen at commit 776def5. From this point an RTL change needs a
 reason from a report, a review finding or a failing test, and the reason is
 given in the commit and in the run record that follows it. The flow,
 constraints and tests may still change.
+
+Release 1.2 leaves the frozen RTL and flow as they are. Its change to the
+RTL, the model and the testbench is a patch that make applies to a copy,
+and its change to the layout is a scripted edit of the routed release 1.1
+database with its own sign-off configuration.
 
 The areas below come from run r06, which synthesized the frozen RTL with
 every register kept one for one and named after its RTL bit. Standard-cell
