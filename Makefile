@@ -35,6 +35,8 @@ include flow/backend.mk
 include flow/handoff.mk
 include checks/checks.mk
 include flow/notes.mk
+include eco/freq_load/views.mk
+include eco/freq_load/freq.mk
 
 # Hold the placed database's constraints and taps to the limits
 early: flow-detail-place
@@ -43,10 +45,19 @@ early: flow-detail-place
 # Run the flow through placement with every check that CI needs
 flow-ci: flow-timing flow-check flow-check-fails early
 
-# Build to GDS, run the whole sign-off, the own checks and the hand-off views
+# Build release 1.1 and the frequency-load ECO to GDS, and run each one's
+# sign-off, own checks and hand-off views. The two halves run side by side.
+.PHONY: signoff-base signoff-freq
 signoff: flow-backend
-	$(SIGNOFF) run $(CONFIG) -j 8 --out build/signoff/full; status=$$?; \
+	$(MAKE) -k -j 2 signoff-base signoff-freq
+
+signoff-base:
+	$(SIGNOFF) run $(CONFIG) -j 7 --out build/signoff/full; status=$$?; \
 	  $(MAKE) -k checks checks-fails handoff model-check model-check-fails || status=1; exit $$status
+
+signoff-freq: freq-backend
+	$(SIGNOFF) run $(FREQ_CONFIG) -j 7 --out build/signoff/freq_full; status=$$?; \
+	  $(MAKE) -k freq-checks freq-checks-fails freq-handoff freq-model-check freq-model-check-fails freq-pull-in freq-pull-in-fails || status=1; exit $$status
 
 clean:
 	rm -rf build/*
@@ -55,10 +66,13 @@ clean:
 # windows that they and the full run's draw covered together
 DRC_SEEDS ?= 1 2 3 4
 DRC_DRAW_CORES ?= 4
+DRC_FULL_DIR ?= build/signoff/full
+DRC_DRAW_PREFIX ?= build/signoff/drc_seed
+DRC_WINDOWS ?= build/signoff/drc_windows.txt
 .PHONY: $(addprefix drc-draw-,$(DRC_SEEDS))
 drc-draws: $(addprefix drc-draw-,$(DRC_SEEDS))
-	$(PYTHON_EXE) flow/drc_windows.py build/signoff/full $(addprefix build/signoff/drc_seed,$(DRC_SEEDS)) \
-	  > build/signoff/drc_windows.txt; status=$$?; cat build/signoff/drc_windows.txt; exit $$status
+	$(PYTHON_EXE) flow/drc_windows.py $(DRC_FULL_DIR) $(addprefix $(DRC_DRAW_PREFIX),$(DRC_SEEDS)) \
+	  > $(DRC_WINDOWS); status=$$?; cat $(DRC_WINDOWS); exit $$status
 
 $(addprefix drc-draw-,$(DRC_SEEDS)): drc-draw-%:
-	$(SIGNOFF) run $(CONFIG) --only drc --seed $* -j $(DRC_DRAW_CORES) --out build/signoff/drc_seed$*
+	$(SIGNOFF) run $(CONFIG) --only drc --seed $* -j $(DRC_DRAW_CORES) --out $(DRC_DRAW_PREFIX)$*

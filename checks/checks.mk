@@ -1,12 +1,19 @@
 # Own sign-off checks
 
 CHECKS_DIR := build/checks
-CHECKS_HOLD_NAMES := ^hold([0-9]+|_eco_[0-9]+_[0-9]+|_port_[0-9]+_[0-9]+|_sram_[0-9]+_[0-9]+)$$
+CHECKS_DESIGN := design.json
+CHECKS_EXTRA_HOLD_NAMES :=
+CHECKS_HOLD_NAMES := ^hold([0-9]+|_eco_[0-9]+_[0-9]+|_port_[0-9]+_[0-9]+|_sram_[0-9]+_[0-9]+$(CHECKS_EXTRA_HOLD_NAMES))$$
 CHECKS_PLACE_DB := $(FLOW_DIR)/3_3_place.odb
 CHECKS_CTS_DB := $(FLOW_DIR)/4_1_cts.odb
 CHECKS_FINAL_DB := $(FLOW_DIR)/6_final.odb
 CHECKS_FINAL_NETLIST := $(FLOW_DIR)/6_final.v
 CHECKS_SYNTH_NETLIST := $(FLOW_DIR)/1_synth.v
+
+# Faulty copies start from the placed design
+CHECKS_BREAK_NETLIST := $(CHECKS_DIR)/place/netlist.v
+CHECKS_BREAK_CHAINS := $(CHECKS_DIR)/place/chains.json
+CHECKS_BREAK_DB := $(CHECKS_PLACE_DB)
 
 # The clock tree is judged on the final database, or on the tree alone
 # until routing is done
@@ -69,7 +76,7 @@ checks-scan-final: $(CHECKS_FINAL_NETLIST) $(CHECKS_DIR)/final/chains.json $(CHE
 # Four-state reset
 checks-reset-rtl: $(CHECKS_DIR)/models/rtl.f
 	@mkdir -p $(CHECKS_DIR)/rtl
-	@$(call checks_report,$(PYTHON3) checks/reset_check.py --design design.json --models $< \
+	@$(call checks_report,$(PYTHON3) checks/reset_check.py --design $(CHECKS_DESIGN) --models $< \
 	  --out $(CHECKS_DIR)/rtl,$(CHECKS_DIR)/reset_rtl.txt)
 
 checks-reset-synth: $(CHECKS_SYNTH_NETLIST) $(CHECKS_DIR)/models/netlist.f
@@ -110,17 +117,17 @@ checks-clock-spacing:
 # Each check must reject a faulty input
 checks-fails: checks-scan-fails checks-reset-fails checks-clock-fails checks-cells-fails checks-clock-spacing-fails
 
-checks-scan-fails: $(CHECKS_DIR)/place/netlist.v $(CHECKS_DIR)/place/chains.json $(CHECKS_DIR)/models/netlist.f
+checks-scan-fails: $(CHECKS_BREAK_NETLIST) $(CHECKS_BREAK_CHAINS) $(CHECKS_DIR)/models/netlist.f
 	@mkdir -p $(CHECKS_DIR)/bad
-	$(PYTHON3) checks/break_copy.py cut $< $(CHECKS_DIR)/place/chains.json $(CHECKS_DIR)/bad/cut.v
-	$(call checks_must_fail,$(PYTHON3) checks/scan_shift.py --netlist $(CHECKS_DIR)/bad/cut.v --chains $(CHECKS_DIR)/place/chains.json \
+	$(PYTHON3) checks/break_copy.py cut $< $(CHECKS_BREAK_CHAINS) $(CHECKS_DIR)/bad/cut.v
+	$(call checks_must_fail,$(PYTHON3) checks/scan_shift.py --netlist $(CHECKS_DIR)/bad/cut.v --chains $(CHECKS_BREAK_CHAINS) \
 	  --models $(CHECKS_DIR)/models/netlist.f --out $(CHECKS_DIR)/bad/scan_cut,$(CHECKS_DIR)/bad/scan_cut.txt,the scan shift,^FAIL chain 3: .*shifted no match)
-	$(PYTHON3) checks/break_copy.py swap $< $(CHECKS_DIR)/place/chains.json $(CHECKS_DIR)/bad/swap.v
-	$(call checks_must_fail,$(PYTHON3) checks/scan_shift.py --netlist $(CHECKS_DIR)/bad/swap.v --chains $(CHECKS_DIR)/place/chains.json \
+	$(PYTHON3) checks/break_copy.py swap $< $(CHECKS_BREAK_CHAINS) $(CHECKS_DIR)/bad/swap.v
+	$(call checks_must_fail,$(PYTHON3) checks/scan_shift.py --netlist $(CHECKS_DIR)/bad/swap.v --chains $(CHECKS_BREAK_CHAINS) \
 	  --models $(CHECKS_DIR)/models/netlist.f --out $(CHECKS_DIR)/bad/scan_swap,$(CHECKS_DIR)/bad/scan_swap.txt,the scan shift,^FAIL chain 2: stitched \([0-9]*\) flops.*shifted \1 flops)
 
 checks-reset-fails: $(CHECKS_DIR)/models/rtl.f
-	$(PYTHON3) checks/break_copy.py rtl design.json $(CHECKS_DIR)/bad/rtl
+	$(PYTHON3) checks/break_copy.py rtl $(CHECKS_DESIGN) $(CHECKS_DIR)/bad/rtl
 	$(call checks_must_fail,$(PYTHON3) checks/reset_check.py --rtl-list $(CHECKS_DIR)/bad/rtl/files.f --models $< \
 	  --out $(CHECKS_DIR)/bad/reset,$(CHECKS_DIR)/bad/reset.txt,the reset check,a control output is unknown)
 
@@ -129,7 +136,7 @@ checks-clock-fails: $(CHECKS_PLACE_DB)
 	$(call checks_must_fail,CHECKS_DB=$< CHECKS_CORNER=slow CHECKS_MODE=func CHECKS_SDC=constraints/func.sdc CHECKS_OUT=$(CHECKS_DIR)/bad \
 	  $(FLOW_OPENROAD) checks/clock_tree.tcl,$(CHECKS_DIR)/bad/clock.txt,the clock tree check,^FAIL no clock tree)
 
-checks-cells-fails: $(CHECKS_PLACE_DB)
+checks-cells-fails: $(CHECKS_BREAK_DB)
 	@mkdir -p $(CHECKS_DIR)/bad
 	$(FLOW_ODB_PYTHON) checks/break_copy.py database $< $(CHECKS_DIR)/bad/cells.odb
 	$(call checks_must_fail,$(FLOW_ODB_PYTHON) checks/cell_mix.py $(CHECKS_DIR)/bad/cells.odb --hold-names '$(CHECKS_HOLD_NAMES)',\
