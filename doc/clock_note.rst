@@ -15,6 +15,14 @@ shift mode (``scan_clk``, 10 ns), in which ``scan_en`` holds every clock
 gate open.
 
 Every figure in this note comes from release run r21 (commit bd27aa3).
+Release 1.2 (run r23) leaves the tree as built and adds one sink, the
+WRITE_FREQ packet flag, on the clock gate of the configuration unit next
+to ``packet_control``, so 5,404 flops are clocked. Its figures equal
+release 1.1's to 0.1 ps at every corner (insertion 231.0 ps at SS and
+158.2 ps at FF, skew 44.6 ps and 33.7 ps), and the ECO added no hold
+buffer. ``make freq-clock-note`` writes them for the ECO's build into
+``build/freq/flow/reports/clock_note.txt``.
+
 You can produce the same figures for any build with::
 
    make clock-note FLOW_DIR=<build>/flow CLOCK_NOTE_RUN=<run>

@@ -7,7 +7,8 @@ simulated when the cases were worked. The design takes the fix in every
 row, and the specification and the interface specification describe the
 fixed design. A row stays open until its covering test or run has passed. The
 testbench runs named in rows R1 to R10 pass on the RTL under the sign-off
-bench check.
+bench check, and those of rows R11 to R13 on the patched RTL of release
+1.2.
 
 Rows R11 to R13 come from the review of release 1.2, the frequency load,
 in which the plan for the load was also read against the frozen design's
@@ -173,7 +174,7 @@ through there with no fault found.
        after reset.
      - design and bench checks of the ``gingham_eq_freq`` configuration
        in CI
-     - open
+     - passed, r23
    * - R12
      - Release 1.1's worst hold path at FF is a direct QN to SI scan
        link at +4.0 ps (30.4 ps clock to QN, 4.8 ps hold, 8 ps
@@ -194,7 +195,7 @@ through there with no fault found.
      - the ECO run's record (slack at SS and FF before and after, every
        touched endpoint listed), timing checks of the
        ``gingham_eq_freq`` configuration
-     - open
+     - passed, r23
    * - R13
      - The technology LEF allows V1 cuts 18 nm apart, while the DRC deck
        asks 23 nm corner to corner (V1.S.2). Run r10 had a router via
@@ -210,5 +211,5 @@ through there with no fault found.
        pin without access point is kept.
      - the ECO run's cut-stage log (nets found and rerouted), drc check
        of the ``gingham_eq_freq`` configuration with the further draws
-       of ``make drc-draws``
-     - open
+       of ``make freq-drc-draws``
+     - passed, r22 and r23

@@ -11,8 +11,27 @@ ports carry, cycle by cycle, is given in the Gingham-EQ interface
 specification.
 
 Every figure in this note comes from release run r21 (commit bd27aa3),
-a clean checkout built by one ``make signoff``. The clock figures are
-detailed in the Gingham-EQ clock note.
+a clean checkout built by one ``make signoff``, unless it names release
+1.2. The clock figures are detailed in the Gingham-EQ clock note.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the WRITE_FREQ message (Gingham-EQ interface
+specification, section Frequency load) as a functional ECO on release
+1.1's routed database. It adds 65 cells and one scan flop in the
+configuration unit and the phase loop, and moves no other cell. Ports,
+pins, pin order, outline, placement and the clock tree are those of
+release 1.1, apart from the new flop as one more sink of the
+configuration unit's gated clock, and the sign-off's frozen check holds
+them so. The same ``make signoff`` builds both releases, and writes
+release 1.2's views into ``build/freq/flow/handoff`` with the names of
+the table below. Its timing models differ from release 1.1's by up to
+2.4 ps in an arc table at SS (1.1 ps at FF, 1.6 ps at TT), because the
+ECO's nets and the new sink change the extracted block slightly, so use
+release 1.2's own views. The model check holds them within 1.2 ps of flat
+timing at SS, FF and TT (run r23). The only change that you see at the ports is that
+scan chain 3 gains one flop (see Scan).
 
 Abstract
 --------
@@ -314,6 +333,11 @@ must be held at 0.
    * - 2, 5, 7
      - 676
      - same polarity
+
+In release 1.2 the WRITE_FREQ packet flag sits in chain 3 between two
+flops of its own clock leaf, so chain 3 has 676 flops and its
+``scan_out`` has the same polarity as its ``scan_in``. A load still takes
+676 shift cycles.
 
 Every ASAP7 scan flop has only an inverting output, so a chain of odd
 length inverts. A load takes 676 shift cycles, 6.76 us at 100 MHz. The

@@ -298,8 +298,13 @@ side of the enable of ``freq``. ``freq`` takes ``freq_next`` when
 ``apply`` is set and no load is present, the load value when a load is
 present, and otherwise holds. Only the select gains a term, so the
 ``freq_next`` input keeps its single mux level and the deepest stage is
-not lengthened. The change is about 45 muxes and decode gates and one
-flop by estimate.
+not lengthened. The plan estimated about 45 muxes and decode gates and
+one flop. On the routed database the ECO took 64 gates and the flop (run
+r23): 42 hold-side cells, one for each ``freq`` bit, because synthesis
+folded each bit's enable into its adder logic, a freeze gate and two
+strobe drivers in the phase loop, and 19 cells of decode, count check,
+flag logic and strobe beside the word register. The touched ``freq``
+endpoints keep at least 16.5 ps of setup slack at SS.
 
 Number ranges
 ~~~~~~~~~~~~~
@@ -918,10 +923,11 @@ behind the wrapper ``eq_clock_gate``, with the test enable on
 
 Release 1.2 adds one flop, ``packet_freq``, to the configuration
 registers on the configuration unit's gated clock. It is a scan flop in
-the nearest chain. Its position in the chain is chosen so that its scan
-neighbours share its clock leaf where possible, not by placement order
-alone, because a direct scan link between leaves about 30 ps apart can
-miss hold at FF.
+chain 3, between ``packet_control`` and ``packet_required[5]``, which
+share its clock leaf. The position is chosen that way, not by placement
+order alone, because a direct scan link between leaves about 30 ps apart
+can miss hold at FF. Its scan input keeps 17.4 ps of hold slack (run
+r23).
 
 Sizes
 -----

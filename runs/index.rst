@@ -211,3 +211,21 @@ reports were not kept.
      - 0
      - 0 in 177 of 325 windows
      - 7,543
+   * - `r22 <r23_release.rst>`_
+     - 776def5 with the WRITE_FREQ patch
+     - trial ECO on r21's database at fc09186 to 5612545: ECO stages, sign-off with ``--record``, DRC draws with seeds 1 to 6
+     - +5.0
+     - 0
+     - +4.0
+     - 0
+     - 0 in 177 of 325 windows
+     - 7,551
+   * - `r23 <r23_release.rst>`_
+     - 776def5 with the WRITE_FREQ patch
+     - release 1.2: clean checkout of 6cb775b, ``make signoff`` of release 1.1 and the ECO, then ``--release``
+     - +5.0
+     - 0
+     - +4.0
+     - 0
+     - 0 in the default draw
+     - 7,551

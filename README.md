@@ -2,38 +2,41 @@
 
 Gingham-EQ is the widely linear dual-polarization equalizer with joint carrier-frequency recovery of a coherent inter-satellite optical modem. It takes one DP-16QAM symbol per clock at 1.0 GHz (two T/2 samples of the rails XI, XQ, YI and YQ), removes the carrier phase with a second-order decision-directed loop, filters the derotated samples with a real 4x4 matrix per tap position (`TAPS` = 2), and returns soft symbols. A time-shared updater adapts the taps by block LMS from samples and errors held in 20 SRAM macros. The block is built flat in ASAP7 with the top module `gingham_eq`, in a die of 244.08 x 124.20 um.
 
-![Routed block, run r21](runs/r21_route.png)
+![Routed block of release 1.2 with the ECO's 65 cells ringed in black near the north edge, run r23](runs/r23_route.png)
 
-Release 1.1 is run r21, commit bd27aa3. One `make signoff` from a clean checkout, with `build/` empty, built the block to GDS, ran the whole sign-off in both modes at every corner, the own checks and the hand-off views, and ended in **SIGNOFF PASS** by its own verdict. `signoff run signoff/gingham_eq.toml --release` then passed on the same build with nothing open. Against release 1.0 (run r16, commit 69ad37b), the clock pin is at the center of the south edge, the clock nets above the leaves are on a spaced rule, every SRAM input keeps at least 14.6 ps of hold slack at FF, and the TT timing model is checked. The record `runs/r21_release.rst` compares the two releases.
+Release 1.2 is run r23, commit 6cb775b. It adds the WRITE_FREQ message, which loads the carrier loop's frequency estimate, as a functional ECO on the routed release 1.1 database. The RTL, bench and model changes are patches in `eco/freq_load/` that make applies to a copy, and the frozen files of release 1.1 are unchanged. One `make signoff` from a clean checkout, with `build/` empty, built release 1.1 and the ECO to GDS, ran the whole sign-off of each configuration, their own checks, hand-off views and model checks, and ended in **SIGNOFF PASS** by its own verdict for both. `signoff run signoff/gingham_eq_freq.toml --release` then passed on the same build with nothing open. The record `runs/r23_release.rst` compares release 1.2 with release 1.1 (run r21, commit bd27aa3).
 
 ## Targets and results
 
-Every figure below is from run r21 (commit bd27aa3) unless the row names another run. The RTL is frozen at commit 776def5.
+Every figure below is from run r23, release 1.2 (commit 6cb775b), unless the row names another run. The ECO leaves release 1.1's figures unchanged wherever the table gives one value. Release 1.1's RTL is frozen at commit 776def5.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 1 symbol per clock | 1.0 | bench workload, r21 |
-| Tap update interval | 1024 x `TAPS` clocks | 2,048 at `TAPS` = 2 | bench workload, r21 |
-| Carrier loop latency | at most 12 cycles | 10 | bench phase_step, r21 |
-| Setup at SS, 1.0 GHz with OCV | 0 ps | +5.0 ps | sign-off slack, r21 |
-| Hold at FF | 0 ps | +4.0 ps (SRAM inputs at least +14.6 ps, input ports at least +11.9 ps) | sign-off slack, r21 |
-| Data slew and capacitance | Liberty and SDC | no miss | sign-off electrical, r21 |
-| Insertion delay | at most 350 ps | 231.0 ps at SS, 158.2 ps at FF | own clock check, r21 |
-| Skew, flops and SRAM clock pins | at most 80 ps | 44.6 ps at SS, 33.7 ps at FF | own clock check, r21 |
-| Port skew, clock slew at TT | 50 ps, 60 ps | 19.5 ps, 44.6 ps | sign-off clocks, r21 |
-| Clock pin | center of the south edge | x = 122.028 um, 12 nm from the center | floorplan check, r21 |
-| Clock nets above the leaves | spaced rule | 257 nets on `CLOCK_2S`, double spacing on M4 to M7 | own clock spacing check, r21 |
-| Hold buffers | under 10% of cell area | 3.13% | own cell check, r21 |
-| SLVT share | at most 32% of cells | 14.0% | own cell check, r21 |
-| Static IR drop | at most 3% per rail | 1.43% VDD, 1.83% VSS | sign-off ir, r21 |
-| DRC | no marker | none in 177 of the 325 windows, over seven draws | sign-off drc, r21 |
-| RTL proof | every register | passes | sign-off rtl, r21 |
-| Die area | at most 30,315 um2 | 30,314.7 um2 | sign-off goals, r21 |
-| Standard cells | about 50,000 | 51,069 synthesized, 56,973 routed | r21 |
-| Line and branch coverage | 90% | 99.6% and 99.7% | sign-off coverage, r21 |
-| Timing models against flat timing | within 3 ps | 1.2 ps at SS, FF and TT | own model check, r21 |
+| Throughput | 1 symbol per clock | 1.0 | bench workload, r23 |
+| Tap update interval | 1024 x `TAPS` clocks | 2,048 at `TAPS` = 2 | bench workload, r23 |
+| Carrier loop latency | at most 12 cycles | 10 | bench phase_step, r23 |
+| Frequency load | a coarse estimate is loaded | +380 MHz and -340 MHz locked with a 200 Hz/us ramp from estimates 1 MHz off | bench offset_ramp, r23 |
+| Estimate accuracy at the reset gains | none | 0.25 MHz (model test) | `make freq-pull-in`, r23 |
+| Setup at SS, 1.0 GHz with OCV | 0 ps | +5.0 ps (touched endpoints at least +16.5 ps) | sign-off slack, r23 |
+| Hold at FF | 0 ps | +4.0 ps (touched endpoints at least +17.4 ps, SRAM inputs at least +14.6 ps, input ports at least +11.9 ps) | sign-off slack, r23 |
+| Data slew and capacitance | Liberty and SDC | no miss | sign-off electrical, r23 |
+| Insertion delay | at most 350 ps | 231.0 ps at SS, 158.2 ps at FF | own clock check, r23 |
+| Skew, flops and SRAM clock pins | at most 80 ps | 44.6 ps at SS, 33.7 ps at FF | own clock check, r23 |
+| Port skew, clock slew at TT | 50 ps, 60 ps | 19.5 ps, 44.6 ps | sign-off clocks, r23 |
+| Clock pin | center of the south edge | x = 122.028 um, 12 nm from the center | floorplan check, r23 |
+| Clock nets above the leaves | spaced rule | 257 nets on `CLOCK_2S`, double spacing on M4 to M7 | own clock spacing check, r23 |
+| Hold buffers | under 10% of cell area | 3.13% (the ECO added none) | own cell check, r23 |
+| SLVT share | at most 32% of cells | 14.0% | own cell check, r23 |
+| ECO change | twice the plan's estimate of about 45 gates and a flop | 65 cells added, 0 removed, 0 moved, 172 nets rerouted | sign-off frozen and goals, r23 |
+| Static IR drop | at most 3% per rail | 1.43% VDD, 1.83% VSS | sign-off ir, r23 |
+| DRC | no marker | none in 177 of the 325 windows over seven draws, including the 6 windows that hold the ECO's cells | sign-off drc and `make freq-drc-draws`, r22 (same layout as r23) |
+| RTL proof and equivalence | every register | pass against the patched RTL and its netlist | sign-off rtl and equiv, r23 |
+| Die area | at most 30,315 um2 | 30,314.7 um2 | sign-off goals, r23 |
+| Standard cells | about 50,000 | 51,020 synthesized, 57,038 routed | r23 |
+| Line and branch coverage | 90% | 100% and 100% | sign-off coverage, r23 |
+| Timing models against flat timing | within 3 ps | 1.2 ps at SS, FF and TT | own model check, r23 |
 
-Runs r01 to r21 are recorded in `runs/`; from run r13 on, each record also gives the worst setup path at SS and the worst hold path at FF.
+Runs r01 to r23 are recorded in `runs/`; from run r13 on, each record also gives the worst setup path at SS and the worst hold path at FF.
 
 ## What you need
 
@@ -54,15 +57,21 @@ The tools are those installed on the project's machines: Yosys (with `read_slang
 | `make handoff` | Writes the hand-off views of the routed block into `build/flow/handoff` (below). |
 | `make model-check` | Compares the Liberty models with flat timing of the routed block at SS, FF and TT. |
 | `make clock-note` | Writes the clock figures of the clock note to `build/flow/reports/clock_note.txt`. |
-| `make signoff` | Builds to GDS, runs the whole sign-off, the own checks with their faulty inputs, the hand-off views and the model check. It took 101 minutes at 8 threads in run r21, beside other builds, and peaks at about 12.5 GB, in the ECO stage. |
+| `make freq-source`, `make freq-synth` | Copies `rtl/`, `tb/` and `model/` to `build/freq/src`, applies the patches of `eco/freq_load/`, generates the copy's vectors with the patched model, and synthesizes the patched RTL with the frozen script into the ECO's reference netlist `build/freq/flow/1_synth.v`. |
+| `make freq-backend` | Runs the ECO stage (`eco/freq_load/eco.tcl`) on `build/flow/6_final.odb`, then the frozen V1 cut, final and GDS stages, all in `build/freq/flow`, and draws the routed picture with the ECO's cells ringed. |
+| `make freq-bench`, `make freq-early` | Runs the ECO configuration's bench on the patched copy, and `--early` on its reference netlist. |
+| `make freq-checks`, `make freq-handoff`, `make freq-model-check`, `make freq-clock-note` | The own checks, the hand-off views, the model check and the clock note of the ECO's build, in `build/freq/`. |
+| `make freq-pull-in` | The model test: a +380 MHz or -340 MHz offset does not lock from a zero estimate and locks from a loaded one. It prints how accurate the estimate must be at the reset gains. |
+| `make freq-drc-draws` | Runs the ECO configuration's DRC check with seeds 1 to 6 and lists which windows hold the ECO's cells and which draws judged them. |
+| `make signoff` | Builds release 1.1 and the ECO to GDS, and runs side by side each one's whole sign-off, own checks with their faulty inputs, hand-off views and model check, and the ECO's model test. It took 109 minutes at 8 threads in run r23, with the two halves side by side, and peaks at about 13 GB, in the ECO stages. |
 | `make drc-draws` | Runs the sign-off's DRC check with four further seeds on a routed build, each into its own folder, and counts the windows that they and `make signoff`'s draw covered together. |
-| `bash .ci/run` | Runs what CI runs: vectors, bench, mutants, coverage and `make flow-ci`. |
+| `bash .ci/run` | Runs what CI runs: vectors, bench, mutants, coverage, `make flow-ci`, `make freq-bench` and `make freq-early`. |
 
 `build/` may be a link to a folder elsewhere; a clean checkout builds it from nothing.
 
 ## Hand-off views
 
-`make handoff` (also run by `make signoff`) writes these from `build/flow/6_final.odb` into `build/flow/handoff`. Nothing built is committed. The integration notes (`doc/integration.rst`) and the clock note (`doc/clock_note.rst`) describe how to use them.
+`make handoff` (also run by `make signoff`) writes these from `build/flow/6_final.odb` into `build/flow/handoff`, and `make freq-handoff` writes release 1.2's views under the same names into `build/freq/flow/handoff`. Nothing built is committed. The integration notes (`doc/integration.rst`) and the clock note (`doc/clock_note.rst`) describe how to use them.
 
 | File | View |
 |---|---|
@@ -86,15 +95,24 @@ The tools are those installed on the project's machines: Yosys (with `read_slang
 | `constraints/` | One SDC per mode, `func` and `shift`. |
 | `flow/` | The OpenROAD and Yosys stages, the floorplan check, the hand-off views and the scripts that write the run records' excerpts. |
 | `checks/` | The own checks and their faulty inputs. |
-| `signoff/` | The sign-off configuration and the specification's limits. |
+| `eco/freq_load/` | Release 1.2: the patches to the RTL, bench and model, the ECO stage, its make rules and the scripts of its own checks. |
+| `signoff/` | The sign-off configurations of release 1.1 (`gingham_eq.toml`) and of the ECO (`gingham_eq_freq.toml`), and the specification's limits. |
 | `doc/` | The specification, the interface specification, the design review, the checks, the clock note and the integration notes. |
 | `runs/` | The run table and a record of each run that decided something. |
 
 ## Status
 
-Release 1.1 is signed off: run r21 (commit bd27aa3) ended in SIGNOFF PASS by the verdict of its own `make signoff`, with the own checks, the hand-off views and the model check passing, and `signoff run signoff/gingham_eq.toml --release` passed on its build with nothing open. Release 1.0 is run r16 at commit 69ad37b, which run r17 built again from a clean checkout.
+Release 1.2 is signed off: run r23 (commit 6cb775b) ended in SIGNOFF PASS for both configurations by the verdict of its own `make signoff`, with the own checks, the hand-off views, the model checks and the ECO's model test passing, and `signoff run signoff/gingham_eq_freq.toml --release` passed on its build with nothing open. Release 1.1 is run r21 at commit bd27aa3, and r23 built it again from the same frozen files. Release 1.0 is run r16 at commit 69ad37b.
 
-Closed:
+Closed in release 1.2:
+- WRITE_FREQ (opcode 0x03, one data word, no response) in the interface specification, with its edges and the outcome of each meeting, the acquisition sequence in the specification, and review cases R11 to R13.
+- The patches in `eco/freq_load/`. `git diff bd27aa3` of `rtl/`, `tb/`, `model/`, `tests/cases/` and the flow stage scripts is empty, so make still rebuilds release 1.1 exactly.
+- The bench keeps its twelve runs. offset_ramp loads estimates 1 MHz off offsets of +380 MHz and -340 MHz with the loop frozen, releases it and locks, freeze_gains covers a load at the loop's update edge, a load while the loop runs, a READ_OFFSET right after a load and both saturation limits, malformed_packets counts 0 and 2, a truncated and an overlong packet, and reset_traffic a reset inside the packet and a load at the first edge after reset. Every port is compared with the model in every cycle. Mutants (29 of 30, and 20 of 20 in control logic) and coverage (100% of lines and branches) run on the ECO's configuration.
+- The model test `make freq-pull-in`. Neither offset locks without the load, both lock with it, and at the reset gains an estimate must be within 0.25 MHz (the lock range is -0.25 to +2.35 MHz of error with the ramp). It fails as it must when the load is skipped.
+- The ECO stage. It finds every object by query on release 1.1's final database, adds 65 cells (in the configuration unit one scan flop and 19 cells of decode, count check, flag logic and strobe, and in the phase loop 42 hold-side cells, a freeze gate, and a buffer and an inverter for the strobe), legalizes only them, routes the touched nets with 0 violations, times both corners on extracted parasitics and needed no hold buffer. The frozen V1 cut stage found no via to move. The flag sits in chain 3 between two flops of its own clock leaf.
+- The sign-off configuration `signoff/gingham_eq_freq.toml` with its frozen table against release 1.1's final database and its bounds on the change, and the ECO's equivalence and RTL proofs against the patched RTL.
+
+Closed in releases 1.0 and 1.1:
 - The specification, the interface specification and the review table (cases R1 to R10).
 - The bit-exact, cycle-accurate model and twelve scenarios, and the full-size RTL, which passes all of them with every port compared in every cycle, on the RTL and, under gatesim, on the synthesized and final netlists. The run reset_start starts the RTL from a random register and memory state.
 - `TAPS` = 2, chosen from the first synthesis count (run r01), and RTL freeze at commit 776def5 with the outline fixed (specification, section RTL freeze). The die area meets the goal of 30,315 um2.
@@ -110,12 +128,16 @@ Closed:
 - The own checks (scan shift, four-state reset, insertion, skew and slew, hold-buffer and SLVT shares, clock spacing, timing models), each seen to fail on a faulty input, and coverage in CI.
 
 Open and known weaknesses:
-- The DRC deck runs on 65 of the die's 325 windows in each draw. Seven draws on the release build (the default and seeds 1 to 6, `make drc-draws`) covered 177 windows, 54.5% of the die, and found no marker. The other 148 windows are unchecked, and the last draw added only two new windows.
+- The plan estimated about 45 muxes and decode gates and one flop. The ECO took 64 gates and the flop, within its bound of 92 cells. The 42 freq bits need a hold-side cell each, and the decode, the count check and the flag's next state take 19 cells, built from the word register's outputs because the synthesized decode of release 1.1 has no net that the new opcode could share.
+- The pin and clock-tree stage scripts carry comments from release 1.1 that say the clock's net crosses the south SRAM on M5. They stay as frozen, because any edit changes the stage keys and rebuilds release 1.1. The net goes round the macro, as below, and the clock note says so.
+- The floorplan check cannot judge its keep-out section on a final database, because fillers sit in the pin channels there. On the ECO it judges the other sections and holds the 65 new cells to the keep-outs.
+- Further mutant draws with seeds 2 to 4, run once on the ECO's configuration, left survivors in release 1.1's logic: `read_held` stuck at 1, reset terms of the slicer, the rotator, `config_enable` and `read_enable`, `commit_pending` in `updater_enable`, an SRAM write enable stuck at 1, an updater overflow bit and bit 4 of the packet word count. None is in the new logic, none has a better test yet, and the sign-off's own draw passes.
+- The DRC deck runs on 65 of the die's 325 windows in each draw. Seven draws on release 1.1 (run r21) and seven on the ECO (trial run r22, whose final DEF equals r23's) each covered 177 windows, 54.5% of the die, and found no marker. The ECO's 65 cells lie in 6 windows, each judged by 2 to 5 of those draws, but the new cells' nets may run into the 148 windows that no draw covers, which are unchecked.
 - Hold at FF rests on the ECO stage's 4 ps margin for 21 scan shift paths between neighbouring flops, which end between +4.0 and +5 ps, on top of the 8 ps hold uncertainty. The SRAM clock pins lead the register mean by about 18 ps, not the 30 ps first planned, because their buffers sit two levels above the leaves and are already at the largest size.
 - The clock's net does not cross the SRAM over the pin as planned. The global router takes it 5 um east below the macro, north on M5 in the pin channel beside it and back west above it, about 10 um more than the straight route on M5, which the SRAM's abstract (M1 to M4) would allow. No guide or pre-route for that net was tried.
 - The stage databases of runs r20 and r21 differ in byte order from global route on, although they hold the same cells, nets, placement and routing guides there and the final DEFs are equal byte for byte. The cause was not found.
 - The leaf clock nets, from the leaf buffers and clock gates to the flops and SRAMs, are on the default rule, and no crosstalk delay is computed for any net.
 - One mutant survives: `rst2_n` inverted in the capture unit's clock-gate enable. A capture start opens that gate from the second cycle of every reset, so the mutant is equivalent for any reset of two cycles or more (the minimum is 4). The sign-off keeps it as a survivor, because its proof on the capture unit alone takes the other units' resets as free inputs, and its proof over the wider design did not finish within its time limit.
-- The carrier loop pulls in from a zero frequency estimate only up to about 2.5 MHz of offset (measured with the model); larger offsets need an outside coarse estimate.
+- From a zero estimate the carrier loop pulls in about 1 MHz at the reset gains and about 2.4 MHz at `kp` = 11 and `ki` = 15 (model test). Release 1.1's README gave 2.5 MHz, which was measured at the higher gains. A larger offset needs a loaded estimate, which release 1.2 provides.
 - The SRAM views are typical only, so SRAM timing is an estimate at every corner. Sign-off's power figure (128.8 mW) adds the per-macro estimates on top of the kit SRAM view's own power; with the estimates alone as the SRAM power the block draws about 72 mW (integration notes, section Power and IR drop).
 - The west region is 89 um wide, against the 114 um of the first estimate, because the macro rows take the east 150.3 um.
