@@ -34,18 +34,19 @@ CHECKS_TARGETS := checks-reset-rtl
 CHECKS_TARGETS += $(if $(wildcard $(CHECKS_SYNTH_NETLIST)),checks-reset-synth)
 CHECKS_TARGETS += $(if $(wildcard $(CHECKS_PLACE_DB)),checks-scan-place checks-reset-place checks-cells-place)
 CHECKS_TARGETS += $(if $(wildcard $(CHECKS_CTS_DB)),checks-cells-cts)
-CHECKS_TARGETS += $(if $(wildcard $(CHECKS_FINAL_DB)),checks-scan-final checks-reset-final checks-cells-final checks-clock-spacing)
+CHECKS_TARGETS += $(if $(wildcard $(CHECKS_FINAL_DB)),checks-scan-final checks-reset-final checks-cells-final checks-clock-spacing checks-floorplan-final)
 CHECKS_TARGETS += $(if $(CHECKS_TREE_DB),$(addprefix checks-clock-,$(CHECKS_CLOCK_RUNS)))
 
 .PHONY: checks checks-fails checks-reset-rtl checks-reset-synth checks-reset-place checks-reset-final \
   checks-scan-place checks-scan-final checks-cells-place checks-cells-cts checks-cells-final \
   $(addprefix checks-clock-,$(CHECKS_CLOCK_RUNS)) \
-  checks-clock-spacing checks-scan-fails checks-reset-fails checks-clock-fails checks-cells-fails checks-clock-spacing-fails
+  checks-clock-spacing checks-floorplan-final checks-scan-fails checks-reset-fails checks-clock-fails checks-cells-fails \
+  checks-clock-spacing-fails checks-floorplan-fails
 
 checks: $(CHECKS_TARGETS)
 	@echo "checks run: $(strip $(CHECKS_TARGETS))"
 	@$(if $(wildcard $(CHECKS_PLACE_DB)),,echo "not run: scan shift and cell mix on the placed design, since $(CHECKS_PLACE_DB) is missing")
-	@$(if $(wildcard $(CHECKS_FINAL_DB)),,echo "not run: scan shift, reset, cell mix and clock spacing on the final design, since $(CHECKS_FINAL_DB) is missing")
+	@$(if $(wildcard $(CHECKS_FINAL_DB)),,echo "not run: scan shift, reset, cell mix, clock spacing and floorplan on the final design, since $(CHECKS_FINAL_DB) is missing")
 	@$(if $(CHECKS_TREE_DB),,echo "not run: clock tree figures, since neither $(CHECKS_CTS_DB) nor $(CHECKS_FINAL_DB) exists")
 
 # Simulation models
@@ -114,8 +115,14 @@ checks-clock-spacing:
 	@$(call checks_report,$(FLOW_ODB_PYTHON) checks/clock_spacing.py $(CHECKS_FINAL_DB) --rule $(FLOW_CLOCK_NDR),\
 	  $(CHECKS_DIR)/clock_spacing.txt)
 
+# Floorplan of the final design, fillers and taps aside
+checks-floorplan-final:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call checks_report,$(FLOW_ODB_PYTHON) flow/check_floorplan.py $(CHECKS_FINAL_DB),$(CHECKS_DIR)/floorplan_final.txt)
+
 # Each check must reject a faulty input
-checks-fails: checks-scan-fails checks-reset-fails checks-clock-fails checks-cells-fails checks-clock-spacing-fails
+checks-fails: checks-scan-fails checks-reset-fails checks-clock-fails checks-cells-fails checks-clock-spacing-fails \
+  checks-floorplan-fails
 
 checks-scan-fails: $(CHECKS_BREAK_NETLIST) $(CHECKS_BREAK_CHAINS) $(CHECKS_DIR)/models/netlist.f
 	@mkdir -p $(CHECKS_DIR)/bad
@@ -148,3 +155,15 @@ checks-clock-spacing-fails: $(CHECKS_FINAL_DB)
 	$(FLOW_ODB_PYTHON) checks/break_copy.py rule $< $(FLOW_CLOCK_NDR) $(CHECKS_DIR)/bad/rule.odb
 	$(call checks_must_fail,$(FLOW_ODB_PYTHON) checks/clock_spacing.py $(CHECKS_DIR)/bad/rule.odb --rule $(FLOW_CLOCK_NDR),\
 	  $(CHECKS_DIR)/bad/clock_spacing.txt,the clock spacing check,^FAIL [0-9]* shapes of other nets)
+
+checks-floorplan-fails: $(CHECKS_FINAL_DB)
+	@mkdir -p $(CHECKS_DIR)/bad
+	$(FLOW_ODB_PYTHON) flow/move_into_keepout.py $< $(CHECKS_DIR)/bad/keepout.odb
+	$(call checks_must_fail,$(FLOW_ODB_PYTHON) flow/check_floorplan.py $(CHECKS_DIR)/bad/keepout.odb,\
+	  $(CHECKS_DIR)/bad/floorplan_keepout.txt,the floorplan check,^ *[^ ]* lies inside the keep-out of)
+	$(FLOW_ODB_PYTHON) flow/flip_macro.py $< $(CHECKS_DIR)/bad/flipped.odb
+	$(call checks_must_fail,$(FLOW_ODB_PYTHON) flow/check_floorplan.py $(CHECKS_DIR)/bad/flipped.odb,\
+	  $(CHECKS_DIR)/bad/floorplan_flipped.txt,the floorplan check,^FAIL macro rows)
+	$(FLOW_ODB_PYTHON) flow/shift_clock_pin.py $< $(CHECKS_DIR)/bad/clock_pin.odb
+	$(call checks_must_fail,$(FLOW_ODB_PYTHON) flow/check_floorplan.py $(CHECKS_DIR)/bad/clock_pin.odb,\
+	  $(CHECKS_DIR)/bad/floorplan_clock_pin.txt,the floorplan check,clk's M5 track)

@@ -133,6 +133,10 @@ def check_macros(block, core, dbu):
     return south, north
 
 
+def physical_only(master):
+    return master.getType() in ("CORE_SPACER", "CORE_WELLTAP") or master.getType().startswith("ENDCAP") or "DECAP" in master.getName()
+
+
 def check_keepouts(block, south, north, dbu):
     problems = []
     halo = round(HALO_UM * dbu)
@@ -157,19 +161,20 @@ def check_keepouts(block, south, north, dbu):
         if not any(b.xMin() <= channel.xMin() and b.xMax() >= channel.xMax() and b.yMin() <= channel.yMin() and b.yMax() >= channel.yMax() for b in soft):
             problems.append(f"the channel at x = {channel.xMin() / dbu:.2f} um has no soft blockage")
 
+    # Skip fillers, taps and decaps, which fill every row of a final database
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isBlock():
+        if master.isBlock() or physical_only(master):
             continue
         box = inst.getBBox()
         for name, keepout in keepouts:
             if overlaps(box, keepout):
                 problems.append(f"{inst.getName()} lies inside the keep-out of {name}")
-        if master.getType() == "CORE_WELLTAP" or re.match(r"(BUF|HB)", master.getName()):
+        if re.match(r"(BUF|HB|INV)", master.getName()):
             continue
         for channel in channels:
             if overlaps(box, channel):
-                problems.append(f"{inst.getName()} ({master.getName()}) lies in a pin channel, which holds only buffers")
+                problems.append(f"{inst.getName()} ({master.getName()}) lies in a pin channel, which holds only buffers and inverters")
     check("macro keep-outs and channel contents", problems)
 
 

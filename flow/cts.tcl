@@ -141,9 +141,9 @@ lassign $root root_input root_x root_y root_reach
 
 # Drive the trunk to the root from a buffer near the clock pin, so that
 # the root's input slew does not depend on the pin's outside driver. The
-# pin sits at the center of the south edge over an SRAM of the south row,
-# and its net runs north on M5 above the macro. The buffer is placed on
-# the pin's line where that net leaves the macro and its halo.
+# pin sits at the center of the south edge below an SRAM of the south row,
+# so the buffer is placed on the pin's line just north of the macro and its
+# halo. The router takes the pin's net round the macro.
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set core [$block getCoreArea]
 set halo [expr {int(2.0 * $dbu)}]
@@ -164,7 +164,7 @@ for {set moved 1} {$moved} {} {
     }
   }
 }
-puts [format "clk crosses %s; trunk buffer at %.3f %.3f um" [expr {[llength $crossed] ? [join $crossed ", "] : "no macro"}] \
+puts [format "clk pin lies under %s; trunk buffer at %.3f %.3f um" [expr {[llength $crossed] ? [join $crossed ", "] : "no macro"}] \
   [expr {double($trunk_x) / $dbu}] [expr {double($trunk_y) / $dbu}]]
 set trunk [place_cell $::env(FLOW_CLOCK_TRUNK_BUFFER) clktrunk $trunk_x $trunk_y]
 [$trunk findITerm A] connect $clock_net

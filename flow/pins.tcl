@@ -25,8 +25,8 @@ foreach inst [$block getInsts] {
 }
 
 # Bring the clock in at the center of the south edge, on the M5 track
-# nearest the die's center line. The SRAMs' abstracts obstruct M1 to M4
-# only, so the clock crosses the south row on M5 above the macro there.
+# nearest the die's center line. That point lies below an SRAM of the
+# south row, and the router takes the net round the macro's east edge.
 # The track must keep the M5 spacing from the M5 power straps, whose
 # pattern (width, spacing, pitch, offset of the first strap's center
 # from the core edge) the power grid stage reads from the same variable.
