@@ -47,6 +47,9 @@ to ``build/checks``.
    * - ``checks-clock-spacing``
      - ``6_final.odb``
      - ``clock_spacing.txt``
+   * - ``checks-floorplan-final``
+     - ``6_final.odb``
+     - ``floorplan_final.txt``
 
 ``make checks-fails`` runs each check on its faulty input and fails if
 the check passes it or fails for another reason. It needs the placed
@@ -222,6 +225,23 @@ layers, and the SRAMs' obstructions are not compared.
 
 The faulty input is a copy of the final database in which the rule asks
 1.5 times its spacing, which its wires were not routed to.
+
+Floorplan
+---------
+
+``flow/check_floorplan.py`` holds a database to the floorplan. It checks
+the core's utilization band and outline, the macro rows, their
+orientation and the pin channels, the macros' keep-outs and what the
+channels hold, the pins' sides and layers with the clock pin's track, the
+scan chains' lengths and the routing layers. ``make flow-check`` runs it
+on the placed database and ``checks-floorplan-final`` on the final one.
+Fillers and taps fill every row of the final database, right up to the
+macros and across the channels, so the keep-out section leaves out
+fillers, taps and decap cells. A channel may hold buffers and inverters.
+
+The faulty inputs are copies of the final database with one logic cell
+moved onto the north edge of a south-row macro, inside its keep-out, with
+a macro flipped, and with the clock pin moved onto an M5 strap.
 
 Timing models
 -------------

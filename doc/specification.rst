@@ -692,9 +692,12 @@ on the west edge with the clock, enable and address pins at the top and
 the read data at the bottom. The two macros of a pair face each other
 across a pin channel. South-row macros are MY (west of a channel) and R0
 (east of it), and north-row macros R180 and MX, so the clock and address
-pins lie at the end nearest the band. A channel holds only the hold
-buffers and the grid straps that feed them, and the wrapper registers sit
-at its mouth in the band.
+pins lie at the end nearest the band. A channel holds only buffers and
+inverters, with the grid straps that feed them, and the wrapper registers
+sit at its mouth in the band. The buffers delay hold paths to the SRAM
+inputs. The inverters are clock-tree cells that reach the SRAM clock pins
+and a few inverters after scan flops, whose SDFHx1 has only an inverted
+output, which the hold repair left in the channel (ten in run r23).
 
 Ports and layers
 ~~~~~~~~~~~~~~~~
