@@ -403,6 +403,32 @@ def preload_commit():
     run.send(read_request(eq.OP_READ_TAPS, index=7))
     settle(run, valid=slow)
     run.run(600, valid=slow)
+
+    # preload in the clock after a walk's last read
+    last_read = run.lookahead(6000, until=lambda m: m.walk_active and m.walk_j == 1024 * run.taps - 1)
+    run.run(last_read + 1 - (16 * run.taps + 2) - run.cycle)
+    fourth = test_taps(run)
+    count = run.model.update_count
+    run.send(preload(fourth, index=8, junk=junk_word(run)))
+    run.run(last_read + 1 - run.cycle)
+    model = run.model
+    pins = model.read_pins
+    run.check(model.preload_go and pins is not None and pins["k"] == run.taps - 1 and pins["last"],
+              "preload_commit: preload missed the clock after the last read")
+    run.step(in_valid=1)
+
+    # run past the capture that follows, where a stray commit would land
+    advance(run, lambda m: m.walk_active, 2000, what="walk after the last-read preload")
+    run.run(20)
+    model = run.model
+    run.check(active_taps(model) == fourth and model.update_count == count,
+              "preload_commit: flushed last read still committed")
+    run.fact("last_read_preload_cycle", last_read + 1)
+    run.send(read_request(eq.OP_READ_TAPS, index=9))
+    run.send(read_request(eq.OP_READ_STATUS, index=10))
+    settle(run)
+    run.check(response_taps(run) == fourth, "preload_commit: read-back differs from the last preload")
+    run.run(100)
     return run
 
 
@@ -573,6 +599,8 @@ def malformed_packets():
         [(header(eq.OP_READ_TAPS, 9, 0), 0), (0, 1)],
         [(header(eq.OP_READ_OFFSET, 10, 5), 1)],
         [(header(eq.OP_PRELOAD_TAPS, 11, 16 * taps), 0)] + [(5, 0)] * (16 * taps) + [(5, 1)],
+        [(header(eq.OP_WRITE_CONTROL, 0x21, 2), 0), (control_word(kp=2, ki=5, mu=1), 1)],
+        [(header(eq.OP_PRELOAD_TAPS, 0x22, 16 * taps - 1), 0)] + [(0x9A7, 0)] * (16 * taps - 1) + [(0x9A7, 1)],
     ]
     for number, words in enumerate(bad):
         run.send(words)
