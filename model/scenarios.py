@@ -319,6 +319,35 @@ def unmix_angle(values):
     return math.degrees(math.atan2(values[16 + 2], values[16]))
 
 
+def corner_symbols(channel, count):
+    """Full-scale corners in the four quadrants, with Y opposite to X."""
+    block = np.empty((count, 2), dtype=complex)
+    for n in range(count):
+        corner = 200 * 1j ** n * (1 + 1j)
+        block[n] = (corner, -corner)
+    return block
+
+
+def rotator_clips(model):
+    """(rail, positive) for each rail of the symbol in L3 that the rotator will saturate."""
+    valid, products = model.l3
+    clips = set()
+    if not valid:
+        return clips
+    for pair in range(4):
+        p1, p2, p3, p4 = products[4 * pair:4 * pair + 4]
+        for part, total in enumerate((p1 + p2, p3 - p4)):
+            rounded = (total + 256) >> 9
+            if not -128 <= rounded <= 127:
+                clips.add((2 * pair + part, rounded > 0))
+    return clips
+
+
+def overflow_window(value):
+    """True when a sum leaves 13 bits but not 14, so that at mu = 0 only bit 12 differs from the sign."""
+    return 4096 <= value < 8192 or -8192 <= value < -4096
+
+
 def mixed_polarization():
     run = Run("mixed_polarization", seed=601)
     channel = Channel(602, mix_angle=math.pi / 4, phase=math.pi / 4, noise=1.0)
@@ -341,6 +370,50 @@ def mixed_polarization():
               f"mixed_polarization: input peak {run.source.peak}, {run.source.clipped} clipped")
     run.check(angle > 38.0, f"mixed_polarization: taps unmix only {angle:.1f} degrees")
     run.check(errors == 0, f"mixed_polarization: {errors} decision errors in the last {total} symbols")
+
+    # saturate every rotator rail both ways
+    # The loop holds the carrier near 45 degrees here, so full-scale corners
+    # rotate past full scale on one rail of each polarization and sample.
+    channel_source = run.source
+    run.source = Source(Channel(603), corner_symbols)
+    clips = set()
+    for _ in range(24):
+        run.step(in_valid=1)
+        clips |= rotator_clips(run.model)
+    run.source = channel_source
+    run.run(100)
+    print(f"scenarios: mixed_polarization corners saturate {len(clips)} of 16 rail and sign pairs")
+    run.fact("rotator_clips", len(clips))
+    run.check(len(clips) == 16, f"mixed_polarization: corners saturate only {sorted(clips)}")
+
+    # overflow one update sum in bit 12 alone
+    # Raising the YQ tap of position 1 by 40 above its settled value puts the
+    # YQ gradient of position 0 between 2^12 and 2^13, so at mu = 0 only the
+    # lowest overflow bit saturates that tap.
+    diagonal = 16 + 5 * 3
+    nudged = active_taps(run.model)
+    nudged[diagonal] += 40
+    run.send(write_control(mu=0))
+    count = apply_preload(run, nudged, 0x46)
+
+    # wait for the update at mu = 0 and read it back
+    gradients = []
+    for _ in range(4000):
+        model = run.model
+        if model.update_count != count:
+            break
+        if model.done is not None and not model.flush:
+            gradients.append(model.acc[15])
+        run.step(in_valid=1)
+    run.send(read_request(eq.OP_READ_TAPS, index=0x47))
+    settle(run)
+    stepped = response_taps(run)
+    print(f"scenarios: mixed_polarization YQ gradients {gradients} at mu = 0, "
+          f"taps {nudged[15]} and {nudged[diagonal]} become {stepped[15]} and {stepped[diagonal]}")
+    run.fact("yq_gradients", " ".join(str(value) for value in gradients))
+    run.check(run.model.update_count == count + 1 and overflow_window(gradients[0]) and stepped[15] == 2047,
+              f"mixed_polarization: YQ gradients {gradients} at mu = 0 give tap {stepped[15]}")
+    run.run(50)
     return run
 
 
