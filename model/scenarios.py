@@ -289,6 +289,19 @@ def low_bandwidth():
               f"low_bandwidth: freq rings between {after_peak:.0f} and {peak:.0f} Hz")
     run.check(abs(trace[-1] - offset) < 0.1 * offset, f"low_bandwidth: freq ends at {trace[-1]:.0f} Hz")
     run.check(errors == 0, f"low_bandwidth: {errors} decision errors in the last {total} symbols")
+
+    # clamp freq at both ends with the largest integral gain
+    run.send(write_control(kp=5, ki=31))
+    limits = set()
+    for _ in range(60):
+        run.step(in_valid=1)
+        if run.model.freq in (-(1 << 41), (1 << 41) - 1):
+            limits.add(run.model.freq)
+    run.send(read_request(eq.OP_READ_OFFSET, index=0x20))
+    settle(run)
+    print(f"scenarios: low_bandwidth at ki = 31 clamps freq at {sorted(limits)}")
+    run.check(len(limits) == 2, f"low_bandwidth: freq clamped only at {sorted(limits)}")
+    run.run(20)
     return run
 
 
