@@ -299,7 +299,7 @@ diff -ruN a/model/scenarios.py b/model/scenarios.py
      return run
  
  
-@@ -549,9 +617,73 @@
+@@ -661,9 +729,73 @@
      status()
      settle(run, valid=slow)
      run.run(300)
@@ -373,7 +373,7 @@ diff -ruN a/model/scenarios.py b/model/scenarios.py
  # ---------------------------------------------------------------- malformed packets
  
  def malformed_packets():
-@@ -599,6 +731,33 @@
+@@ -713,6 +845,33 @@
      run.check(response_status(run)[2] == control_word(kp=6, ki=8, mu=11),
                "malformed_packets: split control write was lost")
      run.run(50, valid=valid, ready=ready)
@@ -407,7 +407,7 @@ diff -ruN a/model/scenarios.py b/model/scenarios.py
      return run
  
  
-@@ -659,6 +818,36 @@
+@@ -773,6 +932,36 @@
      settle(run)
      run.check(reset_status(response_status(run)), "reset_traffic: write survived the reset")
      run.run(200)
