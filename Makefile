@@ -37,6 +37,7 @@ include checks/checks.mk
 include flow/notes.mk
 include eco/freq_load/views.mk
 include eco/freq_load/freq.mk
+include tests/proofs/config.mk
 
 # Hold the placed database's constraints and taps to the limits
 early: flow-detail-place
