@@ -3,9 +3,9 @@
 SBY ?= sby
 CONFIG_PROOF_DIR := build/proofs/config
 CONFIG_MUTANT_DIR := $(CONFIG_PROOF_DIR)/mutants
-CONFIG_PROOFS := capture_read_held config_packet_words config_gate_preload config_gate_word
+CONFIG_PROOFS := capture_read_held config_packet_words config_gate_preload config_gate_word config_early_tap
 CONFIG_PROOF_FAILS := capture_read_held.short_reset config_packet_words.bit0 \
-  config_gate_preload.short_reset config_gate_word.short_reset
+  config_gate_preload.short_reset config_gate_word.short_reset config_early_tap.every_cycle
 
 .PHONY: proofs-config proofs-config-fails
 
@@ -27,6 +27,13 @@ $(CONFIG_MUTANT_DIR)/config_gate_word_mutant.sv: rtl/eq_config.sv
 	mkdir -p $(@D)
 	sed -e 's/^module eq_config #(/module eq_config_mutant #(/' \
 	  -e "s/config_enable = word_valid || preload || /config_enable = 1'b1 || /" $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 2 || { rm -f $@; exit 1; }
+
+# Invert the clock of the gate of staging word 17 alone
+$(CONFIG_MUTANT_DIR)/config_early_tap_mutant.sv: rtl/eq_config.sv
+	mkdir -p $(@D)
+	sed -e 's/^module eq_config #(/module eq_config_mutant #(/' \
+	  -e 's/^      \.clk     (clk),/      .clk     (j == 17 ? !clk : clk),/' $< > $@
 	test $$(diff $< $@ | grep -c '^>') -eq 2 || { rm -f $@; exit 1; }
 
 # Read the count through packet_seen, with one bit held at 0

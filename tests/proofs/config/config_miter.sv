@@ -108,13 +108,32 @@ module config_miter;
     begun <= 1'b1;
   end
 
+`ifdef EARLY_TAP
+  // The mutant's early word takes, at the falling edge, the value that the
+  // original takes at the next rising edge. A proof starts after a falling
+  // edge, so the early load of its first cycle has been made.
+  logic early_same;
+
+  assign early_same = original.g_staging[`EARLY_TAP].enable ? mutant.g_staging[`EARLY_TAP].tap == original.word[11:0]
+                                                           : tap_same[`EARLY_TAP];
+
+  always_comb begin
+    if (!begun) begin
+      assume (state_same && !original.rst2_n && (tap_same | (1 << `EARLY_TAP)) == '1 && early_same);
+      assume (mutant.g_staging[`EARLY_TAP].u_gate.u_icg.enable == original.g_staging[`EARLY_TAP].enable);
+    end
+  end
+`else
   always_comb begin
     if (!begun) begin
       assume (state_same && tap_same == '1 && !original.rst2_n);
     end
   end
+`endif
 
-  // Check the ports in every cycle
+  // Check the ports in every cycle. With EARLY_TAP_AT_LOAD, preload_taps is
+  // checked only where the filter loads it, at a rising edge with preload
+  // high and its rst2_n, which comes from the same rst1_n, high.
   always_comb begin
     assert (cfg_in_ready[0] == cfg_in_ready[1]);
     assert (cfg_out_valid[0] == cfg_out_valid[1]);
@@ -126,16 +145,43 @@ module config_miter;
     assert (ki[0] == ki[1]);
     assert (mu[0] == mu[1]);
     assert (preload[0] == preload[1]);
-    assert (preload_taps[0] == preload_taps[1]);
     assert (readback_busy[0] == readback_busy[1]);
+`ifdef EARLY_TAP_AT_LOAD
+    if (!clk && preload[0] && original.rst2_n) begin
+      assert (preload_taps[0] == preload_taps[1]);
+    end
+`else
+    assert (preload_taps[0] == preload_taps[1]);
+`endif
   end
+
+`ifdef EARLY_TAP
+  // Hold scan shift off, as in functional mode. A gate whose test pin rises
+  // is outside the draw.
+  always_comb begin
+    assume (!scan_en);
+  end
+`endif
 
   // Check the state in every cycle and the invariants of the original
   // outside its reset. A run that is meant to fail checks only the ports.
 `ifndef PORTS_ONLY
   always_comb begin
     assert (state_same);
+`ifdef EARLY_TAP
+    for (int j = 0; j < TAP_WORDS; j++) begin
+      if (j != `EARLY_TAP) begin
+        assert (tap_same[j]);
+      end
+    end
+    if (clk) begin
+      assert (tap_same[`EARLY_TAP]);
+    end else begin
+      assert (early_same);
+    end
+`else
     assert (tap_same == '1);
+`endif
     assert (original.rst2_n == history[0]);
     if (original.rst2_n) begin
       assert (original.packet_required == 7'd0 || original.packet_required == 7'd1
@@ -147,6 +193,9 @@ module config_miter;
       end
       if (original.packet_preload) begin
         assert (original.packet_required == 7'(TAP_WORDS));
+      end
+      if (original.preload) begin
+        assert (original.packet_preload && original.packet_words == 7'(TAP_WORDS));
       end
       assert (original.response_word <= original.response_count + 7'd1);
       if (original.cfg_out_valid) begin
