@@ -55,7 +55,7 @@ signoff: flow-backend
 
 signoff-base:
 	$(SIGNOFF) run $(CONFIG) -j 7 --out build/signoff/full; status=$$?; \
-	  $(MAKE) -k checks checks-fails handoff model-check model-check-fails || status=1; exit $$status
+	  $(MAKE) -k checks checks-fails handoff model-check model-check-fails proofs proofs-fails || status=1; exit $$status
 
 signoff-freq: freq-backend
 	$(SIGNOFF) run $(FREQ_CONFIG) -j 7 --out build/signoff/freq_full; status=$$?; \
@@ -78,3 +78,16 @@ drc-draws: $(addprefix drc-draw-,$(DRC_SEEDS))
 
 $(addprefix drc-draw-,$(DRC_SEEDS)): drc-draw-%:
 	$(SIGNOFF) run $(CONFIG) --only drc --seed $* -j $(DRC_DRAW_CORES) --out $(DRC_DRAW_PREFIX)$*
+
+# Further mutant draws on both configurations, each with its own folder
+MUTANT_SEEDS ?= 1 2 3 4 5 6
+MUTANT_DRAW_CORES ?= 4
+MUTANT_DRAW_PREFIX ?= build/signoff/mutants_seed
+.PHONY: mutant-draws $(addprefix mutant-draw-,$(MUTANT_SEEDS)) $(addprefix freq-mutant-draw-,$(MUTANT_SEEDS))
+mutant-draws: $(addprefix mutant-draw-,$(MUTANT_SEEDS)) $(addprefix freq-mutant-draw-,$(MUTANT_SEEDS))
+
+$(addprefix mutant-draw-,$(MUTANT_SEEDS)): mutant-draw-%:
+	$(SIGNOFF) run $(CONFIG) --only mutants --seed $* -j $(MUTANT_DRAW_CORES) --out $(MUTANT_DRAW_PREFIX)$*
+
+$(addprefix freq-mutant-draw-,$(MUTANT_SEEDS)): freq-mutant-draw-%: freq-source
+	$(SIGNOFF) run $(FREQ_CONFIG) --only mutants --seed $* -j $(MUTANT_DRAW_CORES) --out build/signoff/freq_mutants_seed$*
