@@ -614,9 +614,9 @@ issues its reads during cycles *S* + 1030 to *S* + 1029 + 1024*TAPS. If
 *W* is the cycle after the last read, the next walk issues its first read
 during *W*, the shadow bank is complete at edge *W* + 4, the commit is at
 edge *W* + 5 and the freed block starts its next capture at edge *W* + 6.
-This gives exactly one commit per 1024*TAPS clocks (3,072). After reset
+This gives exactly one commit per 1024*TAPS clocks (2,048 at ``TAPS`` = 2). After reset
 with ``in_valid`` high from edge *f* + 1, the first commit is at edge
-*f* + 1040 + 1024*TAPS (*f* + 4112), where *f* is defined in `Reset`_.
+*f* + 1040 + 1024*TAPS (*f* + 3088 at ``TAPS`` = 2), where *f* is defined in `Reset`_.
 
 With bubbles, a walk can end before the other block is FULL. The walk
 then waits, and when the capture ends at edge *X*, the commit and the next

@@ -542,8 +542,8 @@ clocks (2,048 at ``TAPS`` = 2). With bubbles a capture can still be
 running when a walk ends, and the updater waits for it, so a block is
 always walked whole and a macro is never read and written in one clock.
 The update interval is then set by the input rate. The first update after
-reset comes after one capture and one walk, 4,112 clocks after the reset
-ends with continuous input.
+reset comes after one capture and one walk, 3,088 clocks after the first
+edge that samples ``rst_n`` high, with continuous input.
 
 A block is captured with the taps of the commit before its walk, and its
 gradient is applied to the taps of the following commit. The update is
