@@ -54,6 +54,8 @@ module config_miter;
   logic                preload [2];
   logic [192*TAPS-1:0] preload_taps [2];
   logic                readback_busy [2];
+  logic                freq_load [2];
+  logic [31:0]         freq_value [2];
 
   eq_config #(.TAPS(TAPS)) original (
     .clk(clk), .rst1_n(rst1_n), .scan_en(scan_en),
@@ -63,6 +65,9 @@ module config_miter;
     .cfg_out_ready(cfg_out_ready),
     .freeze_taps(freeze_taps[0]), .freeze_loop(freeze_loop[0]), .kp(kp[0]), .ki(ki[0]), .mu(mu[0]),
     .preload(preload[0]), .preload_taps(preload_taps[0]), .readback_busy(readback_busy[0]),
+`ifdef FREQ
+    .freq_load(freq_load[0]), .freq_value(freq_value[0]),
+`endif
     .active_taps(active_taps), .theta(theta), .freq(freq), .update_count(update_count),
     .adapt_status(adapt_status)
   );
@@ -75,6 +80,9 @@ module config_miter;
     .cfg_out_ready(cfg_out_ready),
     .freeze_taps(freeze_taps[1]), .freeze_loop(freeze_loop[1]), .kp(kp[1]), .ki(ki[1]), .mu(mu[1]),
     .preload(preload[1]), .preload_taps(preload_taps[1]), .readback_busy(readback_busy[1]),
+`ifdef FREQ
+    .freq_load(freq_load[1]), .freq_value(freq_value[1]),
+`endif
     .active_taps(active_taps), .theta(theta), .freq(freq), .update_count(update_count),
     .adapt_status(adapt_status)
   );
@@ -90,7 +98,11 @@ module config_miter;
                    && `SAME(preload) && `SAME(reject_count) && `SAME(snapshot0) && `SAME(snapshot1)
                    && `SAME(response_busy) && `SAME(response_type) && `SAME(response_index)
                    && `SAME(response_word) && `SAME(cfg_out_valid) && `SAME(cfg_out_data)
-                   && `SAME(cfg_out_last) && `SAME(cfg_in_ready);
+                   && `SAME(cfg_out_last) && `SAME(cfg_in_ready)
+`ifdef FREQ
+                   && `SAME(packet_freq)
+`endif
+                   ;
 
   // Staging words that agree
   logic [TAP_WORDS-1:0] tap_same;
@@ -146,6 +158,13 @@ module config_miter;
     assert (mu[0] == mu[1]);
     assert (preload[0] == preload[1]);
     assert (readback_busy[0] == readback_busy[1]);
+`ifdef FREQ
+    // The phase loop's own rst2_n takes priority over the load
+    if (original.rst2_n) begin
+      assert (freq_load[0] == freq_load[1]);
+    end
+    assert (freq_value[0] == freq_value[1]);
+`endif
 `ifdef EARLY_TAP_AT_LOAD
     if (!clk && preload[0] && original.rst2_n) begin
       assert (preload_taps[0] == preload_taps[1]);
@@ -194,6 +213,12 @@ module config_miter;
       if (original.packet_preload) begin
         assert (original.packet_required == 7'(TAP_WORDS));
       end
+`ifdef FREQ
+      assert (!(original.packet_freq && (original.packet_control || original.packet_preload)));
+      if (original.packet_freq) begin
+        assert (original.packet_required == 7'd1);
+      end
+`endif
       if (original.preload) begin
         assert (original.packet_preload && original.packet_words == 7'(TAP_WORDS));
       end
