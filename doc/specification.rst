@@ -1086,3 +1086,271 @@ placement. Scan, the clock tree and repair add about 4 points of
 utilization in all. Run r05 routed the same outline at 56% without overflow, so the
 outline is not grown for them.
 
+
+Verification
+------------
+
+The testbench ``gingham_eq_tb`` runs the RTL against vectors that the
+reference model writes for twelve scenarios (``make vectors``). It applies
+the model's inputs and compares the ports with the model's in every cycle
+from the first reset on: ``out_valid``, ``cfg_in_ready`` and
+``cfg_out_valid`` in every cycle, and ``out_data``, ``cfg_out_data`` and
+``cfg_out_last`` in every cycle in which their valid is high. The
+sign-off runs the twelve runs on the RTL, on the synthesized and final
+netlists, for coverage and for each mutant of its draw. Together they
+must stay under 40 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 62 18
+
+   * - Run
+     - What it drives
+     - Cycles
+   * - workload
+     - Continuous input through a mild channel, status read every 8
+       clocks and the taps read once between updates
+     - 20,000
+   * - phase_step
+     - A carrier phase step, for the loop latency
+     - 1,808
+   * - bubbles
+     - Input with empty slots, so that walks wait for captures
+     - 16,600
+   * - offset_ramp
+     - A carrier offset with a ramp, which the loop must lock
+     - 10,000
+   * - low_bandwidth
+     - The smallest loop gains on a 20 kHz offset, and ``freq`` clamped
+       at both ends with ``ki`` = 31
+     - 12,086
+   * - mixed_polarization
+     - A 45 degree carrier and polarization mix, full-scale corner symbols
+       that saturate every rotator rail both ways, and an update sum that
+       overflows in bit 12 alone at ``mu`` = 0
+     - 23,371
+   * - preload_commit
+     - Preloads during a walk, two edges before a commit, against a commit
+       held by a slow capture, and in the clock after a walk's last read
+     - 13,728
+   * - readback_stall
+     - A tap read-back held by back-pressure past the next walk's last
+       read of position 0
+     - 7,474
+   * - freeze_gains
+     - Freezes in a capture, a walk, the drain and a held commit, and gain
+       and step-size changes
+     - 10,577
+   * - malformed_packets
+     - Gaps inside packets, reads back to back, wrong counts, and packets
+       that are truncated, overlong, or carry a bad count with the right
+       number of words
+     - 319
+   * - reset_traffic
+     - Resets during a walk, a preload and a response, and traffic at both
+       edges of a reset
+     - 1,791
+   * - reset_start
+     - A random register and memory state, random traffic before the
+       first reset, and minimum resets in traffic, a capture and a walk
+     - 4,362
+
+Mutants
+~~~~~~~
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 more
+in control logic, and sets aside a mutant that its own proof shows to
+change no output. Besides the default draw, ``make mutant-draws`` runs
+seeds 1 to 6 on release 1.1 and on the ECO's configuration. The table gives
+every survivor of these draws at release 1.2 and what answers it. The
+number is the mutant's number in the draw of release 1.1; the ECO's draw
+holds the same mutants, under the number in parentheses where it differs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Draw, number
+     - Place and change
+     - Answer
+   * - 0, 29
+     - ``rst2_n`` inverted in the capture unit's gate enable
+       (``capture_enable``)
+     - Proof ``capture_gate``
+   * - 1, 3
+     - A rotator saturation constant, one bit
+     - Caught by mixed_polarization
+   * - 1, 24
+     - ``!rst2_n`` stuck at 0 in the capture read gate enable
+       (``read_enable``)
+     - Proof ``capture_read.stuck_low``
+   * - 1, 100
+     - ``preload`` stuck at 1 in ``config_enable``
+     - Proof ``config_gate_preload``
+   * - 2, 18
+     - ``read_held`` stuck at 1 in ``read_enable``
+     - Proof ``capture_read_held``
+   * - 2, 108
+     - ``!packet_bad`` stuck at 1 in the configuration unit (release 1.1
+       only; the ECO's bench already caught it)
+     - Caught by malformed_packets
+   * - 3, 3
+     - The registered write enable of SRAM ``u_sample_b1_odd_m2`` stuck at
+       1
+     - None, see below
+   * - 3, 10
+     - ``rst2_n`` stuck at 1 in the slicer
+     - Proof ``slicer``
+   * - 3, 28 (27)
+     - An update sum's overflow bit 0
+     - Caught by mixed_polarization
+   * - 3, 103 (101)
+     - ``commit_pending`` stuck at 1 in ``updater_enable``
+     - See below
+   * - 3, 105 (103)
+     - ``rst2_n`` stuck at 1 in the rotator
+     - Proof ``rotator``
+   * - 3, ECO only (109)
+     - ``!rst2_n`` stuck at 1 in the ECO's ``config_enable``
+     - Proof ``config_gate``
+   * - 4, 17
+     - ``!rst2_n`` inverted in ``read_enable``
+     - Proof ``capture_read.inverted``
+   * - 4, 99
+     - ``rst2_n`` stuck at 1 in ``read_enable``
+     - Proof ``capture_read.reset_stuck_high``
+   * - 5, 13
+     - A rotator saturation constant, another bit
+     - Caught by mixed_polarization
+   * - 5, 92
+     - ``update_count`` bit 18 stuck at 0
+     - Cycle count, see below
+   * - 5, 94
+     - ``flush`` dropped from ``read_load``
+     - Caught by preload_commit
+   * - 5, 98
+     - ``word_valid || preload`` stuck at 1 in ``config_enable``
+     - Proof ``config_gate_word``
+   * - 5, 102
+     - ``rst2_n`` stuck at 1 in the phase detector
+     - Proof ``detector``
+   * - 5, 103 (102)
+     - ``packet_words`` bit 6 stuck at 0
+     - Proof ``config_packet_words``
+   * - 6, 11
+     - The clock of staging word 17's gate inverted
+     - Proof ``config_early_tap``
+
+Mutant 31 of draw 3 (30 in the ECO's draw), bit 4 of ``packet_words +
+1`` held at 0 in ``packet_ok``, is set aside by the sign-off's own proof
+when that proof finishes within its time limit, and survives when the
+machine is heavily loaded. Proof ``config_packet_ok`` answers it as well.
+
+Proofs
+~~~~~~
+
+``make proofs`` runs each proof with SymbiYosys by k-induction, and
+``make proofs-fails`` runs, for each, a variant that drops its key
+assumption and must end in a counterexample. A proof compares one unit
+from ``rtl/`` with a copy that make writes with one ``sed`` edit (the
+mutant), from any state that both copies share, and compares the copies'
+registers too so that the induction holds. These assumptions are common
+to every proof:
+
+* ``rst_n`` is held low for at least 4 cycles (section `Reset`_).
+* Ports are compared from the first unit reset on, as the testbench does.
+  Before it, every unit's reset register may hold another value.
+* Every other unit registers ``rst1_n`` once, as the unit under proof does.
+* A clock gate is the kit cell, a latch open while the clock is low and an
+  AND. The macros return free read data, the same for both copies, and the
+  proof checks that both copies drive the same macro pins.
+* ``scan_en`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Proof
+     - Claim
+     - Further assumptions
+   * - ``slicer``
+     - ``l8_valid`` agrees at every edge where the detector and the
+       capture unit are out of reset, and the data always agrees
+     - ``y_valid`` is low after every edge of the filter's reset
+   * - ``rotator``
+     - ``l4_valid`` agrees at every edge where the filter and the capture
+       unit are out of reset, and ``l4_data`` with it
+     - ``i2_valid`` is low after every edge of the input stage's reset
+   * - ``detector``
+     - ``pd_valid`` agrees at every edge where the carrier loop is out of
+       reset, and ``pd`` with it
+     - ``l8_valid`` is low after every edge of the slicer's reset
+   * - ``capture_read``
+     - ``read_sample`` and ``read_error`` agree from the first read load
+       after a reset
+     - The updater uses the read registers only from that load on
+   * - ``capture_gate``
+     - Every port and macro request agrees
+     - After each edge of their reset the updater keeps
+       ``commit_pending``, ``walk_start``, ``walk_end``, ``read_fetch``
+       and ``read_load`` low, the configuration unit ``freeze_taps`` and
+       ``preload``, and the data path ``l4_valid`` and ``l8_valid``. The
+       filter and the slicer carry ``l4_valid`` to ``l8_valid`` in 4
+       cycles.
+   * - ``capture_read_held``
+     - Every port of the capture unit agrees, and the original's read
+       registers hold zero outside reset while ``read_held`` is low
+     - The updater keeps ``read_load`` low from the second cycle of its
+       reset
+   * - ``config_gate_preload``, ``config_gate_word``,
+       ``config_packet_words``, ``config_packet_ok``
+     - Every port of the configuration unit agrees
+     - None
+   * - ``config_early_tap``
+     - Every port of the configuration unit agrees, except that
+       ``preload_taps`` agrees only at the edges where ``preload`` is
+       high, the only edges at which the filter loads it
+     - None
+   * - ``config_gate``
+     - Every port of the ECO's configuration unit agrees, and the response
+       data while ``cfg_out_valid`` is high
+     - None
+
+The proofs ``config_gate_preload``, ``config_gate_word``,
+``config_packet_words``, ``config_packet_ok`` and ``config_early_tap`` run
+on release 1.1's configuration unit and, with the prefix ``freq_``, on the
+ECO's, where ``freq_load`` is compared outside
+reset (the phase loop's reset takes priority over the load) and
+``freq_value`` always. The ECO changes no other unit that a proof covers.
+
+Each proof explains its survivor. A slicer, rotator or detector mutant
+leaves its valid bit set for one or two cycles after the first edge of a
+reset, while the units that read it are already in reset. A capture gate
+mutant misses the first edge of a reset, and a capture start opens the
+gate at the second. A read gate mutant keeps stale data in the read
+registers after a reset, and the first read of a walk overwrites it before
+any product of it is used, or, with ``read_held`` stuck at 1, reloads the
+zeros that the registers already hold. A configuration gate mutant opens the clock in clocks where
+every register loads its own value. The word count never reaches 64, or
+16 while the required count is below 16, because it stops at the packet's
+required count of 0, 1 or 32. Staging word
+17 on an inverted clock takes its word half a cycle early, and ``preload``
+is high only once the whole preload packet has arrived, so no staging word
+is written at an edge where the filter loads the taps.
+
+Survivors without a proof
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``update_count`` bit 18 is first set by the 262,144th commit. With
+continuous input from reset that commit is at edge *f* + 1040 + 2048 *
+262,144 = *f* + 536,871,952, where *f* is the first edge that samples
+``rst_n`` high, and a READ_STATUS can show it a few clocks later. A run
+would need about 537 million cycles, against the 65,536 that the
+testbench accepts in one run and about 125,000 cycles in all twelve runs.
+
+A write enable stuck at 1 in the wrapper of ``u_sample_b1_odd_m2`` makes
+that macro write in every clock in which it is enabled, so each read also
+overwrites the word just read with the write data register. During a walk
+the updater reads each word of that macro once, and a capture writes every
+word of a block before its next walk, so the overwritten words are never
+read. No testbench run can show it, and no proof of it was written.

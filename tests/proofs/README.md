@@ -1,27 +1,10 @@
-# Reset proofs
+# Survivor proofs
 
-Some mutants of the reset and clock-gate terms change no port for any legal input, so no bench run can catch them. Each proof here compares one unit from `rtl/` with a copy that make writes into `build/proofs/` with one `sed` edit (the mutation), from any start state of both copies, under the assumptions listed below. The proofs run with SymbiYosys by k-induction, and the copies' own registers are compared as well to make the induction hold.
+Some mutants that the sign-off's draws leave alive change no port for any legal input, so no testbench run can catch them. Each proof here compares one unit from `rtl/` (or the ECO's patched copy in `build/freq/src`) with a copy that make writes into `build/proofs/` with one `sed` edit, the mutant. SymbiYosys proves the two equal by k-induction. The specification's section Verification lists each proof's claim, the survivor it answers and every assumption.
 
-Run `make proofs` for the proofs and `make proofs-fails` for the variants that must fail. Each run writes its log to `build/proofs/NAME.TASK.log`, and all of them take about half a minute.
+Run `make proofs` for the proofs and `make proofs-fails` for their variants, each of which drops the assumption that its proof needs, or checks a port that its proof leaves out, and must end in a counterexample. Both run in about a minute, and each run leaves its log in `build/proofs/`.
 
-## Common assumptions
-
-- `rst_n` is held low for at least 4 cycles, except in the read register proof, which needs no bound. A reset already running at the start counts only its cycles in the trace.
-- Ports are compared from the first unit reset on, as the bench compares them only after the first reset. Before it, every unit's own reset register may hold a different value.
-- Every other unit registers `rst1_n` once, as the unit under proof does.
-- Clock gates are a latch and an AND (`models.v`). The macros return free read data, and both copies see the same data.
-
-## Proofs
-
-| Proof and task | Mutants | Claim | Further assumptions | Variant that must fail |
-|---|---|---|---|---|
-| `slicer.prove` | `u_slicer.rst2_n` stuck at 1 (draw 3, #10) | `l8_valid` agrees at every edge where the detector and the capture unit are out of reset, and the data always agrees | `y_valid` is low after every edge of the filter's reset | `short_reset`, a reset of one cycle |
-| `rotator.prove` | `u_rotator.rst2_n` stuck at 1 (draw 3, #105) | `l4_valid` agrees at every edge where the filter and the capture unit are out of reset, and `l4_data` with it | `i2_valid` is low after every edge of the input stage's reset | `short_reset` |
-| `detector.prove` | `u_detector.rst2_n` stuck at 1 (draw 5, #102) | `pd_valid` agrees at every edge where the carrier loop is out of reset, and `pd` with it | `l8_valid` is low after every edge of the slicer's reset | `short_reset` |
-| `capture_read.stuck_low`, `.inverted`, `.reset_stuck_high` | `!rst2_n` in `read_enable` stuck at 0 (draw 1, #24), inverted (draw 4, #17), `rst2_n` there stuck at 1 (draw 4, #99) | `read_sample` and `read_error` agree from the first read load after a reset | The updater uses the read registers only from that load on, because the first read of a walk restarts every sum | `from_reset`, which compares from the end of the reset |
-| `capture_gate.prove` | `rst2_n` inverted in `capture_enable` (default draw, #29) | Every port and every macro request agrees | After each edge of their reset the updater keeps `commit_pending`, `walk_start`, `walk_end`, `read_fetch` and `read_load` low, the configuration unit `freeze_taps` and `preload`, and the data path `l4_valid` and `l8_valid`. The filter and the slicer carry `l4_valid` to `l8_valid` in 4 cycles | `short_reset` |
-| `config_gate.prove` | `!rst2_n` stuck at 1 in `config_enable` of the ECO (ECO configuration, draw 3, #109) | Every port agrees, and the response data while `cfg_out_valid` is high | None | `short_reset` |
-
-The ECO's configuration unit is taken from `build/freq/src`, which `make freq-source` writes.
-
-A slicer, rotator or detector mutant leaves its valid bit set for one or two cycles after the first edge of a reset. The units that read it are in reset by then, so only a reset of one cycle (two for the rotator) lets the bit through. A capture gate mutant misses the first edge of a reset, and a capture start opens the gate at the second edge. A read register mutant keeps stale data after a reset until the first read, which overwrites it before any product of it is used. The ECO's gate mutant only opens the configuration clock more often, which changes nothing while no word, preload or response is in progress.
+| Files | Unit |
+|---|---|
+| `proofs.mk`, `models.v`, `*.sby`, `*.sv` | Reset proofs of the slicer, rotator, phase detector, capture unit and the ECO's configuration gate |
+| `config.mk`, `config/` | Proofs of the capture read gate and of the configuration unit, on release 1.1's unit and on the ECO's |
