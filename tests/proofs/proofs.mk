@@ -33,6 +33,9 @@ $(PROOFS_DIR)/eq_capture_read_reset_stuck_high.sv: rtl/eq_capture.sv
 $(PROOFS_DIR)/eq_capture_gate.sv: rtl/eq_capture.sv
 	$(call proofs_mutant,$<,eq_capture,s/cap_active || cap_start || !rst2_n;/cap_active || cap_start || rst2_n;/,cap_start || rst2_n;)
 
+$(PROOFS_DIR)/eq_updater_gate.sv: rtl/eq_updater.sv
+	$(call proofs_mutant,$<,eq_updater,s/|| done || commit_pending || !rst2_n;/|| done || 1'b1 || !rst2_n;/,done || 1'b1 || !rst2_n;)
+
 # The configuration unit of the frequency-load ECO comes from its patched copy
 $(PROOFS_DIR)/eq_config_gate.sv: $(FREQ_SOURCE)/design.json
 	$(call proofs_mutant,$(FREQ_SOURCE)/rtl/eq_config.sv,eq_config,s/response_busy || !rst1_n || !rst2_n;/response_busy || !rst1_n || 1'b1;/,!rst1_n || 1'b1;)
@@ -40,9 +43,9 @@ $(PROOFS_DIR)/eq_config_gate.sv: $(FREQ_SOURCE)/design.json
 # Each run is a proof file and one of its tasks
 PROOFS_RUNS := slicer.prove rotator.prove detector.prove \
   capture_read.stuck_low capture_read.inverted capture_read.reset_stuck_high capture_gate.prove \
-  config_gate.prove
+  config_gate.prove updater_gate.prove
 PROOFS_FAIL_RUNS := slicer.short_reset rotator.short_reset detector.short_reset \
-  capture_read.from_reset capture_gate.short_reset config_gate.short_reset
+  capture_read.from_reset capture_gate.short_reset config_gate.short_reset updater_gate.every_cycle
 
 PROOFS_INPUTS_slicer := $(PROOFS_DIR)/eq_slicer_mutant.sv
 PROOFS_INPUTS_rotator := $(PROOFS_DIR)/eq_rotator_mutant.sv
@@ -50,6 +53,7 @@ PROOFS_INPUTS_detector := $(PROOFS_DIR)/eq_phase_detector_mutant.sv
 PROOFS_INPUTS_capture_read := $(addprefix $(PROOFS_DIR)/eq_capture_read_,stuck_low.sv inverted.sv reset_stuck_high.sv)
 PROOFS_INPUTS_capture_gate := $(PROOFS_DIR)/eq_capture_gate.sv
 PROOFS_INPUTS_config_gate := $(PROOFS_DIR)/eq_config_gate.sv
+PROOFS_INPUTS_updater_gate := $(PROOFS_DIR)/eq_updater_gate.sv
 
 proof_file = $(firstword $(subst ., ,$(1)))
 proof_task = $(lastword $(subst ., ,$(1)))
