@@ -39,6 +39,7 @@ include eco/freq_load/views.mk
 include eco/freq_load/freq.mk
 include tests/proofs/proofs.mk
 include tests/proofs/config.mk
+include tests/proofs/sram.mk
 
 # Hold the placed database's constraints and taps to the limits
 early: flow-detail-place

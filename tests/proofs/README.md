@@ -25,3 +25,28 @@ Run `make proofs` for the proofs and `make proofs-fails` for the variants that m
 The ECO's configuration unit is taken from `build/freq/src`, which `make freq-source` writes.
 
 A slicer, rotator or detector mutant leaves its valid bit set for one or two cycles after the first edge of a reset. The units that read it are in reset by then, so only a reset of one cycle (two for the rotator) lets the bit through. A capture gate mutant misses the first edge of a reset, and a capture start opens the gate at the second edge. A read register mutant keeps stale data after a reset until the first read, which overwrites it before any product of it is used. The ECO's gate mutant only opens the configuration clock more often, which changes nothing while no word, preload or response is in progress.
+
+## Stuck write enable of a sample macro
+
+The mutant `u_capture.u_sample_b1_odd_m2.we_q` stuck at 1 (draw 3, #3, on both configurations) makes the macro write in every cycle in which it is enabled. Each walk read of it therefore also overwrites the word just read with the wrapper's write data register, while the read itself returns the old word. At `TAPS` = 2 a walk reads each odd-sample word once (position 0), and a capture writes every word of a block before the next walk of that block starts, so no overwritten word is ever read.
+
+`sample_write_enable.proof` compares `eq_capture` from `rtl/` with a copy in `build/proofs/sram/` whose wrapper in `u_sample_b1_odd_m2` drives the macro's `we_in` with 1. One `eq_updater` from `rtl/` at `TAPS` = 2 walks both copies. A ghost bit per word of the mutated macro marks the word stale when the mutant writes it at a read, and clears it when a capture writes it. The claim is that in every cycle of the run `cap_active`, `block_state`, `read_sample` and `read_error` agree, every macro pin agrees except the mutated `we_in`, and no read of the mutated macro finds a stale word. The other units see the capture unit only through these ports, so no port of the block changes. The capture and updater sources of the ECO configuration are the same as in `rtl/`.
+
+Run `make proof-sram` for the proof and `make proof-sram-fail` for its variant. Both also run with `make proofs` and `make proofs-fails`.
+
+| Run | Result | Time |
+|---|---|---|
+| `proof` | PASS by k-induction at depth 6 | about 35 s |
+| `read_twice` | FAIL at step 3, a stale word in `read_sample` | about 15 s |
+
+The proof assumes the following:
+
+- The run starts in the first cycle of a unit reset, from one arbitrary state of both copies and the updater, and the macros drive the same read data in both copies. Any word of the mutated macro may differ from the original's at the start.
+- `rst_n` is held low for at least 4 cycles at every reset.
+- `l4_valid`, `l4_data`, `l8_valid`, `l8_error`, `freeze_taps`, `preload`, `readback_busy` and `mu` are free and change only at the rising edge. `l8_valid` need not follow `l4_valid`.
+- `scan_en` is 0, and the updater's `active_taps` are 0 because they reach only the shadow taps.
+- An enabled macro returns the word that it held before the edge and a write stores the write data, as the sign-off's corrected fakeram model does. Read data are otherwise free and the same in both copies. The mutant's copy of the mutated macro has free read data after an access to a stale word and after a cycle without access.
+
+The induction needs invariants on the block states, the capture counters and symbol tags, the walk counter, the request registers of the mutated macro and the stale bits. They are stated and checked in `sram/sample_write_enable.sv`.
+
+The variant `read_twice` sets `TAPS` = 3, where position 2 reads every odd-sample word a second time. A walk is more than 3,000 cycles from a reset, so the variant starts from any state that meets the invariants instead of a reset, and it checks only the ports. The same start at `TAPS` = 2 gives no failure in 12 steps, which takes about 4 minutes and is not part of make. The mutant is therefore not equivalent at `TAPS` = 3, and the proof does not cover the scan shift mode.
