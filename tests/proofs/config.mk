@@ -5,9 +5,10 @@ CONFIG_PROOF_DIR := build/proofs/config
 CONFIG_MUTANT_DIR := $(CONFIG_PROOF_DIR)/mutants
 
 # Proofs of the configuration unit run on release 1.1's unit and on the ECO's
-CONFIG_UNIT_PROOFS := config_packet_words config_packet_ok config_gate_preload config_gate_word config_early_tap
+CONFIG_UNIT_PROOFS := config_packet_words config_packet_ok config_gate_preload config_gate_word config_early_tap \
+  config_staging_header
 CONFIG_UNIT_FAILS := config_packet_words.bit0 config_packet_ok.bit0 config_gate_preload.short_reset \
-  config_gate_word.short_reset config_early_tap.every_cycle
+  config_gate_word.short_reset config_early_tap.every_cycle config_staging_header.every_cycle
 
 CONFIG_PROOFS := capture_read_held $(CONFIG_UNIT_PROOFS) $(addprefix freq_,$(CONFIG_UNIT_PROOFS))
 CONFIG_PROOF_FAILS := capture_read_held.short_reset $(CONFIG_UNIT_FAILS) $(addprefix freq_,$(CONFIG_UNIT_FAILS))
@@ -23,6 +24,9 @@ CONFIG_LINES_config_gate_word := 2
 
 CONFIG_EDIT_config_early_tap := -e 's/^      \.clk     (clk),/      .clk     (j == 17 ? !clk : clk),/'
 CONFIG_LINES_config_early_tap := 2
+
+CONFIG_EDIT_config_staging_header := -e "s/staging_write = word_valid && !word_header && /staging_write = word_valid \&\& 1'b1 \&\& /"
+CONFIG_LINES_config_staging_header := 2
 
 CONFIG_EDIT_config_packet_ok := -e "s/packet_words + 7'd1 == packet_required/((packet_words + 7'd1) \& 7'b1101111) == packet_required/"
 CONFIG_LINES_config_packet_ok := 2

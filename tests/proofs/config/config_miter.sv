@@ -143,7 +143,7 @@ module config_miter;
   end
 `endif
 
-  // Check the ports in every cycle. With EARLY_TAP_AT_LOAD, preload_taps is
+  // Check the ports in every cycle. With TAPS_AT_LOAD, preload_taps is
   // checked only where the filter loads it, at a rising edge with preload
   // high and its rst2_n, which comes from the same rst1_n, high.
   always_comb begin
@@ -165,7 +165,7 @@ module config_miter;
     end
     assert (freq_value[0] == freq_value[1]);
 `endif
-`ifdef EARLY_TAP_AT_LOAD
+`ifdef TAPS_AT_LOAD
     if (!clk && preload[0] && original.rst2_n) begin
       assert (preload_taps[0] == preload_taps[1]);
     end
@@ -197,6 +197,14 @@ module config_miter;
       assert (tap_same[`EARLY_TAP]);
     end else begin
       assert (early_same);
+    end
+`elsif STAGING_HEADER
+    // The mutant may write a header into the staging word after a short
+    // preload. A preload packet rewrites the words in order before it loads.
+    for (int j = 0; j < TAP_WORDS; j++) begin
+      if (original.rst2_n && original.packet_preload && 7'(j) < original.packet_words) begin
+        assert (tap_same[j]);
+      end
     end
 `else
     assert (tap_same == '1);
