@@ -61,11 +61,14 @@ through there with no fault found.
      - Every clock gate's enable includes its unit's reset.
      - reset runs reset_traffic and reset_start (tap read-back right after a reset in mid-traffic,
        reset_start from a random register and memory state),
-       four-state simulation of the control outputs after reset
-     - passed, bench. The mutant that inverts the capture gate's reset
-       term survives, because a capture start opens that gate from the
-       second cycle of every reset, so it is equivalent for any reset of
-       two cycles or more.
+       four-state simulation of the control outputs after reset, and the
+       proofs of the reset and gate-enable terms (specification, section
+       Verification)
+     - passed, bench and ``make proofs``. The mutant that inverts the
+       capture gate's reset term survives the sign-off's draw, because a
+       capture start opens that gate from the second cycle of every reset.
+       Proof ``capture_gate`` shows it equivalent for the minimum reset of
+       4 cycles.
    * - R4
      - Commit, then swap, then the next walk makes the update interval
        about 3,077 clocks at ``TAPS`` = 3. With one valid symbol in four,

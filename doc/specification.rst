@@ -1190,6 +1190,9 @@ holds the same mutants, under the number in parentheses where it differs.
    * - 2, 18
      - ``read_held`` stuck at 1 in ``read_enable``
      - Proof ``capture_read_held``
+   * - 2, 94
+     - ``!word_header`` stuck at 1 in ``staging_write``
+     - Proof ``config_staging_header``
    * - 2, 108
      - ``!packet_bad`` stuck at 1 in the configuration unit (release 1.1
        only; the ECO's bench already caught it)
@@ -1197,7 +1200,7 @@ holds the same mutants, under the number in parentheses where it differs.
    * - 3, 3
      - The registered write enable of SRAM ``u_sample_b1_odd_m2`` stuck at
        1
-     - None, see below
+     - Proof ``sample_write_enable``
    * - 3, 10
      - ``rst2_n`` stuck at 1 in the slicer
      - Proof ``slicer``
@@ -1206,7 +1209,7 @@ holds the same mutants, under the number in parentheses where it differs.
      - Caught by mixed_polarization
    * - 3, 103 (101)
      - ``commit_pending`` stuck at 1 in ``updater_enable``
-     - See below
+     - Proof ``updater_gate``
    * - 3, 105 (103)
      - ``rst2_n`` stuck at 1 in the rotator
      - Proof ``rotator``
@@ -1241,10 +1244,13 @@ holds the same mutants, under the number in parentheses where it differs.
      - The clock of staging word 17's gate inverted
      - Proof ``config_early_tap``
 
-Mutant 31 of draw 3 (30 in the ECO's draw), bit 4 of ``packet_words +
-1`` held at 0 in ``packet_ok``, is set aside by the sign-off's own proof
-when that proof finishes within its time limit, and survives when the
-machine is heavily loaded. Proof ``config_packet_ok`` answers it as well.
+   * - 3, 31 (30)
+     - Bit 4 of ``packet_words + 1`` stuck at 0 in ``packet_ok``
+     - Proof ``config_packet_ok``
+
+The sign-off's own proof sets aside mutants 94 of draw 2 and 31 of draw 3
+when it finishes within its time limit, and they survive when the machine
+is heavily loaded, so they have proofs of their own.
 
 Proofs
 ~~~~~~
@@ -1257,14 +1263,17 @@ mutant), from any state that both copies share, and compares the copies'
 registers too so that the induction holds. These assumptions are common
 to every proof:
 
-* ``rst_n`` is held low for at least 4 cycles (section `Reset`_).
+* ``rst_n`` is held low for at least 4 cycles (section `Reset`_). The
+  ``capture_read`` and ``updater_gate`` proofs need no bound.
 * Ports are compared from the first unit reset on, as the testbench does.
   Before it, every unit's reset register may hold another value.
 * Every other unit registers ``rst1_n`` once, as the unit under proof does.
 * A clock gate is the kit cell, a latch open while the clock is low and an
   AND. The macros return free read data, the same for both copies, and the
   proof checks that both copies drive the same macro pins.
-* ``scan_en`` is low.
+* ``scan_en`` is low, except in the proofs of the configuration unit and
+  in ``capture_read_held``, which leave it free. The sign-off's draw holds
+  it low as well.
 
 .. list-table::
    :header-rows: 1
@@ -1306,22 +1315,47 @@ to every proof:
        ``config_packet_words``, ``config_packet_ok``
      - Every port of the configuration unit agrees
      - None
-   * - ``config_early_tap``
+   * - ``config_early_tap``, ``config_staging_header``
      - Every port of the configuration unit agrees, except that
        ``preload_taps`` agrees only at the edges where ``preload`` is
        high, the only edges at which the filter loads it
-     - None
+     - ``scan_en`` is low in ``config_early_tap``
+   * - ``updater_gate``
+     - The read selects agree while ``read_load`` is high,
+       ``select_half`` in the cycle after a read load or a reset edge,
+       ``shadow_k`` and the registers that make ``shadow_taps``
+       (``halved``, ``overflow``, ``negative``) while ``shadow_we`` is
+       high, and every other port at every edge. No reset length is
+       assumed.
+     - Both copies read the same sample and error data, and the 32
+       multipliers of each copy are one free product shared by both.
+       ``shadow_taps`` is taken as equal when its registers are, because
+       both copies compute it from them and the shared active taps with
+       one function. This step is not proved.
+   * - ``sample_write_enable``
+     - With one ``eq_updater`` at ``TAPS`` = 2 walking both copies of the
+       capture unit, ``cap_active``, ``block_state``, ``read_sample`` and
+       ``read_error`` agree, every macro pin agrees but the mutated write
+       enable, and no read of the mutated macro returns a word that the
+       mutant overwrote and no capture has written since
+     - An enabled macro returns the word that it held before the edge and
+       a write stores the write data, as the sign-off's corrected fakeram
+       model does. The inputs from the data path, the configuration unit
+       and the read-back are free. The updater's active taps are 0, since
+       they reach only the shadow taps.
    * - ``config_gate``
      - Every port of the ECO's configuration unit agrees, and the response
        data while ``cfg_out_valid`` is high
      - None
 
 The proofs ``config_gate_preload``, ``config_gate_word``,
-``config_packet_words``, ``config_packet_ok`` and ``config_early_tap`` run
-on release 1.1's configuration unit and, with the prefix ``freq_``, on the
+``config_packet_words``, ``config_packet_ok``, ``config_early_tap`` and
+``config_staging_header`` run on release 1.1's configuration unit and, with the prefix ``freq_``, on the
 ECO's, where ``freq_load`` is compared outside
 reset (the phase loop's reset takes priority over the load) and
 ``freq_value`` always. The ECO changes no other unit that a proof covers.
+``make proofs`` runs 22 proofs and ``make proofs-fails`` 20 variants, in
+about two minutes at four jobs.
 
 Each proof explains its survivor. A slicer, rotator or detector mutant
 leaves its valid bit set for one or two cycles after the first edge of a
@@ -1336,10 +1370,23 @@ every register loads its own value. The word count never reaches 64, or
 required count of 0, 1 or 32. Staging word
 17 on an inverted clock takes its word half a cycle early, and ``preload``
 is high only once the whole preload packet has arrived, so no staging word
-is written at an edge where the filter loads the taps.
+is written at an edge where the filter loads the taps. A header written
+into the staging bank after a short preload is overwritten by the next
+preload before it loads.
 
-Survivors without a proof
-~~~~~~~~~~~~~~~~~~~~~~~~~
+The updater gate mutant keeps the updater clock running while the updater
+is idle. The walk, commit and valid registers then load the values that
+they already hold, and only tag fields, products and sums change, which
+are read only under their valid bits and are loaded again before use. The
+SRAM write enable mutant makes each walk read of that macro also overwrite
+the word just read. At ``TAPS`` = 2 a walk reads each word of the odd
+sample bank once, at position 0, and a capture writes every word of a
+block before its next walk, so no overwritten word is ever read. At
+``TAPS`` = 3 position 2 reads each word again, and the proof's variant
+``read_twice`` shows the mutant there.
+
+Survivor without a proof
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``update_count`` bit 18 is first set by the 262,144th commit. With
 continuous input from reset that commit is at edge *f* + 1040 + 2048 *
@@ -1347,10 +1394,3 @@ continuous input from reset that commit is at edge *f* + 1040 + 2048 *
 ``rst_n`` high, and a READ_STATUS can show it a few clocks later. A run
 would need about 537 million cycles, against the 65,536 that the
 testbench accepts in one run and about 125,000 cycles in all twelve runs.
-
-A write enable stuck at 1 in the wrapper of ``u_sample_b1_odd_m2`` makes
-that macro write in every clock in which it is enabled, so each read also
-overwrites the word just read with the write data register. During a walk
-the updater reads each word of that macro once, and a capture writes every
-word of a block before its next walk, so the overwritten words are never
-read. No testbench run can show it, and no proof of it was written.
