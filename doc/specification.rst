@@ -1160,93 +1160,140 @@ Mutants
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 more
 in control logic, and sets aside a mutant that its own proof shows to
-change no output. Besides the default draw, ``make mutant-draws`` runs
-seeds 1 to 6 on release 1.1 and on the ECO's configuration. The table gives
-every survivor of these draws at release 1.2 and what answers it. The
-number is the mutant's number in the draw of release 1.1; the ECO's draw
-holds the same mutants, under the number in parentheses where it differs.
+change no output. Seed 0 is the default draw, and ``make mutant-draws``
+runs seeds 1 to 6 on release 1.1 and on the ECO's configuration. The table
+gives every survivor of these draws at release 1.2 with its number in
+each configuration's draw, and what answers it. The two configurations
+draw mostly the same mutants.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 45 45
+   :widths: 8 10 10 40 32
 
-   * - Draw, number
+   * - Seed
+     - Release 1.1
+     - ECO
      - Place and change
      - Answer
-   * - 0, 29
+   * - 0
+     - 29
+     - 29
      - ``rst2_n`` inverted in the capture unit's gate enable
        (``capture_enable``)
      - Proof ``capture_gate``
-   * - 1, 3
+   * - 1
+     - 3
+     - 3
      - A rotator saturation constant, one bit
      - Caught by mixed_polarization
-   * - 1, 24
+   * - 1
+     - 24
+     - 24
      - ``!rst2_n`` stuck at 0 in the capture read gate enable
        (``read_enable``)
      - Proof ``capture_read.stuck_low``
-   * - 1, 100
+   * - 1
+     - 100
+     - 100
      - ``preload`` stuck at 1 in ``config_enable``
      - Proof ``config_gate_preload``
-   * - 2, 18
+   * - 2
+     - 18
+     - 18
      - ``read_held`` stuck at 1 in ``read_enable``
      - Proof ``capture_read_held``
-   * - 2, 94
+   * - 2
+     - 94
+     - 94
      - ``!word_header`` stuck at 1 in ``staging_write``
      - Proof ``config_staging_header``
-   * - 2, 108
-     - ``!packet_bad`` stuck at 1 in the configuration unit (release 1.1
-       only; the ECO's bench already caught it)
+   * - 2
+     - 108
+     - 109
+     - ``!packet_bad`` stuck at 1 in ``packet_ok`` (the ECO's bench
+       caught it already)
      - Caught by malformed_packets
-   * - 3, 3
-     - The registered write enable of SRAM ``u_sample_b1_odd_m2`` stuck at
-       1
+   * - 3
+     - 3
+     - 3
+     - The registered write enable of SRAM ``u_sample_b1_odd_m2`` stuck
+       at 1
      - Proof ``sample_write_enable``
-   * - 3, 10
+   * - 3
+     - 10
+     - 10
      - ``rst2_n`` stuck at 1 in the slicer
      - Proof ``slicer``
-   * - 3, 28 (27)
+   * - 3
+     - 28
+     - 27
      - An update sum's overflow bit 0
      - Caught by mixed_polarization
-   * - 3, 103 (101)
-     - ``commit_pending`` stuck at 1 in ``updater_enable``
-     - Proof ``updater_gate``
-   * - 3, 105 (103)
-     - ``rst2_n`` stuck at 1 in the rotator
-     - Proof ``rotator``
-   * - 3, ECO only (109)
-     - ``!rst2_n`` stuck at 1 in the ECO's ``config_enable``
-     - Proof ``config_gate``
-   * - 4, 17
-     - ``!rst2_n`` inverted in ``read_enable``
-     - Proof ``capture_read.inverted``
-   * - 4, 99
-     - ``rst2_n`` stuck at 1 in ``read_enable``
-     - Proof ``capture_read.reset_stuck_high``
-   * - 5, 13
-     - A rotator saturation constant, another bit
-     - Caught by mixed_polarization
-   * - 5, 92
-     - ``update_count`` bit 18 stuck at 0
-     - Cycle count, see below
-   * - 5, 94
-     - ``flush`` dropped from ``read_load``
-     - Caught by preload_commit
-   * - 5, 98
-     - ``word_valid || preload`` stuck at 1 in ``config_enable``
-     - Proof ``config_gate_word``
-   * - 5, 102
-     - ``rst2_n`` stuck at 1 in the phase detector
-     - Proof ``detector``
-   * - 5, 103 (102)
-     - ``packet_words`` bit 6 stuck at 0
-     - Proof ``config_packet_words``
-   * - 6, 11
-     - The clock of staging word 17's gate inverted
-     - Proof ``config_early_tap``
-
-   * - 3, 31 (30)
+   * - 3
+     - 31
+     - 30
      - Bit 4 of ``packet_words + 1`` stuck at 0 in ``packet_ok``
      - Proof ``config_packet_ok``
+   * - 3
+     - 103
+     - 101
+     - ``commit_pending`` stuck at 1 in ``updater_enable``
+     - Proof ``updater_gate``
+   * - 3
+     - 105
+     - 103
+     - ``rst2_n`` stuck at 1 in the rotator
+     - Proof ``rotator``
+   * - 3
+     - not drawn
+     - 109
+     - ``!rst2_n`` stuck at 1 in the ECO's ``config_enable``
+     - Proof ``config_gate``
+   * - 4
+     - 17
+     - 17
+     - ``!rst2_n`` inverted in ``read_enable``
+     - Proof ``capture_read.inverted``
+   * - 4
+     - 99
+     - 99
+     - ``rst2_n`` stuck at 1 in ``read_enable``
+     - Proof ``capture_read.reset_stuck_high``
+   * - 5
+     - 13
+     - 13
+     - A rotator saturation constant, another bit
+     - Caught by mixed_polarization
+   * - 5
+     - 92
+     - 92
+     - ``update_count`` bit 18 stuck at 0
+     - Cycle count, see below
+   * - 5
+     - 94
+     - 94
+     - ``flush`` dropped from ``read_load``
+     - Caught by preload_commit
+   * - 5
+     - 98
+     - 98
+     - ``word_valid || preload`` stuck at 1 in ``config_enable``
+     - Proof ``config_gate_word``
+   * - 5
+     - 102
+     - not drawn
+     - ``rst2_n`` stuck at 1 in the phase detector
+     - Proof ``detector``
+   * - 5
+     - 103
+     - 102
+     - ``packet_words`` bit 6 stuck at 0
+     - Proof ``config_packet_words``
+   * - 6
+     - 11
+     - 11
+     - The clock of staging word 17's gate inverted
+     - Proof ``config_early_tap``
 
 The sign-off's own proof sets aside mutants 94 of draw 2 and 31 of draw 3
 when it finishes within its time limit, and they survive when the machine
