@@ -1162,8 +1162,9 @@ The sign-off's mutant check draws 30 mutants over all modules and 20 more
 in control logic, and sets aside a mutant that its own proof shows to
 change no output. Seed 0 is the default draw, and ``make mutant-draws``
 runs seeds 1 to 6 on release 1.1 and on the ECO's configuration. The table
-gives every survivor of these draws at release 1.2 with its number in
-each configuration's draw, and what answers it. The two configurations
+gives every survivor of these draws, on release 1.2's testbench or on
+this one, with its number in each configuration's draw and what answers
+it. The two configurations
 draw mostly the same mutants.
 
 .. list-table::
