@@ -92,3 +92,10 @@ $(addprefix mutant-draw-,$(MUTANT_SEEDS)): mutant-draw-%:
 
 $(addprefix freq-mutant-draw-,$(MUTANT_SEEDS)): freq-mutant-draw-%: freq-source
 	$(SIGNOFF) run $(FREQ_CONFIG) --only mutants --seed $* -j $(MUTANT_DRAW_CORES) --out build/signoff/freq_mutants_seed$*
+
+# Compare the final DEF, netlist and GDS of two flow folders
+LAYOUT_A ?= build/flow
+LAYOUT_B ?= build/freq/flow
+.PHONY: same-layout
+same-layout:
+	$(PYTHON) flow/same_layout.py $(LAYOUT_A) $(LAYOUT_B)
