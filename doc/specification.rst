@@ -1398,9 +1398,9 @@ to every proof:
 
 The proofs ``config_gate_preload``, ``config_gate_word``,
 ``config_packet_words``, ``config_packet_ok``, ``config_early_tap`` and
-``config_staging_header`` run on release 1.1's configuration unit and, with the prefix ``freq_``, on the
-ECO's, where ``freq_load`` is compared outside
-reset (the phase loop's reset takes priority over the load) and
+``config_staging_header`` run on release 1.1's configuration unit and,
+with the prefix ``freq_``, on the ECO's, where ``freq_load`` is compared
+outside reset (the phase loop's reset takes priority over the load) and
 ``freq_value`` always. The ECO changes no other unit that a proof covers.
 ``make proofs`` runs 22 proofs and ``make proofs-fails`` 20 variants, in
 about two minutes at four jobs.
@@ -1412,15 +1412,15 @@ mutant misses the first edge of a reset, and a capture start opens the
 gate at the second. A read gate mutant keeps stale data in the read
 registers after a reset, and the first read of a walk overwrites it before
 any product of it is used, or, with ``read_held`` stuck at 1, reloads the
-zeros that the registers already hold. A configuration gate mutant opens the clock in clocks where
-every register loads its own value. The word count never reaches 64, or
-16 while the required count is below 16, because it stops at the packet's
-required count of 0, 1 or 32. Staging word
-17 on an inverted clock takes its word half a cycle early, and ``preload``
-is high only once the whole preload packet has arrived, so no staging word
-is written at an edge where the filter loads the taps. A header written
-into the staging bank after a short preload is overwritten by the next
-preload before it loads.
+zeros that the registers already hold. A configuration gate mutant opens
+the clock in clocks where every register loads its own value. The word
+count never reaches 64, or 16 while the required count is below 16,
+because it stops at the packet's required count of 0, 1 or 32. Staging
+word 17 on an inverted clock takes its word half a cycle early, and
+``preload`` is high only once the whole preload packet has arrived, so no
+staging word is written at an edge where the filter loads the taps. A
+header written into the staging bank after a short preload is overwritten
+by the next preload before it loads.
 
 The updater gate mutant keeps the updater clock running while the updater
 is idle. The walk, commit and valid registers then load the values that
@@ -1441,4 +1441,4 @@ continuous input from reset that commit is at edge *f* + 1040 + 2048 *
 262,144 = *f* + 536,871,952, where *f* is the first edge that samples
 ``rst_n`` high, and a READ_STATUS can show it a few clocks later. A run
 would need about 537 million cycles, against the 65,536 that the
-testbench accepts in one run and about 125,000 cycles in all twelve runs.
+testbench accepts in one run and about 122,000 cycles in all twelve runs.

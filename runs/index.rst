@@ -229,3 +229,30 @@ reports were not kept.
      - 0
      - 0 in the default draw
      - 7,551
+   * - `r24 <r24_r26_release.rst>`_
+     - 776def5
+     - trial: clean checkout of 4a928a5 to release 1.1's final database, equal to r23's
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 7,543
+   * - `r25 <r24_r26_release.rst>`_
+     - 776def5 with the WRITE_FREQ patch
+     - clean checkout of 6cb775b to both final databases, the reference for r26's layout
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 7,551
+   * - `r26 <r24_r26_release.rst>`_
+     - 776def5 with the WRITE_FREQ patch
+     - release 1.2.1: clean checkout of 7a4993f, ``make signoff`` of release 1.1 and the ECO, then ``--release`` on both
+     - +5.0
+     - 0
+     - +4.0
+     - 0
+     - 0 in the default draw
+     - 7,551

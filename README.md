@@ -8,35 +8,37 @@ Release 1.2 is run r23, commit 6cb775b. It adds the WRITE_FREQ message, which lo
 
 ## Targets and results
 
-Every figure below is from run r23, release 1.2 (commit 6cb775b), unless the row names another run. The ECO leaves release 1.1's figures unchanged wherever the table gives one value. Release 1.1's RTL is frozen at commit 776def5.
+Every figure below is from run r26, release 1.2.1 (commit 7a4993f), unless the row names another run. Its layout is run r23's, and its sign-off figures for the ECO equal r23's. The ECO leaves release 1.1's figures unchanged wherever the table gives one value. Release 1.1's RTL is frozen at commit 776def5.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | 1 symbol per clock | 1.0 | bench workload, r23 |
-| Tap update interval | 1024 x `TAPS` clocks | 2,048 at `TAPS` = 2 | bench workload, r23 |
-| Carrier loop latency | at most 12 cycles | 10 | bench phase_step, r23 |
-| Frequency load | a coarse estimate is loaded | +380 MHz and -340 MHz locked with a 200 Hz/us ramp from estimates 1 MHz off | bench offset_ramp, r23 |
-| Estimate accuracy at the reset gains | none | 0.25 MHz (model test) | `make freq-pull-in`, r23 |
-| Setup at SS, 1.0 GHz with OCV | 0 ps | +5.0 ps (touched endpoints at least +16.5 ps) | sign-off slack, r23 |
-| Hold at FF | 0 ps | +4.0 ps (touched endpoints at least +17.4 ps, SRAM inputs at least +14.6 ps, input ports at least +11.9 ps) | sign-off slack, r23 |
-| Data slew and capacitance | Liberty and SDC | no miss | sign-off electrical, r23 |
-| Insertion delay | at most 350 ps | 231.0 ps at SS, 158.2 ps at FF | own clock check, r23 |
-| Skew, flops and SRAM clock pins | at most 80 ps | 44.6 ps at SS, 33.7 ps at FF | own clock check, r23 |
-| Port skew, clock slew at TT | 50 ps, 60 ps | 19.5 ps, 44.6 ps | sign-off clocks, r23 |
-| Clock pin | center of the south edge | x = 122.028 um, 12 nm from the center | floorplan check, r23 |
-| Clock nets above the leaves | spaced rule | 257 nets on `CLOCK_2S`, double spacing on M4 to M7 | own clock spacing check, r23 |
-| Hold buffers | under 10% of cell area | 3.13% (the ECO added none) | own cell check, r23 |
-| SLVT share | at most 32% of cells | 14.0% | own cell check, r23 |
-| ECO change | twice the plan's estimate of about 45 gates and a flop | 65 cells added, 0 removed, 0 moved, 172 nets rerouted | sign-off frozen and goals, r23 |
-| Static IR drop | at most 3% per rail | 1.43% VDD, 1.83% VSS | sign-off ir, r23 |
+| Throughput | 1 symbol per clock | 1.0 | bench workload, r26 |
+| Tap update interval | 1024 x `TAPS` clocks | 2,048 at `TAPS` = 2 | bench workload, r26 |
+| Carrier loop latency | at most 12 cycles | 10 | bench phase_step, r26 |
+| Frequency load | a coarse estimate is loaded | +380 MHz and -340 MHz locked with a 200 Hz/us ramp from estimates 1 MHz off | bench offset_ramp, r26 |
+| Estimate accuracy at the reset gains | none | 0.25 MHz (model test) | `make freq-pull-in`, r26 |
+| Setup at SS, 1.0 GHz with OCV | 0 ps | +5.0 ps (touched endpoints at least +16.5 ps) | sign-off slack, r26 |
+| Hold at FF | 0 ps | +4.0 ps (touched endpoints at least +17.4 ps, SRAM inputs at least +14.6 ps, input ports at least +11.9 ps) | sign-off slack, r26 |
+| Data slew and capacitance | Liberty and SDC | no miss | sign-off electrical, r26 |
+| Insertion delay | at most 350 ps | 231.0 ps at SS, 158.2 ps at FF | own clock check, r26 |
+| Skew, flops and SRAM clock pins | at most 80 ps | 44.6 ps at SS, 33.7 ps at FF | own clock check, r26 |
+| Port skew, clock slew at TT | 50 ps, 60 ps | 19.5 ps, 44.6 ps | sign-off clocks, r26 |
+| Clock pin | center of the south edge | x = 122.028 um, 12 nm from the center | floorplan check, r26 |
+| Clock nets above the leaves | spaced rule | 257 nets on `CLOCK_2S`, double spacing on M4 to M7 | own clock spacing check, r26 |
+| Hold buffers | under 10% of cell area | 3.13% (the ECO added none) | own cell check, r26 |
+| SLVT share | at most 32% of cells | 14.0% | own cell check, r26 |
+| ECO change | twice the plan's estimate of about 45 gates and a flop | 65 cells added, 0 removed, 0 moved, 172 nets rerouted | sign-off frozen and goals, r26 |
+| Static IR drop | at most 3% per rail | 1.43% VDD, 1.83% VSS | sign-off ir, r26 |
 | DRC | no marker | none in 177 of the 325 windows over seven draws, including the 6 windows that hold the ECO's cells | sign-off drc and `make freq-drc-draws`, r22 (same layout as r23) |
-| RTL proof and equivalence | every register | pass against the patched RTL and its netlist | sign-off rtl and equiv, r23 |
-| Die area | at most 30,315 um2 | 30,314.7 um2 | sign-off goals, r23 |
-| Standard cells | about 50,000 | 51,020 synthesized, 57,038 routed | r23 |
-| Line and branch coverage | 90% | 100% and 100% | sign-off coverage, r23 |
-| Timing models against flat timing | within 3 ps | 1.2 ps at SS, FF and TT | own model check, r23 |
+| RTL proof and equivalence | every register | pass against the patched RTL and its netlist | sign-off rtl and equiv, r26 |
+| Die area | at most 30,315 um2 | 30,314.7 um2 | sign-off goals, r26 |
+| Standard cells | about 50,000 | 51,020 synthesized, 57,038 routed | r26 |
+| Line and branch coverage | 90% | 100% and 100% on both configurations (run r23: 99.6% and 99.7% on release 1.1) | sign-off coverage, r26 |
+| Testbench | twelve runs under 40 s together | 122,116 cycles in 0.88 s of simulation; 18 s for the bench check with its build | sign-off bench, r26; CI |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 20 of 20 on both configurations; with seeds 1 to 6 every survivor is caught or proved but `update_count` bit 18 | sign-off mutants, r26; `make mutant-draws`, `make proofs` |
+| Timing models against flat timing | within 3 ps | 1.2 ps at SS, FF and TT | own model check, r26 |
 
-Runs r01 to r23 are recorded in `runs/`; from run r13 on, each record also gives the worst setup path at SS and the worst hold path at FF.
+Runs r01 to r26 are recorded in `runs/`; from run r13 on, each record also gives the worst setup path at SS and the worst hold path at FF.
 
 ## What you need
 
@@ -49,11 +51,13 @@ The tools are those installed on the project's machines: Yosys (with `read_slang
 | `make vectors` | Regenerates `tests/cases/` from the reference model (`python3 -m model.scenarios`). |
 | `make bench` | Runs the twelve testbench runs on the RTL under `signoff run --only lock,design,bench`. |
 | `make mutants`, `make coverage` | Runs the sign-off mutant and coverage checks. |
+| `make mutant-draws` | Runs the sign-off's mutant check with seeds 1 to 6 on release 1.1 and on the ECO's configuration, each into its own folder (`build/signoff/mutants_seedN`, `build/signoff/freq_mutants_seedN`). |
+| `make proofs`, `make proofs-fails` | Runs the SymbiYosys proofs that the surviving mutants change no port, and their variants, each of which must end in a counterexample (`tests/proofs/`, and the specification's section Verification). |
 | `make flow` | Runs synthesis, floorplan, pins, macros, taps, power grid, scan swap, placement, stitching and detailed placement into `build/flow/`. Each stage reruns only when the content of its inputs changes. |
 | `make flow-check` | Holds the placed database to the floorplan and scan targets. |
 | `make early` | Runs `signoff run --early` on the placed database. |
 | `make flow-backend` | Builds the clock tree, routes, runs the ECO stage and the V1 cut stage, fills and writes `build/flow/6_final.odb`, the netlist and the GDS. It first checks that `PYTHON_EXE` names a Python with the klayout module. |
-| `make checks` | Runs the own checks: scan shift, four-state reset, insertion and skew, hold-buffer and SLVT shares, and the clock nets' spacing (`doc/checks.rst`). |
+| `make checks` | Runs the own checks: scan shift, four-state reset, insertion and skew, hold-buffer and SLVT shares, the clock nets' spacing, and the floorplan check on the final database (`doc/checks.rst`). |
 | `make handoff` | Writes the hand-off views of the routed block into `build/flow/handoff` (below). |
 | `make model-check` | Compares the Liberty models with flat timing of the routed block at SS, FF and TT. |
 | `make clock-note` | Writes the clock figures of the clock note to `build/flow/reports/clock_note.txt`. |
@@ -63,9 +67,9 @@ The tools are those installed on the project's machines: Yosys (with `read_slang
 | `make freq-checks`, `make freq-handoff`, `make freq-model-check`, `make freq-clock-note` | The own checks, the hand-off views, the model check and the clock note of the ECO's build, in `build/freq/`. |
 | `make freq-pull-in` | The model test: a +380 MHz or -340 MHz offset does not lock from a zero estimate and locks from a loaded one. It prints how accurate the estimate must be at the reset gains. |
 | `make freq-drc-draws` | Runs the ECO configuration's DRC check with seeds 1 to 6 and lists which windows hold the ECO's cells and which draws judged them. |
-| `make signoff` | Builds release 1.1 and the ECO to GDS, and runs side by side each one's whole sign-off, own checks with their faulty inputs, hand-off views and model check, and the ECO's model test. It took 109 minutes at 8 threads in run r23, with the two halves side by side, and peaks at about 13 GB, in the ECO stages. |
+| `make signoff` | Builds release 1.1 and the ECO to GDS, and runs side by side each one's whole sign-off, own checks with their faulty inputs, hand-off views and model check, the survivor proofs and their variants, and the ECO's model test. It took 109 minutes at 8 threads in run r23, with the two halves side by side, and peaks at about 13 GB, in the ECO stages. |
 | `make drc-draws` | Runs the sign-off's DRC check with four further seeds on a routed build, each into its own folder, and counts the windows that they and `make signoff`'s draw covered together. |
-| `bash .ci/run` | Runs what CI runs: vectors, bench, mutants, coverage, `make flow-ci`, `make freq-bench` and `make freq-early`. |
+| `bash .ci/run` | Runs what CI runs: vectors, bench, mutants, coverage, the proofs and their variants, `make flow-ci`, `make freq-bench` and `make freq-early`. |
 
 `build/` may be a link to a folder elsewhere; a clean checkout builds it from nothing.
 
@@ -92,6 +96,7 @@ The tools are those installed on the project's machines: Yosys (with `read_slang
 | `model/` | The bit-exact reference model, the channel and the scenario generator. |
 | `tb/` | The self-checking testbench. |
 | `tests/cases/` | Vectors generated by `make vectors`. |
+| `tests/proofs/` | The proofs that the surviving mutants change no port, with their make rules. |
 | `constraints/` | One SDC per mode, `func` and `shift`. |
 | `flow/` | The OpenROAD and Yosys stages, the floorplan check, the hand-off views and the scripts that write the run records' excerpts. |
 | `checks/` | The own checks and their faulty inputs. |
@@ -102,7 +107,14 @@ The tools are those installed on the project's machines: Yosys (with `read_slang
 
 ## Status
 
-Release 1.2 is signed off: run r23 (commit 6cb775b) ended in SIGNOFF PASS for both configurations by the verdict of its own `make signoff`, with the own checks, the hand-off views, the model checks and the ECO's model test passing, and `signoff run signoff/gingham_eq_freq.toml --release` passed on its build with nothing open. Release 1.1 is run r21 at commit bd27aa3, and r23 built it again from the same frozen files. Release 1.0 is run r16 at commit 69ad37b.
+Release 1.2.1 is signed off: run r26 (commit 7a4993f) ended in SIGNOFF PASS for both configurations by the verdict of its own `make signoff`, with the own checks, the survivor proofs, the hand-off views, the model checks and the ECO's model test passing, and `signoff run --release` passed on its build for both configurations with nothing open. Its layout is release 1.2's: the final DEF and netlist of release 1.1 and of the ECO equal those of run r25, a clean rebuild of release 1.2's commit 6cb775b, byte for byte, and so does the GDS apart from its header dates. Release 1.2 is run r23 at commit 6cb775b, release 1.1 run r21 at commit bd27aa3, and release 1.0 run r16 at commit 69ad37b.
+
+Closed in release 1.2.1:
+- Every survivor of the sign-off's mutant check with seeds 0 to 6 on both configurations, but one, is caught by a testbench run or has a decided proof that it changes no port (specification, section Verification). New cases inside existing runs catch five of them: full-scale corner symbols that saturate the rotator both ways and an update sum that overflows in bit 12 alone (mixed_polarization), a preload in the clock after a walk's last read (preload_commit), and packets with a bad count and the right length (malformed_packets). A fifth case, `freq` clamped at both ends with `ki` = 31 (low_bandwidth), brings release 1.1's line and branch coverage from 99.6% and 99.7% in run r23 to 100%. No case was removed or shortened, and the ECO's patches carry the new cases.
+- `make proofs` runs 22 SymbiYosys proofs by k-induction for the other survivors, among them the capture gate's reset term that releases 1.0 to 1.2 listed, and `make proofs-fails` 20 variants, each of which ends in a counterexample. Both run in `make signoff` and in CI.
+- The floorplan check judges its keep-out section on final databases too, with fillers, taps and decaps left out, and rejects a final database with a cell moved into a keep-out.
+- The comments of the pin and clock-tree stage scripts now say that the clock's net goes round the south SRAM, and the rebuilt layout is unchanged.
+- The interface specification and the specification gave the first commit after reset at *f* + 4112 and a commit every 3,072 clocks, the figures of `TAPS` = 3. At `TAPS` = 2 they are *f* + 3088 and 2,048 clocks, as the model gives.
 
 Closed in release 1.2:
 - WRITE_FREQ (opcode 0x03, one data word, no response) in the interface specification, with its edges and the outcome of each meeting, the acquisition sequence in the specification, and review cases R11 to R13.
@@ -128,16 +140,16 @@ Closed in releases 1.0 and 1.1:
 - The own checks (scan shift, four-state reset, insertion, skew and slew, hold-buffer and SLVT shares, clock spacing, timing models), each seen to fail on a faulty input, and coverage in CI.
 
 Open and known weaknesses:
+- `update_count` bit 18 stuck at 0 (seed 5) survives. The bit is first set by the 262,144th commit, about 537 million cycles after reset, against the 65,536 cycles that the testbench takes in one run.
+- Four proofs rest on steps that are argued but not proved. The read register proofs assume that the updater uses the read registers only from the first read load after a reset. The updater gate proof takes `shadow_taps` as equal when the registers that make it are, and shares one free product between the copies' multipliers. The SRAM write enable proof covers the capture unit with a real updater and takes the other units' inputs as free. Every proof compares one unit, so that no port of the block changes follows from the units meeting only at their ports.
+- The sign-off's own proof sets aside mutants 94 of seed 2 and 31 of seed 3 only when it finishes within its time limit, so those draws show them as survivors on a loaded machine. Both have proofs of their own.
+- The survivors before the new cases come from draws at commit a86a573, whose build folders were not kept.
 - The plan estimated about 45 muxes and decode gates and one flop. The ECO took 64 gates and the flop, within its bound of 92 cells. The 42 freq bits need a hold-side cell each, and the decode, the count check and the flag's next state take 19 cells, built from the word register's outputs because the synthesized decode of release 1.1 has no net that the new opcode could share.
-- The pin and clock-tree stage scripts carry comments from release 1.1 that say the clock's net crosses the south SRAM on M5. They stay as frozen, because any edit changes the stage keys and rebuilds release 1.1. The net goes round the macro, as below, and the clock note says so.
-- The floorplan check cannot judge its keep-out section on a final database, because fillers sit in the pin channels there. On the ECO it judges the other sections and holds the 65 new cells to the keep-outs.
-- Further mutant draws with seeds 2 to 4, run once on the ECO's configuration, left survivors in release 1.1's logic: `read_held` stuck at 1, reset terms of the slicer, the rotator, `config_enable` and `read_enable`, `commit_pending` in `updater_enable`, an SRAM write enable stuck at 1, an updater overflow bit and bit 4 of the packet word count. None is in the new logic, none has a better test yet, and the sign-off's own draw passes.
 - The DRC deck runs on 65 of the die's 325 windows in each draw. Seven draws on release 1.1 (run r21) and seven on the ECO (trial run r22, whose final DEF equals r23's) each covered 177 windows, 54.5% of the die, and found no marker. The ECO's 65 cells lie in 6 windows, each judged by 2 to 5 of those draws, but the new cells' nets may run into the 148 windows that no draw covers, which are unchecked.
 - Hold at FF rests on the ECO stage's 4 ps margin for 21 scan shift paths between neighbouring flops, which end between +4.0 and +5 ps, on top of the 8 ps hold uncertainty. The SRAM clock pins lead the register mean by about 18 ps, not the 30 ps first planned, because their buffers sit two levels above the leaves and are already at the largest size.
 - The clock's net does not cross the SRAM over the pin as planned. The global router takes it 5 um east below the macro, north on M5 in the pin channel beside it and back west above it, about 10 um more than the straight route on M5, which the SRAM's abstract (M1 to M4) would allow. No guide or pre-route for that net was tried.
-- The stage databases of runs r20 and r21 differ in byte order from global route on, although they hold the same cells, nets, placement and routing guides there and the final DEFs are equal byte for byte. The cause was not found.
+- The stage databases of runs r20 and r21, and of runs r25 and r26, differ in byte order from global route on, although they hold the same cells, nets, placement and routing guides there and the final DEFs are equal byte for byte. The cause was not found.
 - The leaf clock nets, from the leaf buffers and clock gates to the flops and SRAMs, are on the default rule, and no crosstalk delay is computed for any net.
-- One mutant survives: `rst2_n` inverted in the capture unit's clock-gate enable. A capture start opens that gate from the second cycle of every reset, so the mutant is equivalent for any reset of two cycles or more (the minimum is 4). The sign-off keeps it as a survivor, because its proof on the capture unit alone takes the other units' resets as free inputs, and its proof over the wider design did not finish within its time limit.
 - From a zero estimate the carrier loop pulls in about 1 MHz at the reset gains and about 2.4 MHz at `kp` = 11 and `ki` = 15 (model test). Release 1.1's README gave 2.5 MHz, which was measured at the higher gains. A larger offset needs a loaded estimate, which release 1.2 provides.
 - The SRAM views are typical only, so SRAM timing is an estimate at every corner. Sign-off's power figure (128.8 mW) adds the per-macro estimates on top of the kit SRAM view's own power; with the estimates alone as the SRAM power the block draws about 72 mW (integration notes, section Power and IR drop).
 - The west region is 89 um wide, against the 114 um of the first estimate, because the macro rows take the east 150.3 um.
