@@ -4,6 +4,8 @@ Gingham-EQ is the widely linear dual-polarization equalizer with joint carrier-f
 
 ![Routed block of release 1.2 with the ECO's 65 cells ringed in black near the north edge, run r23](runs/r23_route.png)
 
+Release 1.2.1 is run r26, commit 7a4993f. It keeps release 1.2's layout byte for byte and adds testbench cases and proofs, so that every surviving mutant of the sign-off's draws with seeds 0 to 6 is caught or proved to change no port, but one long counter bit. One `make signoff` from a clean checkout with `build/` empty ended in **SIGNOFF PASS** for both configurations, and `signoff run --release` passed on both. The record is `runs/r24_r26_release.rst`.
+
 Release 1.2 is run r23, commit 6cb775b. It adds the WRITE_FREQ message, which loads the carrier loop's frequency estimate, as a functional ECO on the routed release 1.1 database. The RTL, bench and model changes are patches in `eco/freq_load/` that make applies to a copy, and the frozen files of release 1.1 are unchanged. One `make signoff` from a clean checkout, with `build/` empty, built release 1.1 and the ECO to GDS, ran the whole sign-off of each configuration, their own checks, hand-off views and model checks, and ended in **SIGNOFF PASS** by its own verdict for both. `signoff run signoff/gingham_eq_freq.toml --release` then passed on the same build with nothing open. The record `runs/r23_release.rst` compares release 1.2 with release 1.1 (run r21, commit bd27aa3).
 
 ## Targets and results
