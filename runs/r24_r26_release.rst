@@ -214,7 +214,9 @@ CI
 
 A clean clone of commit 26489f4 ran ``.ci/run`` with an empty home in 23
 minutes while run r26 shared the machine: the flow through placement took
-15.4 minutes, the mutant check 2.1 and the proofs, four at a time, 2.6.
+15.4 minutes, the mutant check 2.1 and the proofs, four at a time, 2.6. A
+clean clone of commit 1f641cc, which adds the records, passed all nine
+steps in 20 minutes on an idle machine, the proofs in 1.9.
 
 Worst paths
 -----------
