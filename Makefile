@@ -37,6 +37,7 @@ include checks/checks.mk
 include flow/notes.mk
 include eco/freq_load/views.mk
 include eco/freq_load/freq.mk
+include taps3/taps3.mk
 include tests/proofs/proofs.mk
 include tests/proofs/config.mk
 include tests/proofs/sram.mk

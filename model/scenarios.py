@@ -1,5 +1,6 @@
 # Gingham-EQ test scenarios
 
+import copy
 import math
 import sys
 
@@ -153,6 +154,13 @@ def workload():
     run.fact("commits", len(run.commits))
     run.fact("update_spacing", spacings[-1] if spacings else 0)
     run.fact("taps_changed", changed)
+
+    # One capture and one walk come before the first commit, with 16 clocks
+    # of pipeline and drain.
+    first = run.commits[0] - min(run.inputs) if run.commits else None
+    print(f"scenarios: workload first commit {first} clocks after the first input, "
+          f"then one per {spacings[-1] if spacings else None} clocks")
+    run.check(first == 1024 * (run.taps + 1) + 16, f"workload: first commit {first} clocks after the first input")
     run.check(len(run.commits) >= 5, f"workload: {len(run.commits)} updates, at least 5 needed")
     run.check(all(s == 1024 * run.taps for s in spacings), f"workload: update spacings {spacings}")
     run.check(changed >= 8, f"workload: only {changed} taps moved from reset")
@@ -229,6 +237,8 @@ def bubbles():
     total, errors = symbol_errors(run, run.cycle - 4096)
     run.fact("commits", len(run.commits))
     run.fact("update_spacing", spacings[-1] if spacings else 0)
+    print(f"scenarios: bubbles commits {spacings} clocks apart, held {waiting} clocks in all by captures "
+          f"that outlast walks of {1024 * run.taps} reads")
     run.check(len(run.commits) >= 3, f"bubbles: {len(run.commits)} updates")
     run.check(len(set(spacings)) == 1 and spacings[0] >= 4096, f"bubbles: update spacings {spacings}")
     run.check(waiting > 0, "bubbles: no commit ever waited for a capture")
@@ -361,6 +371,48 @@ def overflow_window(value):
     return 4096 <= value < 8192 or -8192 <= value < -4096
 
 
+def update_at_mu_zero(run, values, wait):
+    """Preload at mu = 0 and run to the update; return the position YQ gradients and the clocks it took."""
+    run.send(write_control(mu=0))
+    count = apply_preload(run, values, 0x46)
+    gradients = []
+    for clocks in range(wait):
+        model = run.model
+        if model.update_count != count:
+            return gradients, clocks
+        if model.done is not None and not model.flush:
+            gradients.append(model.acc[15])
+        run.step(in_valid=1)
+    return gradients, None
+
+
+def overflow_nudge(run, settled, tap, wait, first=40, trials=8):
+    """Step on one tap that puts the position 0 YQ gradient between 4,096 and 8,191.
+
+    Each trial runs a copy of the run. The second trial takes no step, and the
+    later ones follow the secant of the last two towards 6,144, the middle of
+    the window.
+    """
+    tried = []
+    step = first
+    for _ in range(trials):
+        values = list(settled)
+        values[tap] += step
+        gradients, _ = update_at_mu_zero(copy.deepcopy(run), values, wait)
+        gradient = gradients[0] if gradients else 0
+        if 4096 <= gradient < 8192:
+            return step, gradient
+        tried.append((step, gradient))
+        if len(tried) == 1:
+            step -= first
+            continue
+        (s0, g0), (s1, g1) = tried[-2:]
+        slope = (g1 - g0) / (s1 - s0) if g1 != g0 else -1.0
+        target = s1 + round((6144 - g1) / slope)
+        step = target if target not in [s for s, _ in tried] else s1 + (1 if (6144 - g1) * slope > 0 else -1)
+    return None, None
+
+
 def mixed_polarization():
     run = Run("mixed_polarization", seed=601)
     channel = Channel(602, mix_angle=math.pi / 4, phase=math.pi / 4, noise=1.0)
@@ -400,24 +452,25 @@ def mixed_polarization():
     run.check(len(clips) == 16, f"mixed_polarization: corners saturate only {sorted(clips)}")
 
     # overflow one update sum in bit 12 alone
-    # Raising the YQ tap of position 1 by 40 above its settled value puts the
-    # YQ gradient of position 0 between 2^12 and 2^13, so at mu = 0 only the
-    # lowest overflow bit saturates that tap.
+    # Moving the YQ tap of position 1 off its settled value moves the YQ
+    # gradient of position 0 by about 4,000 per step. The step is searched from
+    # +40, which suits TAPS = 2, until that gradient lies between 2^12 and 2^13,
+    # so that at mu = 0 only the lowest overflow bit saturates the tap.
     diagonal = 16 + 5 * 3
-    nudged = active_taps(run.model)
-    nudged[diagonal] += 40
-    run.send(write_control(mu=0))
-    count = apply_preload(run, nudged, 0x46)
+    settled = active_taps(run.model)
+    wait = 1024 * (run.taps + 1) + 64
+    step, window_gradient = overflow_nudge(run, settled, diagonal, wait)
+    run.check(step is not None, "mixed_polarization: no step on the YQ tap puts the gradient in the overflow window")
+    nudged = list(settled)
+    nudged[diagonal] += step or 0
+    print(f"scenarios: mixed_polarization YQ tap of position 1 moved by {step} from {settled[diagonal]}, "
+          f"position 0 YQ gradient sum {window_gradient} lies in the 4,096 to 8,191 window")
 
     # wait for the update at mu = 0 and read it back
-    gradients = []
-    for _ in range(4000):
-        model = run.model
-        if model.update_count != count:
-            break
-        if model.done is not None and not model.flush:
-            gradients.append(model.acc[15])
-        run.step(in_valid=1)
+    count = run.model.update_count
+    gradients, clocks = update_at_mu_zero(run, nudged, wait)
+    print(f"scenarios: mixed_polarization update wait {wait} clocks for an update {clocks} after the preload")
+    run.check(clocks is not None, f"mixed_polarization: no update within {wait} clocks of the mu = 0 preload")
     run.send(read_request(eq.OP_READ_TAPS, index=0x47))
     settle(run)
     stepped = response_taps(run)
@@ -510,6 +563,8 @@ def preload_commit():
     run.check(active_taps(model) == fourth and model.update_count == count,
               "preload_commit: flushed last read still committed")
     run.fact("last_read_preload_cycle", last_read + 1)
+    print(f"scenarios: preload_commit preloads tie a commit at cycle {commit} and land in the clock "
+          f"after read {1024 * run.taps - 1} at cycle {last_read + 1}")
     run.send(read_request(eq.OP_READ_TAPS, index=9))
     run.send(read_request(eq.OP_READ_STATUS, index=10))
     settle(run)
@@ -561,6 +616,8 @@ def readback_stall():
               f"readback_stall: commits {run.commits}, read-back ends at {end}")
     run.check(stall > 0, "readback_stall: the walk never waited at read 1,023")
     run.fact("stall_cycles", stall)
+    print(f"scenarios: readback_stall read-back of {16 * taps} tap words ends at cycle {end} "
+          f"and holds the walk {stall} clocks at read 1,023")
     run.fact("readback_end", end)
 
     # read again and let the held walk finish
@@ -644,6 +701,7 @@ def freeze_gains():
     model = run.model
     run.check(model.update_count == 1 and not model.commit_ready, "freeze_gains: drain committed")
     run.fact("drain_freeze_cycle", last_read + 2)
+    print(f"scenarios: freeze_gains freeze lands in the drain after read {1024 * taps - 1} at cycle {last_read + 2}")
     write(freeze_taps=0)
 
     # freeze a commit held by a slow capture
