@@ -256,3 +256,12 @@ reports were not kept.
      - 0
      - 0 in the default draw
      - 7,551
+   * - `r27 <r27_taps3_place.rst>`_
+     - d19d5ab, ``TAPS`` = 3 with the WRITE_FREQ patch
+     - derivative ``gingham_eq_taps3``: synthesis, outline, detailed placement
+     - -38.9
+     - -0.196
+     - not run
+     - not run
+     - not run
+     - 7,935 at synthesis, 8,542 placed

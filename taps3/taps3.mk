@@ -110,3 +110,10 @@ taps3-checks-fails: taps3-source taps3-final-inputs
 taps3-signoff: taps3-backend taps3-source
 	$(SIGNOFF) run $(TAPS3_CONFIG) -j 7 --out $(TAPS3_SIGNOFF_DIR)/taps3_full; status=$$?; \
 	  $(MAKE) -k taps3-checks taps3-checks-fails || status=1; exit $$status
+
+# Cell density of the west region and the band, release 1.1 beside the
+# derivative
+.PHONY: taps3-regions
+taps3-regions: flow-detail-place taps3-place
+	$(FLOW_ODB_PYTHON) flow/region_density.py $(FLOW_DIR)/3_3_place.odb
+	$(FLOW_ODB_PYTHON) flow/region_density.py $(TAPS3_FLOW_DIR)/3_3_place.odb
