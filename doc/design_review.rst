@@ -3,12 +3,13 @@ Gingham-EQ design review
 
 Each row below is a fault of the plan that was shown by working a
 concrete case through it by hand against the requirements. Nothing was
-simulated when the cases were worked. The design takes the fix in every
+simulated when the cases were worked, except for the model runs of the
+release 2.0 review below. The design takes the fix in every
 row, and the specification and the interface specification describe the
 fixed design. A row stays open until its covering test or run has passed. The
 testbench runs named in rows R1 to R10 pass on the RTL under the sign-off
-bench check, and those of rows R11 to R13 on the patched RTL of release
-1.2.
+bench check, those of rows R11 to R13 on the patched RTL of release 1.2,
+and those of rows R14 and R15 on the derivative's RTL at ``TAPS`` = 3.
 
 Rows R11 to R13 come from the review of release 1.2, the frequency load,
 in which the plan for the load was also read against the frozen design's
@@ -16,6 +17,16 @@ interface specification and RTL. The decode, the load edge against the
 word register, the meeting rules, a reset at each edge of the packet,
 saturation and the gated clock of the new flag register were worked
 through there with no fault found.
+
+Rows R14 to R16 come from the review of release 2.0, the derivative
+``gingham_eq_taps3`` at ``TAPS`` = 3, in which the plan was also read
+against the locked limits and the released RTL, model and testbench, and
+the reference model was run at ``TAPS`` = 3 with the frequency-load
+patch applied. No flow or synthesis was run for it. The field widths at
+48 tap words, the read count up to 3,071, the position-2 fetch, the
+update interval, the testbench's cycle budget, the outline and region
+widths, the physical budgets and the byte-for-byte rebuild of release
+1.2.1 were worked through with no fault found.
 
 .. list-table::
    :header-rows: 1
@@ -216,3 +227,53 @@ through there with no fault found.
        of the ``gingham_eq_freq`` configuration with the further draws
        of ``make freq-drc-draws``
      - passed, r22 and r23
+   * - R14
+     - At ``TAPS`` = 3 two scenarios fail their own checks, so the
+       generator stops and the derivative has no vectors.
+       mixed_polarization waits a fixed 4,000 clocks for the update that
+       comes 4,108 clocks after its ``mu`` = 0 preload, and its +40
+       nudge, tuned at ``TAPS`` = 2, gives position 0 YQ gradients of
+       -426,490 and -428,924, which saturate the tap through its high
+       bits. In the patched freeze_gains run ``freq[9:0]`` is 0 at the
+       point of its check.
+     - high
+     - mixed_polarization waits 1,024 x (``TAPS`` + 1) + 64 clocks
+       (4,160 at 3) and searches its nudge from +40 until the position 0
+       YQ gradient lies between 4,096 and 8,191 (-71 at 3). freeze_gains
+       checks ``freq[9:0]`` in the clock before each load edge and holds
+       the load until a copy of the run shows it not zero there, in the
+       copy only. Each corner prints a fact line, and the ``TAPS`` = 2
+       vectors stay byte-equal.
+     - the derivative's twelve runs (``make taps3-bench``), the
+       generator's own checks, ``make vectors-check`` and the lock check
+       at ``TAPS`` = 2, and the derivative's mutant draw
+       (``make taps3-mutants``)
+     - bench, generator, vectors-check and lock passed at commit d19d5ab.
+       The mutant draw is not yet recorded.
+   * - R15
+     - L6 registers a partial sum of four products per position, so at
+       ``TAPS`` = 3 the third partial joins L7's final add inside the
+       loop. An extra filter register there would move ``out_data`` from
+       cycle *k* + 10 to *k* + 11. The locked testbench fixes that
+       latency, so all twelve of its runs would fail.
+     - medium
+     - A register that the filter needs at ``TAPS`` = 3 replaces O1 of
+       the output pipeline, so the port latency stays *k* + 10. The loop
+       then has 11 registers and the capture unit's error realignment
+       grows by one. Run r27's placed timing needed no such register, so
+       O1 stays.
+     - the derivative's bench (every port in every cycle, loop latency
+       against the limit of 12) and its placed timing
+     - passed, bench at commit d19d5ab (loop latency 10) and run r27 (no
+       violating path into L7)
+   * - R16
+     - CI goes past its 20-minute aim when the derivative's vector
+       generation, Verilator build and twelve runs, its synthesis and
+       ``--early`` are added in series to release 1.2.1's steps, which
+       took 20 minutes on an idle machine (run r26's record).
+     - low
+     - ``.ci/run`` runs the derivative's steps beside the released
+       block's flow through placement, and the derivative's mutants and
+       coverage run in ``make signoff``.
+     - CI's own timing, recorded in the release record
+     - open

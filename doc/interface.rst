@@ -6,8 +6,11 @@ Every input is registered next to its pin and every output is driven
 straight from a register. The block takes one symbol per clock on the
 west edge, returns one soft symbol per clock on the east edge and is
 configured through two 32-bit packet streams on the north edge. The
-parameter ``TAPS`` (2 to 4, 2 in this release) sets the number of
-T/2-spaced tap positions.
+parameter ``TAPS`` (2 to 4) sets the number of T/2-spaced tap positions.
+It is 2 in the released block and 3 in the derivative
+``gingham_eq_taps3`` of release 2.0, which has the same ports and
+messages. A figure that depends on ``TAPS`` is given as a formula with
+its values at ``TAPS`` = 2 and 3.
 
 Cycle numbering
 ---------------
@@ -185,9 +188,9 @@ levels -96, -32, +32 and +96, and the slicer decides at -64, 0 and +64.
 ``out_data`` is undefined while ``out_valid`` is low.
 
 Every symbol accepted at edge *k* appears on ``out_data`` during cycle
-*k* + 10 with ``out_valid`` high. Symbols keep their order, and each
-accepted symbol gives exactly one output, so bubbles at the input appear
-as the same bubbles at the output.
+*k* + 10 with ``out_valid`` high, for every ``TAPS``. Symbols keep their
+order, and each accepted symbol gives exactly one output, so bubbles at
+the input appear as the same bubbles at the output.
 
 The carrier loop closes through ten registers. A phase error in the
 symbol accepted at edge *k* first corrects the phase of the symbol
@@ -249,7 +252,7 @@ Messages
      - Loads the control register.
    * - 0x02
      - PRELOAD_TAPS
-     - 16*TAPS (32)
+     - 16*TAPS (32 at 2, 48 at 3)
      - none
      - Loads every active tap, discards the adaptation in progress and
        restarts capture.
@@ -262,7 +265,7 @@ Messages
    * - 0x10
      - READ_TAPS
      - 0
-     - 16*TAPS (32)
+     - 16*TAPS (32 at 2, 48 at 3)
      - Returns the active taps.
    * - 0x11
      - READ_OFFSET
@@ -334,9 +337,32 @@ bits in two's complement with 1.0 at 512. After reset the taps at
 *j* = 16, 21, 26 and 31 (position 1, *o* = *i*) are 1024 (2.0) and every
 other tap is 0, for every ``TAPS``.
 
-PRELOAD_TAPS data word *j* carries tap *j* in bits [11:0], and bits
-[31:12] are ignored. READ_TAPS data word *j* returns tap *j* sign-extended
-to 32 bits.
+Tap *j* travels in the (*j* + 1)-th word after the header, in
+PRELOAD_TAPS and READ_TAPS alike (data word 1 + *j* in `Responses`_). A
+preload word carries the tap in bits [11:0], and bits [31:12] are
+ignored. A read-back word returns it sign-extended to 32 bits. The words
+run over the positions in order, with *o* as the major and *i* as the
+minor index within a position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Position
+     - Taps *j*
+     - Present at ``TAPS``
+   * - 0, sample 1 of the same symbol
+     - 0 to 15
+     - 2, 3 and 4
+   * - 1, sample 0 of the same symbol
+     - 16 to 31
+     - 2, 3 and 4
+   * - 2, sample 1 of the previous symbol
+     - 32 to 47
+     - 3 and 4
+   * - 3, sample 0 of the previous symbol
+     - 48 to 63
+     - 4
 
 Carrier estimate
 ~~~~~~~~~~~~~~~~
@@ -550,7 +576,8 @@ cycle.
      - x
 
 With ``cfg_out_ready`` high, READ_STATUS keeps ``cfg_in_ready`` low for 6
-cycles, READ_OFFSET for 5 and READ_TAPS for 16*TAPS + 3 (35).
+cycles, READ_OFFSET for 5 and READ_TAPS for 16*TAPS + 3 (35 at
+``TAPS`` = 2, 51 at 3).
 
 Adaptation
 ----------
@@ -593,7 +620,8 @@ in which ``freeze_taps`` is set or a preload is being applied (the cycle
    * - Read issue
      - ``walk_active``, not ``flush``, and not the case of read 1,023
        with ``commit_pending``.
-     - One read of the walk (1,024*TAPS in all).
+     - One read of the walk (1,024*TAPS in all, 2,048 at ``TAPS`` = 2,
+       3,072 at 3).
    * - Walk end
      - The last read is issued.
      - The block becomes FREE, ``commit_pending`` is set.
@@ -614,9 +642,10 @@ issues its reads during cycles *S* + 1030 to *S* + 1029 + 1024*TAPS. If
 *W* is the cycle after the last read, the next walk issues its first read
 during *W*, the shadow bank is complete at edge *W* + 4, the commit is at
 edge *W* + 5 and the freed block starts its next capture at edge *W* + 6.
-This gives exactly one commit per 1024*TAPS clocks (2,048 at ``TAPS`` = 2). After reset
-with ``in_valid`` high from edge *f* + 1, the first commit is at edge
-*f* + 1040 + 1024*TAPS (*f* + 3088 at ``TAPS`` = 2), where *f* is defined in `Reset`_.
+This gives exactly one commit per 1024*TAPS clocks (2,048 at ``TAPS`` =
+2, 3,072 at 3). After reset with ``in_valid`` high from edge *f* + 1, the
+first commit is at edge *f* + 1040 + 1024*TAPS (*f* + 3088 at ``TAPS`` =
+2, *f* + 4112 at 3), where *f* is defined in `Reset`_.
 
 With bubbles, a walk can end before the other block is FULL. The walk
 then waits, and when the capture ends at edge *X*, the commit and the next
@@ -705,7 +734,7 @@ flushed whatever its phase, and it stays idle while the bit is set.
 
 Clearing ``freeze_taps`` at edge *e* + 1 starts a capture of block 0 at
 edge *e* + 2. With continuous input the first commit follows at edge
-*e* + 1037 + 1024*TAPS (*e* + 4109).
+*e* + 1037 + 1024*TAPS (*e* + 3085 at ``TAPS`` = 2, *e* + 4109 at 3).
 
 ``freeze_loop`` written at edge *e* + 1 holds ``freq`` from the update at
 edge *e* + 2 on, while ``theta`` keeps advancing by the held

@@ -13,9 +13,10 @@ by block LMS from samples and errors held in 20 SRAM macros. The block is
 implemented flat in ASAP7 with the top module ``gingham_eq``.
 
 The parameter ``TAPS`` sets the number of T/2-spaced tap positions. It is
-2 in this release, and 3 and 4 are also legal. What you see at the ports, the
-configuration messages and the exact cycle of every event are given in
-the Gingham-EQ interface specification.
+2 in the released block, and 3 and 4 are also legal. Release 2.0 adds a
+derivative at ``TAPS`` = 3 (section `Three-tap derivative`_). What you
+see at the ports, the configuration messages and the exact cycle of every
+event are given in the Gingham-EQ interface specification.
 
 Release 1.2 adds one configuration message, WRITE_FREQ, which loads a
 coarse estimate of the carrier offset into ``freq`` (section
@@ -1085,6 +1086,315 @@ The floorplan check, which counts the tap cells too, reads 54.7% after
 placement. Scan, the clock tree and repair add about 4 points of
 utilization in all. Run r05 routed the same outline at 56% without overflow, so the
 outline is not grown for them.
+
+
+Three-tap derivative
+--------------------
+
+Release 2.0 adds the derivative ``gingham_eq_taps3`` beside the released
+block. It is the design of release 1.2, WRITE_FREQ included, at ``TAPS`` =
+3, with the same ports, clocks, modes, memories and budgets and an outline
+of its own. The top module keeps the name ``gingham_eq``, and
+``gingham_eq_taps3`` is the name of its sign-off level. Release 1.2.1 is
+not changed by it.
+
+The plan's filter length is three T/2-spaced taps. They span 1.5 symbols
+and reach further into polarization-mode dispersion and residual
+chromatic dispersion than two. Release 1.x runs two, because ``TAPS`` = 2
+came nearest the size estimate at the first synthesis (run r01, section
+`First synthesis`_). The requirements accept 2 to 4.
+
+Source and build
+~~~~~~~~~~~~~~~~
+
+The derivative is built from a patched copy, so the frozen files stay as
+they are. ``make taps3-source`` copies ``rtl/``, ``model/`` and ``tb/``
+into ``build/taps3/src`` and applies these patches in order:
+
+1. The WRITE_FREQ patches of ``eco/freq_load/``, so that the load is RTL
+   in the copy.
+2. ``taps3/top.patch``, which sets the top's ``TAPS`` default and the
+   model's ``TAPS`` to 3. The testbench may not override parameters, so
+   the default must change.
+3. ``taps3/model.patch``, which changes the load check of freeze_gains in
+   the copy (section `Testbench at TAPS = 3`_).
+
+It then generates the copy's vectors with the copy's model. The locked
+testbench file and its frequency-load patch are used unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Target
+     - Action
+   * - ``make taps3-source``
+     - Patched copy, its vectors and its design file
+   * - ``make taps3-bench``
+     - Lock, design and bench checks of the derivative into
+       ``build/signoff/taps3_bench``
+   * - ``make taps3-place``
+     - Synthesis, floorplan and placement with the release 1.1 scripts
+       into ``build/taps3/flow``
+   * - ``make taps3-backend``
+     - Clock tree, routing, ECO and V1 cut stages, fill and GDS
+   * - ``make taps3-signoff``
+     - The whole sign-off of ``gingham_eq_taps3``, mutants and coverage
+       included, and the project's own checks on its build
+
+Size at synthesis
+~~~~~~~~~~~~~~~~~
+
+Run r27 synthesized the derivative (commit d19d5ab) with the frozen
+synthesis script. The figures of release 1.1 come from the synthesis of
+run r26, the clean rebuild of release 1.2.1 by the same script.
+Cells include the 20 macros, and logic cells include the flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 (run r26)
+     - Derivative (run r27)
+     - Difference
+   * - cells
+     - 51,089
+     - 61,087
+     - 9,998
+   * - logic cells
+     - 48,113
+     - 57,463
+     - 9,350
+   * - buffers
+     - 2,948
+     - 3,596
+     - 648
+   * - ties
+     - 8
+     - 8
+     - 0
+   * - flops
+     - 5,403
+     - 6,421
+     - 1,018
+   * - standard-cell area
+     - 6,568.6 um2
+     - 7,935.1 um2
+     - 1,366.5 um2
+
+The third position costs 9,998 cells, 1,018 flops and 1,366.5 um2. Run
+r01 counted 70,030 cells at ``TAPS`` = 3 with the synthesis settings of
+its time. The derivative's limit ``cells`` is 140,000, against 100,000
+for the released block, and its sign-off holds ``taps`` at exactly 3.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of release 1.0, which the floorplan stage
+applies when it is given no size. The standard cells of run r27 and the
+macros (8,426.9 um2) at 52% utilization give
+
+* a core area of (7,935.1 + 8,426.9) / 0.52 = 31,465.4 um2,
+* a height at 2:1 of sqrt(31,465.4 / 2) = 125.43 um, rounded to
+  round((125.43 - 1.08) / 2.16) x 2.16 + 1.08 = 58 x 2.16 + 1.08 =
+  126.360 um (468 rows),
+* a width of 2 x 126.36 = 252.72 um, snapped up to the 0.432 um step
+  (8 sites of 0.054 um and 9 M5 pitches of 0.048 um), which is 585 steps
+  or 252.720 um,
+* a die with a margin of 2.16 um on every side, 257.040 x 130.680 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Derivative
+   * - core
+     - 239.760 x 119.880 um (28,742.4 um2)
+     - 252.720 x 126.360 um (31,933.7 um2)
+   * - die
+     - 244.080 x 124.200 um (30,314.7 um2)
+     - 257.040 x 130.680 um (33,590.0 um2)
+   * - utilization at synthesis
+     - 52.2%
+     - 51.2%
+
+The outline is frozen in ``taps3/taps3.mk`` as ``TAPS3_CORE_SIZE``, which
+the derivative's targets pass to the flow as ``FLOW_CORE_SIZE``. The
+floorplan check (``flow/check_floorplan.py``) therefore holds the
+derivative to this outline, and ``make taps3-outline-fails`` shows that it
+rejects the derivative's placement at release 1.1's outline.
+
+Regions and pins
+~~~~~~~~~~~~~~~~
+
+The floorplan scripts of release 1.1 take the outline and every object by
+query, so the derivative uses them unchanged. The two macro rows keep
+their size along the north and south edges of the east side. Each is
+150.32 um wide (100.32 um of macros and five pin channels of 10 um) and
+42 um high. Only the west region and the band between the rows grow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Release 1.1
+     - Derivative
+   * - west region, core width less 150.32 um
+     - 89.44 x 119.88 um (10,722.1 um2)
+     - 102.40 x 126.36 um (12,939.3 um2)
+   * - band between the rows, core height less 2 x 42 um
+     - 150.32 x 35.88 um (5,393.5 um2)
+     - 150.32 x 42.36 um (6,367.6 um2)
+
+The west region, which holds the filter with its third position, grows by
+20.7% and the band by 18.1%, while the synthesized standard-cell area
+grows by 20.8%. The placed densities therefore stay close to release
+1.1's, as ``make taps3-regions`` shows on the two placed databases (cells
+counted by their centers, taps and macros left out). The placement was
+not tuned for the derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Release 1.1 (run r26)
+     - Derivative (run r27)
+   * - west region
+     - 5,142.1 um2 of cells, 48.0%
+     - 6,177.2 um2 of cells, 47.7%
+   * - band
+     - 2,032.2 um2 of cells, 37.7%
+     - 2,364.5 um2 of cells, 37.1%
+
+The clock pin is placed by the rule of release 1.1 at the center of the
+south edge, on the M5 track nearest the die's center line that is clear
+of the power straps. In run r27 that is x = 128.508 um, 12 nm west of the
+center line. The port sides, the port orders and the pin pitch are those
+of release 1.1.
+
+Filter and carrier loop at TAPS = 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each filter output sums 12 products in place of 8. L6 registers one
+partial sum of four products per position, so the third partial joins
+L7's final add, round and saturate, inside the carrier loop. Run r27's
+placed timing has no path into the filter's L7 registers among its
+violators, so no register is added. O1 stays, a symbol accepted at edge
+*k* is on ``out_data`` during cycle *k* + 10 for every ``TAPS``, and the
+carrier loop stays at 10 registers against the limit of 12. The testbench
+measures a loop latency of 10 at ``TAPS`` = 3.
+
+If a later change needs one more register in the filter at ``TAPS`` = 3,
+that register replaces O1 of the output pipeline, so that the port
+latency stays *k* + 10. The loop then has 11 registers, and the capture
+unit's error realignment grows by one clock. A timing change in the RTL
+must be written so that ``TAPS`` = 2 elaborates to the same netlist.
+
+Position 2 takes sample 1 of the previous valid symbol from a delay line
+of 32 flops, which loads from L4 on every valid symbol and is reset to
+zero. Sample 0 of the previous symbol is used only at ``TAPS`` = 4 and is
+not kept. The tap read-back and the updater's selects see a third
+position, a range that is not a power of two. The walk's 12-bit read
+count runs to 3,071 and its top two bits give the position, position 2
+reads bank 1 at symbol *n* - 1 with a zero term for *n* = 0, the update
+add selects the active taps of position 2 by its tag, and the read-back
+selects one of 48 taps.
+
+With continuous input the derivative commits once per 1,024 x 3 = 3,072
+clocks, and the first commit after reset is at edge *f* + 4112, where *f*
+is the first edge that samples ``rst_n`` high. A preload and a tap
+read-back carry 48 tap words. The sign-off's goal
+``clocks_per_update_per_tap`` is 3,072 / 3 = 1,024, against its limit of
+1,024. The exact edges are given in the Gingham-EQ interface
+specification.
+
+Testbench at TAPS = 3
+~~~~~~~~~~~~~~~~~~~~~
+
+``make taps3-bench`` runs the sign-off's lock, design and bench checks of
+``gingham_eq_taps3`` into ``build/signoff/taps3_bench``. On the source
+of commit d19d5ab all three pass, and every run ends with 0 mismatches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Cycles
+     - Mismatches
+   * - workload
+     - 20,000
+     - 0
+   * - phase_step
+     - 1,808
+     - 0
+   * - bubbles
+     - 16,600
+     - 0
+   * - offset_ramp
+     - 14,158
+     - 0
+   * - low_bandwidth
+     - 12,086
+     - 0
+   * - mixed_polarization
+     - 24,443
+     - 0
+   * - preload_commit
+     - 16,860
+     - 0
+   * - readback_stall
+     - 10,578
+     - 0
+   * - freeze_gains
+     - 14,328
+     - 0
+   * - malformed_packets
+     - 474
+     - 0
+   * - reset_traffic
+     - 1,990
+     - 0
+   * - reset_start
+     - 5,386
+     - 0
+   * - all twelve
+     - 138,711
+     - 0
+
+The runs report ``symbols_per_clock`` 1, ``clocks_per_update`` 3072,
+``taps`` 3 and ``loop_latency`` 10. They take 1.153 s of RTL simulation,
+and the bench check takes 22.0 s with the Verilator build, against the
+40 s of section `Verification`_.
+
+Some corners of the scenarios were tuned at ``TAPS`` = 2. They are
+derived again at 3, and the generator confirms each by its own checks
+and prints it:
+
+* mixed_polarization waits 1,024 x (``TAPS`` + 1) + 64 clocks after its
+  ``mu`` = 0 preload. At ``TAPS`` = 3 that is 4,160 clocks for an update
+  that comes 4,108 clocks after the preload (3,136 and 3,084 at
+  ``TAPS`` = 2). The old fixed wait was 4,000 clocks.
+* Its nudge on the YQ diagonal tap of position 1 (tap 31) is searched
+  from +40, which suits ``TAPS`` = 2 (a gradient sum of 5,472). At
+  ``TAPS`` = 3 the search gives -71 (804 to 733), and the YQ diagonal
+  gradient sum of position 0 is 7,931, inside the window of 4,096 to
+  8,191, so that only the lowest overflow bit saturates the tap.
+* freeze_gains checks ``freq[9:0]`` in the clock before each load edge,
+  where it is 0x100 before edge 13,879 and 0x180 before edge 13,902 at
+  ``TAPS`` = 3. It holds the load until a copy of the run shows a value
+  that is not zero there. This change is made in the copy only.
+* workload checks the first commit at 1,024 x (``TAPS`` + 1) + 16 clocks
+  after the first input (3,088 at ``TAPS`` = 2, 4,112 at 3) and one
+  commit per 1,024 x ``TAPS`` clocks after it.
+* preload_commit preloads in the clock after read 3,071.
+* readback_stall's read-back of 48 words holds the walk 247 clocks at
+  read 1,023.
+* freeze_gains freezes in the drain after read 3,071.
+
+The ``TAPS`` = 2 vectors stay byte-equal to the locked ones, which
+``make vectors-check`` and the lock check confirm.
 
 
 Verification
