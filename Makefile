@@ -49,10 +49,15 @@ early: flow-detail-place
 # Run the flow through placement with every check that CI needs
 flow-ci: flow-timing flow-check flow-check-fails early
 
-# Build release 1.1 and the frequency-load ECO to GDS, and run each one's
-# sign-off, own checks and hand-off views. The two halves run side by side.
-.PHONY: signoff-base signoff-freq
-signoff: flow-backend
+# Build release 1.1, the frequency-load ECO and the three-tap derivative to
+# GDS, and run each one's sign-off, own checks and hand-off views. The
+# derivative runs beside release 1.1, and the ECO waits for release 1.1's
+# routed database.
+.PHONY: signoff-release signoff-base signoff-freq
+signoff:
+	$(MAKE) -k -j 2 signoff-release taps3-signoff
+
+signoff-release: flow-backend
 	$(MAKE) -k -j 2 signoff-base signoff-freq
 
 signoff-base:
