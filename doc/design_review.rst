@@ -249,7 +249,11 @@ widths, the physical budgets and the byte-for-byte rebuild of release
        at ``TAPS`` = 2, and the derivative's mutant draw
        (``make taps3-mutants``)
      - bench, generator, vectors-check and lock passed at commit d19d5ab.
-       The mutant draw is not yet recorded.
+       The mutant draw caught 29 of 30 and 20 of 20 in control logic; its
+       survivor is the capture gate's reset term, which the proof
+       ``capture_gate`` answers on the same unit. That draw did not pick
+       the overflow-bit mutant; a hand-made copy of it fails
+       mixed_polarization at cycle 24,345 at ``TAPS`` = 3.
    * - R15
      - L6 registers a partial sum of four products per position, so at
        ``TAPS`` = 3 the third partial joins L7's final add inside the

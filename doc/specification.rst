@@ -1396,6 +1396,22 @@ and prints it:
 The ``TAPS`` = 2 vectors stay byte-equal to the locked ones, which
 ``make vectors-check`` and the lock check confirm.
 
+The sign-off's mutant check with seed 0 on the derivative
+(``make taps3-mutants``) catches 29 of 30 mutants and 20 of 20 in control
+logic. The survivor, ``rst2_n`` inverted in the capture unit's
+``capture_enable``, is release 1.1's seed 0 survivor 29. The proof
+``capture_gate`` answers it, because the derivative's ``eq_capture`` is
+byte-equal to release 1.1's and has no parameter, and a copy of the proof
+pointed at the derivative's source also passes, with its ``short_reset``
+variant failing. The sign-off's own one-minute proof of that mutant did
+not finish in the draw. The draw did not pick the overflow-bit mutant
+that mixed_polarization's nudge is aimed at. A copy of the RTL at
+``TAPS`` = 3 with bit 12 left out of the updater's overflow test, made by
+hand and not kept, failed mixed_polarization at cycle 24,345 and passed
+workload. Coverage (``make taps3-coverage``) is 100% of 1,040 lines and
+100% of 667 branches. Draws with other seeds were not run on the
+derivative.
+
 
 Verification
 ------------

@@ -265,3 +265,21 @@ reports were not kept.
      - not run
      - not run
      - 7,935 at synthesis, 8,542 placed
+   * - `r28 <r28_taps3_signoff.rst>`_
+     - d19d5ab, ``TAPS`` = 3 with the WRITE_FREQ patch
+     - derivative: clock tree to GDS (commit 0d348be), ``make taps3-signoff``; every check passed but ``record``, own floorplan check failed
+     - +6.0
+     - 0
+     - +4.1
+     - 0
+     - 0 in the default draw
+     - 8,955
+   * - `r29 <r28_taps3_signoff.rst>`_
+     - d19d5ab, ``TAPS`` = 3 with the WRITE_FREQ patch
+     - derivative: whole sign-off of r28's build with ``--record``, SIGNOFF PASS
+     - +6.0
+     - 0
+     - +4.1
+     - 0
+     - 0 in the default draw
+     - 8,955

@@ -117,3 +117,8 @@ taps3-signoff: taps3-backend taps3-source
 taps3-regions: flow-detail-place taps3-place
 	$(FLOW_ODB_PYTHON) flow/region_density.py $(FLOW_DIR)/3_3_place.odb
 	$(FLOW_ODB_PYTHON) flow/region_density.py $(TAPS3_FLOW_DIR)/3_3_place.odb
+
+# Clock figures of the derivative's routed build, SRAM lead included
+.PHONY: taps3-clock-note
+taps3-clock-note: taps3-rtl
+	$(MAKE) clock-note $(TAPS3_ENV) CLOCK_NOTE_RUN=$(CLOCK_NOTE_RUN)

@@ -4,6 +4,8 @@ Gingham-EQ is the widely linear dual-polarization equalizer with joint carrier-f
 
 ![Routed block of release 1.2 with the ECO's 65 cells ringed in black near the north edge, run r23](runs/r23_route.png)
 
+Release 2.0 adds `gingham_eq_taps3`, a derivative at the plan's filter length of three taps, beside the released block. Its first part is done: the derivative is synthesized (61,087 cells), its outline is derived (die 257.04 x 130.68 um, 33,590.0 um2), and it is routed to GDS (run r28, commit 0d348be). Its whole sign-off passed every check but the missing record row in run r28, and ended in **SIGNOFF PASS** in run r29, which wrote that row. It is not signed off, because the own floorplan check fails its final database on two logic cells in a pin channel, and its limits do not yet hold its die area. Release 1.2.1 stays the signed-off release.
+
 Release 1.2.1 is run r26, commit 7a4993f. It keeps release 1.2's layout byte for byte and adds testbench cases and proofs, so that every surviving mutant of the sign-off's draws with seeds 0 to 6 is caught or proved to change no port, but one long counter bit. One `make signoff` from a clean checkout with `build/` empty ended in **SIGNOFF PASS** for both configurations, and `signoff run --release` passed on both. The record is `runs/r24_r26_release.rst`.
 
 Release 1.2 is run r23, commit 6cb775b. It adds the WRITE_FREQ message, which loads the carrier loop's frequency estimate, as a functional ECO on the routed release 1.1 database. The RTL, bench and model changes are patches in `eco/freq_load/` that make applies to a copy, and the frozen files of release 1.1 are unchanged. One `make signoff` from a clean checkout, with `build/` empty, built release 1.1 and the ECO to GDS, ran the whole sign-off of each configuration, their own checks, hand-off views and model checks, and ended in **SIGNOFF PASS** by its own verdict for both. `signoff run signoff/gingham_eq_freq.toml --release` then passed on the same build with nothing open. The record `runs/r23_release.rst` compares release 1.2 with release 1.1 (run r21, commit bd27aa3).
@@ -40,7 +42,23 @@ Every figure below is from run r26, release 1.2.1 (commit 7a4993f), unless the r
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 20 of 20 on both configurations; with seeds 1 to 6 every survivor is caught or proved but `update_count` bit 18 | sign-off mutants, r26; `make mutant-draws`, `make proofs` |
 | Timing models against flat timing | within 3 ps | 1.2 ps at SS, FF and TT | own model check, r26 |
 
-Runs r01 to r26 are recorded in `runs/`; from run r13 on, each record also gives the worst setup path at SS and the worst hold path at FF.
+The derivative's figures are from runs r27 (synthesis and placement, commit d19d5ab) and r28 (routing and sign-off, commit 0d348be), with its RTL at commit d19d5ab. Its limits are release 1.1's with `cells` = 140,000 and `TAPS` = 3, and no die-area goal yet.
+
+| Target | Limit | Derivative | Source |
+|---|---|---|---|
+| Throughput, update interval, loop latency | 1 symbol per clock, 1024 x `TAPS`, at most 12 | 1.0, 3,072 at `TAPS` = 3, 10 | sign-off bench, r28 |
+| Setup at SS, hold at FF | 0 ps | +6.0 ps, +4.1 ps | sign-off slack, r28 |
+| Insertion delay, skew at SS | 350 ps, 80 ps | 222.4 ps, 40.6 ps | own clock check, r28 |
+| Hold buffers, SLVT | under 10%, at most 32% | 2.82%, 19.77% | own cell check, r28 |
+| Static IR drop | at most 3% per rail | 1.37% VDD, 1.83% VSS | sign-off ir, r28 |
+| DRC | no marker | none in the default draw of 65 windows | sign-off drc, r28 |
+| Die area | no goal yet | 33,590.0 um2 (257.04 x 130.68 um) | sign-off figures, r28 |
+| Standard cells | at most 140,000 | 61,067 synthesized, 66,200 routed | r27, r28 |
+| Floorplan and channels | only buffers and inverters in the pin channels | two AO222x2 cells in a channel | own floorplan check, r28 |
+| Testbench | twelve runs under 40 s | 138,711 cycles, 0 mismatches | sign-off bench, r28 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% and 100%; 29 of 30 and 20 of 20 | sign-off, r28 |
+
+Runs r01 to r29 are recorded in `runs/`; from run r13 on, each record also gives the worst setup path at SS and the worst hold path at FF.
 
 ## What you need
 
@@ -69,9 +87,16 @@ The tools are those installed on the project's machines: Yosys (with `read_slang
 | `make freq-checks`, `make freq-handoff`, `make freq-model-check`, `make freq-clock-note` | The own checks, the hand-off views, the model check and the clock note of the ECO's build, in `build/freq/`. |
 | `make freq-pull-in` | The model test: a +380 MHz or -340 MHz offset does not lock from a zero estimate and locks from a loaded one. It prints how accurate the estimate must be at the reset gains. |
 | `make freq-drc-draws` | Runs the ECO configuration's DRC check with seeds 1 to 6 and lists which windows hold the ECO's cells and which draws judged them. |
-| `make signoff` | Builds release 1.1 and the ECO to GDS, and runs side by side each one's whole sign-off, own checks with their faulty inputs, hand-off views and model check, the survivor proofs and their variants, and the ECO's model test. It took 109 minutes at 8 threads in run r23, with the two halves side by side, and peaks at about 13 GB, in the ECO stages. |
+| `make taps3-source`, `make taps3-bench` | Copies `rtl/`, `tb/` and `model/` to `build/taps3/src`, applies the patches of `eco/freq_load/` and of `taps3/`, which set `TAPS` to 3, generates the copy's vectors with its model, and runs the derivative's bench into `build/signoff/taps3_bench`. |
+| `make taps3-place`, `make taps3-flow-ci`, `make taps3-early` | Synthesizes and places the derivative with the release 1.1 scripts at its own outline into `build/taps3/flow`, holds the placed database to the floorplan and scan targets, and runs `--early` on its synthesized netlist. |
+| `make taps3-regions` | Compares the placed density of the west region and of the band between the macro rows with release 1.1's. |
+| `make taps3-backend`, `make taps3-checks` | Builds the derivative's clock tree, routing, ECO and V1 cut stages, fill and GDS, and runs the own checks on its build into `build/taps3/checks`. |
+| `make taps3-mutants`, `make taps3-coverage` | Runs the sign-off's mutant and coverage checks on the derivative. |
+| `make taps3-signoff` | Builds the derivative to GDS and runs its whole sign-off into `build/signoff/taps3_full` and its own checks with their faulty inputs. |
+| `make signoff` | Builds release 1.1, the ECO and the derivative to GDS, and runs each one's whole sign-off, own checks with their faulty inputs, and, for release 1.1 and the ECO, the hand-off views and model check, the survivor proofs and their variants, and the ECO's model test. The derivative runs beside release 1.1, and the ECO waits for release 1.1's routed database. Release 1.1 and the ECO alone took 109 minutes at 8 threads in run r23 and peak at about 13 GB, in the ECO stages. |
+| `make same-layout` | Compares the final DEF, netlist and GDS of two flow folders (`LAYOUT_A`, `LAYOUT_B`). |
 | `make drc-draws` | Runs the sign-off's DRC check with four further seeds on a routed build, each into its own folder, and counts the windows that they and `make signoff`'s draw covered together. |
-| `bash .ci/run` | Runs what CI runs: vectors, bench, mutants, coverage, the proofs and their variants, `make flow-ci`, `make freq-bench` and `make freq-early`. |
+| `bash .ci/run` | Runs what CI runs: `make flow-ci` in the background, and beside it the vectors, the benches of release 1.1, the ECO and the derivative, mutants, coverage, the proofs and their variants, `make freq-early` and `make taps3-early`. |
 
 `build/` may be a link to a folder elsewhere; a clean checkout builds it from nothing.
 
@@ -103,13 +128,29 @@ The tools are those installed on the project's machines: Yosys (with `read_slang
 | `flow/` | The OpenROAD and Yosys stages, the floorplan check, the hand-off views and the scripts that write the run records' excerpts. |
 | `checks/` | The own checks and their faulty inputs. |
 | `eco/freq_load/` | Release 1.2: the patches to the RTL, bench and model, the ECO stage, its make rules and the scripts of its own checks. |
-| `signoff/` | The sign-off configurations of release 1.1 (`gingham_eq.toml`) and of the ECO (`gingham_eq_freq.toml`), and the specification's limits. |
+| `taps3/` | Release 2.0's derivative at `TAPS` = 3: its patches to the top and the model, and its make rules. |
+| `signoff/` | The sign-off configurations of release 1.1 (`gingham_eq.toml`), of the ECO (`gingham_eq_freq.toml`) and of the derivative (`gingham_eq_taps3.toml`), and the specification's limits. |
 | `doc/` | The specification, the interface specification, the design review, the checks, the clock note and the integration notes. |
 | `runs/` | The run table and a record of each run that decided something. |
 
 ## Status
 
 Release 1.2.1 is signed off: run r26 (commit 7a4993f) ended in SIGNOFF PASS for both configurations by the verdict of its own `make signoff`, with the own checks, the survivor proofs, the hand-off views, the model checks and the ECO's model test passing, and `signoff run --release` passed on its build for both configurations with nothing open. Its layout is release 1.2's: the final DEF and netlist of release 1.1 and of the ECO equal those of run r25, a clean rebuild of release 1.2's commit 6cb775b, byte for byte, and so does the GDS apart from its header dates. Release 1.2 is run r23 at commit 6cb775b, release 1.1 run r21 at commit bd27aa3, and release 1.0 run r16 at commit 69ad37b.
+
+Closed in release 2.0, first part (the derivative `gingham_eq_taps3`):
+- The derivative's source is a patched copy (`make taps3-source`): the WRITE_FREQ patches, then `taps3/top.patch`, which sets `TAPS` to 3 in the top and the model, and `taps3/model.patch`. Every scenario's corners are derived again at `TAPS` = 3 and printed by the generator: the mixed-polarization update wait, its overflow nudge (-71 on the YQ tap at 3), the first-commit and spacing checks, and the freeze-and-gains load check. All twelve runs pass on the derivative's RTL with every port compared in every cycle, and the `TAPS` = 2 vectors are unchanged (review case R14).
+- The sign-off's mutant check with seed 0 catches 29 of 30 and 20 of 20 on the derivative. The survivor is release 1.1's capture-gate reset term, which the proof `capture_gate` answers on the same unit. Coverage is 100% of lines and branches.
+- The outline follows the rule of release 1.0 from the derivative's 7,935.1 um2 of synthesized cells: core 252.720 x 126.360 um, die 257.040 x 130.680 um (specification, section Three-tap derivative). The floorplan check holds the derivative to it and rejects it at release 1.1's outline. The west region's and the band's placed densities (47.7% and 37.1%) stay close to release 1.1's (48.0% and 37.7%).
+- Placed timing was -38.9 ps, within the stage's 50 ps, on release 1.1's read-data select path. The filter's final add of three partials had +47.3 ps, so no register was added and the port latency stays *k* + 10 (review case R15).
+- The derivative is routed to GDS with release 1.1's scripts unchanged, and passes every check of `signoff run` (runs r28 and r29). The clock port's net runs straight north on M5 over the south SRAM there, where release 1.1's goes round it.
+- Release 1.1 and release 1.2 rebuilt from commit d19d5ab with `make flow-backend freq-backend` give final DEFs and netlists equal byte for byte to run r26's build of commit 7a4993f, and GDS files equal apart from header dates (`make same-layout`). No flow stage script, RTL, bench or model file that the released block reads changed after d19d5ab.
+- CI runs the derivative's bench and `--early` on its synthesized netlist, and runs the released block's flow through placement beside the other steps (review case R16). It passed on a clean clone in about 12.5 minutes while layout runs shared the machine.
+
+Open in release 2.0:
+- The own floorplan check fails the derivative's final database: two AO222x2 cells of the capture unit's read-data select lie in a pin channel, put there by the clock-tree stage's repair and legalization, which run without the placement's hard channel blockages (`signoff/pending`).
+- The derivative's die-area goal is not yet in its limits, so its SIGNOFF PASS holds no bound on the outline. Its hand-off views and timing models were not built.
+- The SRAM clock pins lead the flop mean by 19.3 ps at SS, against 30 ps planned. A trial tree with the SRAM buffers four levels above the leaves raised the skew to 107.8 ps and was dropped.
+- The derivative's mutants were drawn with seed 0 only, and its DRC with the default draw only. The overflow-bit mutant was not drawn; a copy made by hand fails mixed_polarization at `TAPS` = 3.
 
 Closed in release 1.2.1:
 - Every survivor of the sign-off's mutant check with seeds 0 to 6 on both configurations, but one, is caught by a testbench run or has a decided proof that it changes no port (specification, section Verification). New cases inside existing runs catch five of them: full-scale corner symbols that saturate the rotator both ways and an update sum that overflows in bit 12 alone (mixed_polarization), a preload in the clock after a walk's last read (preload_commit), and packets with a bad count and the right length (malformed_packets). A fifth case, `freq` clamped at both ends with `ki` = 31 (low_bandwidth), brings release 1.1's line and branch coverage from 99.6% and 99.7% in run r23 to 100%. No case was removed or shortened, and the ECO's patches carry the new cases.
