@@ -59,7 +59,8 @@ export FLOW_CORE_UTILIZATION ?= 0.52
 export FLOW_ASPECT := 2
 
 # Outline fixed at RTL freeze: 52% of the synthesized cells and macros
-export FLOW_CORE_SIZE ?= 239.760 119.880
+FLOW_RELEASE_CORE_SIZE := 239.760 119.880
+export FLOW_CORE_SIZE ?= $(FLOW_RELEASE_CORE_SIZE)
 export FLOW_CHANNEL_UM := 10
 export FLOW_MACRO_HALO_UM := 1.08
 export FLOW_TAP_DISTANCE_UM := 25

@@ -132,6 +132,15 @@ Own checks
    * - floorplan check on the final database
      - FAILED: two AO222x2 cells in a pin channel
 
+Each own check also rejected its faulty input (``make taps3-checks-fails``):
+a cut and a swapped scan chain, a reset check with an unknown control
+output, a database without a tree, an all-SLVT copy, a clock spacing rule
+that the wires do not keep, a cell in a keep-out, a flipped macro and a
+clock pin on a power strap. The target that runs the floorplan check at
+release 1.1's outline failed in r28, because it passed the derivative's
+own outline to the check; it now takes release 1.1's outline from the
+flow's settings, and the check rejects the derivative there.
+
 The floorplan check fails the final database on channel contents::
 
    FAIL macro keep-outs and channel contents
@@ -179,6 +188,31 @@ placement and at 4 threads, hung the SRAM buffers two levels higher. The
 SRAM arrivals then spread from 180.8 to 207.9 ps against leaves of 207.2
 to 256.5 ps, and the skew at SS rose to 107.8 ps, over the limit of 80 ps.
 The trial was stopped during its hold repair, and the setting stays at 2.
+
+CI
+--
+
+``.ci/run`` ran on clean clones with an empty HOME, with the released
+block's flow through placement in the background:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Machine
+     - Steps
+     - Time
+   * - 0d348be
+     - two routing runs of 8 threads beside it
+     - 11 passed
+     - 744 s, of which the flow ran 743 s
+   * - dcd7f2c
+     - the derivative's own checks beside it
+     - 11 passed
+     - 635 s
+
+Release 1.2.1's nine steps in series took 1,130 to 1,200 s on an idle
+machine (run r26's record).
 
 What went unchecked
 -------------------

@@ -51,7 +51,7 @@ taps3-flow-ci: taps3-rtl
 # outline of release 1.1
 .PHONY: taps3-outline-fails
 taps3-outline-fails: taps3-place
-	@if FLOW_CORE_SIZE="$(FLOW_CORE_SIZE)" $(FLOW_ODB_PYTHON) flow/check_floorplan.py $(TAPS3_FLOW_DIR)/3_3_place.odb \
+	@if FLOW_CORE_SIZE="$(FLOW_RELEASE_CORE_SIZE)" $(FLOW_ODB_PYTHON) flow/check_floorplan.py $(TAPS3_FLOW_DIR)/3_3_place.odb \
 	  > $(TAPS3_FLOW_DIR)/reports/check_outline.txt 2>&1; then \
 	  echo "check_floorplan passed the derivative at release 1.1's outline"; exit 1; fi
 	@grep -q "not the frozen outline" $(TAPS3_FLOW_DIR)/reports/check_outline.txt || { cat $(TAPS3_FLOW_DIR)/reports/check_outline.txt; exit 1; }

@@ -144,7 +144,7 @@ Closed in release 2.0, first part (the derivative `gingham_eq_taps3`):
 - Placed timing was -38.9 ps, within the stage's 50 ps, on release 1.1's read-data select path. The filter's final add of three partials had +47.3 ps, so no register was added and the port latency stays *k* + 10 (review case R15).
 - The derivative is routed to GDS with release 1.1's scripts unchanged, and passes every check of `signoff run` (runs r28 and r29). The clock port's net runs straight north on M5 over the south SRAM there, where release 1.1's goes round it.
 - Release 1.1 and release 1.2 rebuilt from commit d19d5ab with `make flow-backend freq-backend` give final DEFs and netlists equal byte for byte to run r26's build of commit 7a4993f, and GDS files equal apart from header dates (`make same-layout`). No flow stage script, RTL, bench or model file that the released block reads changed after d19d5ab.
-- CI runs the derivative's bench and `--early` on its synthesized netlist, and runs the released block's flow through placement beside the other steps (review case R16). It passed on a clean clone in about 12.5 minutes while layout runs shared the machine.
+- CI runs the derivative's bench and `--early` on its synthesized netlist, and runs the released block's flow through placement beside the other steps (review case R16). It passed on clean clones in 635 s, and in 744 s while two routing runs shared the machine (run r28's record).
 
 Open in release 2.0:
 - The own floorplan check fails the derivative's final database: two AO222x2 cells of the capture unit's read-data select lie in a pin channel, put there by the clock-tree stage's repair and legalization, which run without the placement's hard channel blockages (`signoff/pending`).
