@@ -700,6 +700,15 @@ inputs. The inverters are clock-tree cells that reach the SRAM clock pins
 and a few inverters after scan flops, whose SDFHx1 has only an inverted
 output, which the hold repair left in the channel (ten in run r23).
 
+A channel's soft blockage ends inside the first row of the band, so a
+legalization can slide a gate at the channel's mouth one row down into
+it. After its last legalization the clock-tree stage therefore looks for
+gates other than buffers and inverters in the channels and legalizes
+them again with every other cell locked and the channels blocked. In
+release 1.1 it finds none. In the derivative's run r28 two AO222x2 gates
+of the read-data select were left in a channel, and from run r31 on the
+stage moves them out.
+
 Ports and layers
 ~~~~~~~~~~~~~~~~
 
