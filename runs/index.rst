@@ -283,3 +283,30 @@ reports were not kept.
      - 0
      - 0 in the default draw
      - 8,955
+   * - `r30 <r30_r32_release_rebuilds.rst>`_
+     - 776def5 with the WRITE_FREQ patch
+     - release 1.1 and 1.2 rebuilt from a clean checkout of d19d5ab; final views equal to r26's
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 7,551
+   * - `r31 <r31_taps3_channels.rst>`_
+     - d19d5ab, ``TAPS`` = 3 with the WRITE_FREQ patch
+     - derivative from the clock tree to GDS with the channel fix (commit 4ae4896), sign-off with ``--record`` and own checks
+     - +5.2
+     - 0
+     - +4.0
+     - 0
+     - 0 in the default draw
+     - 8,957
+   * - `r32 <r30_r32_release_rebuilds.rst>`_
+     - 776def5 with the WRITE_FREQ patch
+     - release 1.1 and 1.2 rebuilt from the clock tree with commit 4ae4896's script; final views equal to r26's
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 7,551

@@ -151,9 +151,7 @@ The placed database passed this check. Both cells are in the capture
 unit's read-data select, on the worst path of r27, and they are in the
 channel from the clock-tree stage on, whose timing repair and
 legalization run without the hard channel blockages of placement. The
-miss is listed in ``signoff/pending``. Closing it needs the channels
-blocked in the later legalizations, a change of release 1.1's scripts that
-must keep its rebuild byte for byte.
+miss stood in ``signoff/pending`` until run r31 closed it.
 
 Clock
 -----

@@ -37,16 +37,16 @@ gingham_eq_taps3,bench_clocks_per_update,3072
 gingham_eq_taps3,bench_loop_latency,10
 gingham_eq_taps3,bench_symbols_per_clock,1
 gingham_eq_taps3,bench_taps,3
-gingham_eq_taps3,cell_area_um2,8955.08
+gingham_eq_taps3,cell_area_um2,8956.65
 gingham_eq_taps3,clocks_per_update_per_tap,1024
 gingham_eq_taps3,core_area_um2,31933.7
 gingham_eq_taps3,die_area_um2,33590
 gingham_eq_taps3,excepted_endpoints,0
 gingham_eq_taps3,exceptions,1
-gingham_eq_taps3,hold_slack_ns,0.004065
+gingham_eq_taps3,hold_slack_ns,0.004039
 gingham_eq_taps3,period_ns,1
-gingham_eq_taps3,power_mw,132.787
-gingham_eq_taps3,setup_slack_ns,0.005978
+gingham_eq_taps3,power_mw,132.795
+gingham_eq_taps3,setup_slack_ns,0.005214
 gingham_eq_taps3,synth_cells,61067
 gingham_eq_taps3,timed_endpoints,34808
-gingham_eq_taps3,wire_length_um,433906
+gingham_eq_taps3,wire_length_um,434621

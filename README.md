@@ -4,7 +4,7 @@ Gingham-EQ is the widely linear dual-polarization equalizer with joint carrier-f
 
 ![Routed block of release 1.2 with the ECO's 65 cells ringed in black near the north edge, run r23](runs/r23_route.png)
 
-Release 2.0 adds `gingham_eq_taps3`, a derivative at the plan's filter length of three taps, beside the released block. Its first part is done: the derivative is synthesized (61,087 cells), its outline is derived (die 257.04 x 130.68 um, 33,590.0 um2), and it is routed to GDS (run r28, commit 0d348be). Its whole sign-off passed every check but the missing record row in run r28, and ended in **SIGNOFF PASS** in run r29, which wrote that row. It is not signed off, because the own floorplan check fails its final database on two logic cells in a pin channel, and its limits do not yet hold its die area. Release 1.2.1 stays the signed-off release.
+Release 2.0 adds `gingham_eq_taps3`, a derivative at the plan's filter length of three taps, beside the released block. Its first part is done: the derivative is synthesized (61,087 cells), its outline is derived (die 257.04 x 130.68 um, 33,590.0 um2), and it is routed to GDS. Run r28, its first routed sign-off, passed every check but the missing record row, and the own floorplan check failed on two gates in a pin channel. Run r31 (commit 4ae4896) moved those gates out in the clock-tree stage, and its whole sign-off ended in **SIGNOFF PASS** with every own check passing. The derivative is not released: its die-area goal is not yet in its limits, and its release follows. Release 1.2.1 stays the signed-off release, and make rebuilds its layout byte for byte.
 
 Release 1.2.1 is run r26, commit 7a4993f. It keeps release 1.2's layout byte for byte and adds testbench cases and proofs, so that every surviving mutant of the sign-off's draws with seeds 0 to 6 is caught or proved to change no port, but one long counter bit. One `make signoff` from a clean checkout with `build/` empty ended in **SIGNOFF PASS** for both configurations, and `signoff run --release` passed on both. The record is `runs/r24_r26_release.rst`.
 
@@ -42,23 +42,23 @@ Every figure below is from run r26, release 1.2.1 (commit 7a4993f), unless the r
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 20 of 20 on both configurations; with seeds 1 to 6 every survivor is caught or proved but `update_count` bit 18 | sign-off mutants, r26; `make mutant-draws`, `make proofs` |
 | Timing models against flat timing | within 3 ps | 1.2 ps at SS, FF and TT | own model check, r26 |
 
-The derivative's figures are from runs r27 (synthesis and placement, commit d19d5ab) and r28 (routing and sign-off, commit 0d348be), with its RTL at commit d19d5ab. Its limits are release 1.1's with `cells` = 140,000 and `TAPS` = 3, and no die-area goal yet.
+The derivative's figures are from runs r27 (synthesis and placement, commit d19d5ab) and r31 (clock tree to GDS and sign-off, commit 4ae4896), with its RTL at commit d19d5ab. Its limits are release 1.1's with `cells` = 140,000 and `TAPS` = 3, and no die-area goal yet.
 
 | Target | Limit | Derivative | Source |
 |---|---|---|---|
-| Throughput, update interval, loop latency | 1 symbol per clock, 1024 x `TAPS`, at most 12 | 1.0, 3,072 at `TAPS` = 3, 10 | sign-off bench, r28 |
-| Setup at SS, hold at FF | 0 ps | +6.0 ps, +4.1 ps | sign-off slack, r28 |
-| Insertion delay, skew at SS | 350 ps, 80 ps | 222.4 ps, 40.6 ps | own clock check, r28 |
-| Hold buffers, SLVT | under 10%, at most 32% | 2.82%, 19.77% | own cell check, r28 |
-| Static IR drop | at most 3% per rail | 1.37% VDD, 1.83% VSS | sign-off ir, r28 |
-| DRC | no marker | none in the default draw of 65 windows | sign-off drc, r28 |
-| Die area | no goal yet | 33,590.0 um2 (257.04 x 130.68 um) | sign-off figures, r28 |
-| Standard cells | at most 140,000 | 61,067 synthesized, 66,200 routed | r27, r28 |
-| Floorplan and channels | only buffers and inverters in the pin channels | two AO222x2 cells in a channel | own floorplan check, r28 |
-| Testbench | twelve runs under 40 s | 138,711 cycles, 0 mismatches | sign-off bench, r28 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% and 100%; 29 of 30 and 20 of 20 | sign-off, r28 |
+| Throughput, update interval, loop latency | 1 symbol per clock, 1024 x `TAPS`, at most 12 | 1.0, 3,072 at `TAPS` = 3, 10 | sign-off bench, r31 |
+| Setup at SS, hold at FF | 0 ps | +5.2 ps, +4.0 ps | sign-off slack, r31 |
+| Insertion delay, skew at SS | 350 ps, 80 ps | 222.8 ps, 41.9 ps | own clock check, r31 |
+| Hold buffers, SLVT | under 10%, at most 32% | 2.82%, 19.76% | own cell check, r31 |
+| Static IR drop | at most 3% per rail | 1.37% VDD, 1.83% VSS | sign-off ir, r31 |
+| DRC | no marker | none in the default draw of 65 windows | sign-off drc, r31 |
+| Die area | no goal yet | 33,590.0 um2 (257.04 x 130.68 um) | sign-off figures, r31 |
+| Standard cells | at most 140,000 | 61,067 synthesized, 66,210 routed | r27, r31 |
+| Floorplan, pin channels | only buffers and inverters in the channels | passed | own floorplan check, r31 |
+| Testbench | twelve runs under 40 s | 138,711 cycles, 0 mismatches | sign-off bench, r31 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% and 100%; 29 of 30 and 20 of 20 | sign-off, r31 |
 
-Runs r01 to r29 are recorded in `runs/`; from run r13 on, each record also gives the worst setup path at SS and the worst hold path at FF.
+Runs r01 to r32 are recorded in `runs/`; from run r13 on, each record also gives the worst setup path at SS and the worst hold path at FF.
 
 ## What you need
 
@@ -91,6 +91,7 @@ The tools are those installed on the project's machines: Yosys (with `read_slang
 | `make taps3-place`, `make taps3-flow-ci`, `make taps3-early` | Synthesizes and places the derivative with the release 1.1 scripts at its own outline into `build/taps3/flow`, holds the placed database to the floorplan and scan targets, and runs `--early` on its synthesized netlist. |
 | `make taps3-regions` | Compares the placed density of the west region and of the band between the macro rows with release 1.1's. |
 | `make taps3-backend`, `make taps3-checks` | Builds the derivative's clock tree, routing, ECO and V1 cut stages, fill and GDS, and runs the own checks on its build into `build/taps3/checks`. |
+| `make taps3-clock-note` | Writes the derivative's clock figures, SRAM lead included, to `build/taps3/flow/reports/clock_note.txt`. |
 | `make taps3-mutants`, `make taps3-coverage` | Runs the sign-off's mutant and coverage checks on the derivative. |
 | `make taps3-signoff` | Builds the derivative to GDS and runs its whole sign-off into `build/signoff/taps3_full` and its own checks with their faulty inputs. |
 | `make signoff` | Builds release 1.1, the ECO and the derivative to GDS, and runs each one's whole sign-off, own checks with their faulty inputs, and, for release 1.1 and the ECO, the hand-off views and model check, the survivor proofs and their variants, and the ECO's model test. The derivative runs beside release 1.1, and the ECO waits for release 1.1's routed database. Release 1.1 and the ECO alone took 109 minutes at 8 threads in run r23 and peak at about 13 GB, in the ECO stages. |
@@ -142,15 +143,16 @@ Closed in release 2.0, first part (the derivative `gingham_eq_taps3`):
 - The sign-off's mutant check with seed 0 catches 29 of 30 and 20 of 20 on the derivative. The survivor is release 1.1's capture-gate reset term, which the proof `capture_gate` answers on the same unit. Coverage is 100% of lines and branches.
 - The outline follows the rule of release 1.0 from the derivative's 7,935.1 um2 of synthesized cells: core 252.720 x 126.360 um, die 257.040 x 130.680 um (specification, section Three-tap derivative). The floorplan check holds the derivative to it and rejects it at release 1.1's outline. The west region's and the band's placed densities (47.7% and 37.1%) stay close to release 1.1's (48.0% and 37.7%).
 - Placed timing was -38.9 ps, within the stage's 50 ps, on release 1.1's read-data select path. The filter's final add of three partials had +47.3 ps, so no register was added and the port latency stays *k* + 10 (review case R15).
-- The derivative is routed to GDS with release 1.1's scripts unchanged, and passes every check of `signoff run` (runs r28 and r29). The clock port's net runs straight north on M5 over the south SRAM there, where release 1.1's goes round it.
-- Release 1.1 and release 1.2 rebuilt from commit d19d5ab with `make flow-backend freq-backend` give final DEFs and netlists equal byte for byte to run r26's build of commit 7a4993f, and GDS files equal apart from header dates (`make same-layout`). No flow stage script, RTL, bench or model file that the released block reads changed after d19d5ab.
+- The derivative is routed to GDS with release 1.1's scripts (run r28), and its sign-off passed every check but the missing record row, which run r29 wrote. The clock port's net runs straight north on M5 over the south SRAM there, where release 1.1's goes round it.
+- The clock-tree stage takes gates other than buffers and inverters back out of the pin channels, where its last legalization could slide them one row in (two AO222x2 gates in r28). Run r31 rebuilt the derivative from that stage, and its sign-off ended in SIGNOFF PASS with every own check passing, setup +5.2 ps at SS and hold +4.0 ps at FF.
+- Release 1.1 and release 1.2 rebuilt from commit d19d5ab (run r30), and again from the clock tree with the changed clock-tree stage of commit 4ae4896 (run r32), give final DEFs and netlists equal byte for byte to run r26's build of commit 7a4993f, and GDS files equal apart from header dates (`make same-layout`).
 - CI runs the derivative's bench and `--early` on its synthesized netlist, and runs the released block's flow through placement beside the other steps (review case R16). It passed on clean clones in 635 s, and in 744 s while two routing runs shared the machine (run r28's record).
 
 Open in release 2.0:
-- The own floorplan check fails the derivative's final database: two AO222x2 cells of the capture unit's read-data select lie in a pin channel, put there by the clock-tree stage's repair and legalization, which run without the placement's hard channel blockages (`signoff/pending`).
 - The derivative's die-area goal is not yet in its limits, so its SIGNOFF PASS holds no bound on the outline. Its hand-off views and timing models were not built.
-- The SRAM clock pins lead the flop mean by 19.3 ps at SS, against 30 ps planned. A trial tree with the SRAM buffers four levels above the leaves raised the skew to 107.8 ps and was dropped.
+- The SRAM clock pins lead the flop mean by 18.6 ps at SS in the derivative, against 30 ps planned. A trial tree with the SRAM buffers four levels above the leaves raised the skew to 107.8 ps and was dropped.
 - The derivative's mutants were drawn with seed 0 only, and its DRC with the default draw only. The overflow-bit mutant was not drawn; a copy made by hand fails mixed_polarization at `TAPS` = 3.
+- In release 1.1 the clock port's net still goes round the south SRAM. The derivative's layout avoided it without a change of script, so no change was made for release 1.1.
 
 Closed in release 1.2.1:
 - Every survivor of the sign-off's mutant check with seeds 0 to 6 on both configurations, but one, is caught by a testbench run or has a decided proof that it changes no port (specification, section Verification). New cases inside existing runs catch five of them: full-scale corner symbols that saturate the rotator both ways and an update sum that overflows in bit 12 alone (mixed_polarization), a preload in the clock after a walk's last read (preload_commit), and packets with a bad count and the right length (malformed_packets). A fifth case, `freq` clamped at both ends with `ki` = 31 (low_bandwidth), brings release 1.1's line and branch coverage from 99.6% and 99.7% in run r23 to 100%. No case was removed or shortened, and the ECO's patches carry the new cases.
