@@ -280,5 +280,6 @@ widths, the physical budgets and the byte-for-byte rebuild of release
        block's flow through placement, and the derivative's mutants and
        coverage run in ``make signoff``.
      - CI's own timing, recorded in run r28's record
-     - passed: 635 s on a clean clone of commit dcd7f2c, and 744 s on
-       one of commit 0d348be while two routing runs shared the machine
+     - passed: 635 s on a clean clone of commit dcd7f2c, 744 s on one
+       of commit 0d348be while two routing runs shared the machine, and
+       825 s on one of commit 47b8085 beside the derivative's checks

@@ -110,3 +110,16 @@ The worst paths::
 The worst setup path is now the rotator's output into the filter's
 products of position 0. The worst hold path ends at the scan input of an
 active tap of position 2, from the shadow tap before it in its chain.
+
+Every own check passed on r31's build: the scan shift through the 8
+chains of 802 or 803 flops on the placed and final netlists, the
+four-state reset on the RTL and the three netlists, insertion and skew at
+both corners and modes (222.8 ps and 41.9 ps at SS), hold buffers 2.82%
+and SLVT 19.76%, the 257 clock nets on the spaced rule, and the floorplan
+check on the final database. Each also rejected its faulty input, and the
+floorplan check rejected the derivative's placement at release 1.1's
+outline.
+
+CI ran on a clean clone of commit 47b8085, which holds this record's
+build scripts, in 825 s with all 11 steps passing, while the derivative's
+faulty-input checks ran beside it.

@@ -146,7 +146,7 @@ Closed in release 2.0, first part (the derivative `gingham_eq_taps3`):
 - The derivative is routed to GDS with release 1.1's scripts (run r28), and its sign-off passed every check but the missing record row, which run r29 wrote. The clock port's net runs straight north on M5 over the south SRAM there, where release 1.1's goes round it.
 - The clock-tree stage takes gates other than buffers and inverters back out of the pin channels, where its last legalization could slide them one row in (two AO222x2 gates in r28). Run r31 rebuilt the derivative from that stage, and its sign-off ended in SIGNOFF PASS with every own check passing, setup +5.2 ps at SS and hold +4.0 ps at FF.
 - Release 1.1 and release 1.2 rebuilt from commit d19d5ab (run r30), and again from the clock tree with the changed clock-tree stage of commit 4ae4896 (run r32), give final DEFs and netlists equal byte for byte to run r26's build of commit 7a4993f, and GDS files equal apart from header dates (`make same-layout`).
-- CI runs the derivative's bench and `--early` on its synthesized netlist, and runs the released block's flow through placement beside the other steps (review case R16). It passed on clean clones in 635 s, and in 744 s while two routing runs shared the machine (run r28's record).
+- CI runs the derivative's bench and `--early` on its synthesized netlist, and runs the released block's flow through placement beside the other steps (review case R16). It passed on clean clones in 635 s to 825 s, the longer times while layout runs or checks shared the machine (records of runs r28 and r31).
 
 Open in release 2.0:
 - The derivative's die-area goal is not yet in its limits, so its SIGNOFF PASS holds no bound on the outline. Its hand-off views and timing models were not built.
