@@ -123,3 +123,19 @@ outline.
 CI ran on a clean clone of commit 47b8085, which holds this record's
 build scripts, in 825 s with all 11 steps passing, while the derivative's
 faulty-input checks ran beside it.
+
+The sign-off's DRC check judges 73 of the derivative's 364 windows in a
+draw. Four further draws on r31's build (``make drc-draws`` with the
+derivative's configuration, seeds 1 to 4, into
+``build/signoff/taps3_drc_seedN``) found no marker::
+
+   die 257.04 x 130.68 um, 26 x 14 = 364 windows
+   draw                                     windows   new  judged markers  verdict
+   build/signoff/taps3_full                      73    73               0     pass
+   build/signoff/taps3_drc_seed1                 73    47               0     pass
+   build/signoff/taps3_drc_seed2                 73    30               0     pass
+   build/signoff/taps3_drc_seed3                 73    20               0     pass
+   build/signoff/taps3_drc_seed4                 73    14               0     pass
+   together 184 of 364 windows, 50.5% of the die
+
+The other 180 windows are unchecked.

@@ -51,7 +51,7 @@ The derivative's figures are from runs r27 (synthesis and placement, commit d19d
 | Insertion delay, skew at SS | 350 ps, 80 ps | 222.8 ps, 41.9 ps | own clock check, r31 |
 | Hold buffers, SLVT | under 10%, at most 32% | 2.82%, 19.76% | own cell check, r31 |
 | Static IR drop | at most 3% per rail | 1.37% VDD, 1.83% VSS | sign-off ir, r31 |
-| DRC | no marker | none in the default draw of 65 windows | sign-off drc, r31 |
+| DRC | no marker | none in 184 of the 364 windows over five draws | sign-off drc and `make drc-draws`, r31 |
 | Die area | no goal yet | 33,590.0 um2 (257.04 x 130.68 um) | sign-off figures, r31 |
 | Standard cells | at most 140,000 | 61,067 synthesized, 66,210 routed | r27, r31 |
 | Floorplan, pin channels | only buffers and inverters in the channels | passed | own floorplan check, r31 |
@@ -151,7 +151,8 @@ Closed in release 2.0, first part (the derivative `gingham_eq_taps3`):
 Open in release 2.0:
 - The derivative's die-area goal is not yet in its limits, so its SIGNOFF PASS holds no bound on the outline. Its hand-off views and timing models were not built.
 - The SRAM clock pins lead the flop mean by 18.6 ps at SS in the derivative, against 30 ps planned. A trial tree with the SRAM buffers four levels above the leaves raised the skew to 107.8 ps and was dropped.
-- The derivative's mutants were drawn with seed 0 only, and its DRC with the default draw only. The overflow-bit mutant was not drawn; a copy made by hand fails mixed_polarization at `TAPS` = 3.
+- The derivative's mutants were drawn with seed 0 only. The overflow-bit mutant was not drawn; a copy made by hand fails mixed_polarization at `TAPS` = 3.
+- Five DRC draws on the derivative covered 184 of its 364 windows (50.5% of the die) with no marker. The other windows are unchecked.
 - In release 1.1 the clock port's net still goes round the south SRAM. The derivative's layout avoided it without a change of script, so no change was made for release 1.1.
 
 Closed in release 1.2.1:
