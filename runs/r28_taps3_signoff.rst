@@ -215,7 +215,7 @@ machine (run r26's record).
 What went unchecked
 -------------------
 
-The sign-off's DRC deck judged its default draw of 65 of the 325 windows.
-No further draw was run on the derivative. The hand-off views, the
+The sign-off's DRC deck judged its default draw of 73 of the derivative's 364 windows.
+Further draws followed on run r31's build. The hand-off views, the
 timing models and their check against flat timing were not built for the
 derivative.
