@@ -152,6 +152,7 @@ Open in release 2.0:
 - The derivative's die-area goal is not yet in its limits, so its SIGNOFF PASS holds no bound on the outline. Its hand-off views and timing models were not built.
 - The SRAM clock pins lead the flop mean by 18.6 ps at SS in the derivative, against 30 ps planned. A trial tree with the SRAM buffers four levels above the leaves raised the skew to 107.8 ps and was dropped.
 - The derivative's mutants were drawn with seed 0 only. The overflow-bit mutant was not drawn; a copy made by hand fails mixed_polarization at `TAPS` = 3.
+- `make signoff` in its form with three configurations was not run end to end. Its parts were run on their own: release 1.1 and 1.2 to GDS (runs r30 and r32), and the derivative's build, sign-off and own checks (runs r28 and r31).
 - Five DRC draws on the derivative covered 184 of its 364 windows (50.5% of the die) with no marker. The other windows are unchecked.
 - In release 1.1 the clock port's net still goes round the south SRAM. The derivative's layout avoided it without a change of script, so no change was made for release 1.1.
 
