@@ -96,3 +96,8 @@ max = 1024
 figure = "bench_taps"
 min = 3
 max = 3
+
+# Outline from the first synthesis: 52% utilization, 2:1, die 257.04 x 130.68 um
+[[goal]]
+figure = "die_area_um2"
+max = 33590
