@@ -41,6 +41,7 @@ include taps3/taps3.mk
 include tests/proofs/proofs.mk
 include tests/proofs/config.mk
 include tests/proofs/sram.mk
+include taps3/proofs.mk
 
 # Hold the placed database's constraints and taps to the limits
 early: flow-detail-place

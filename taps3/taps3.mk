@@ -106,10 +106,12 @@ taps3-checks-fails: taps3-source taps3-final-inputs
 	$(MAKE) -k checks-fails taps3-outline-fails $(TAPS3_CHECKS_VARS) CHECKS_DIR=$(TAPS3_CHECKS_DIR)/fails
 
 # Build the derivative to GDS and run its sign-off, mutants and coverage
-# included, and its own checks
+# included, its own checks, hand-off views, model check, clock note and
+# survivor proofs
 taps3-signoff: taps3-backend taps3-source
 	$(SIGNOFF) run $(TAPS3_CONFIG) -j 7 --out $(TAPS3_SIGNOFF_DIR)/taps3_full; status=$$?; \
-	  $(MAKE) -k taps3-checks taps3-checks-fails || status=1; exit $$status
+	  $(MAKE) -k taps3-checks taps3-checks-fails taps3-model-check taps3-model-check-fails taps3-clock-note \
+	    taps3-proofs taps3-proofs-fails || status=1; exit $$status
 
 # Cell density of the west region and the band, release 1.1 beside the
 # derivative
@@ -122,3 +124,32 @@ taps3-regions: flow-detail-place taps3-place
 .PHONY: taps3-clock-note
 taps3-clock-note: taps3-rtl
 	$(MAKE) clock-note $(TAPS3_ENV) CLOCK_NOTE_RUN=$(CLOCK_NOTE_RUN)
+
+# Further mutant draws on the derivative, each with its own folder
+TAPS3_MUTANT_SEEDS ?= 1 2 3 4 5 6
+.PHONY: taps3-mutant-draws $(addprefix taps3-mutant-draw-,$(TAPS3_MUTANT_SEEDS))
+taps3-mutant-draws: $(addprefix taps3-mutant-draw-,$(TAPS3_MUTANT_SEEDS))
+
+$(addprefix taps3-mutant-draw-,$(TAPS3_MUTANT_SEEDS)): taps3-mutant-draw-%: taps3-source
+	$(SIGNOFF) run $(TAPS3_CONFIG) --only mutants --seed $* -j $(MUTANT_DRAW_CORES) --out $(TAPS3_SIGNOFF_DIR)/taps3_mutants_seed$*
+
+# Hand-off views of the derivative and the model check, written into its
+# flow folder's handoff and handoff_work as for release 1.1. The model
+# checks wait for the views, so that two makes never run a stage at once.
+.PHONY: taps3-handoff taps3-model-check taps3-model-check-fails
+taps3-handoff: taps3-rtl taps3-final-inputs
+	$(MAKE) handoff $(TAPS3_ENV)
+
+taps3-model-check: taps3-handoff
+	$(MAKE) model-check $(TAPS3_ENV) HANDOFF_CHECK_DIR=$(TAPS3_CHECKS_DIR)/model
+
+taps3-model-check-fails: taps3-handoff
+	$(MAKE) model-check-fails $(TAPS3_ENV) HANDOFF_CHECK_DIR=$(TAPS3_CHECKS_DIR)/model
+
+# Further DRC draws on the derivative's build, each with its own folder,
+# and the windows that they and the full run's draw covered together
+TAPS3_DRC_SEEDS ?= 5 6 7 8
+.PHONY: taps3-drc-draws
+taps3-drc-draws:
+	$(MAKE) drc-draws CONFIG=$(TAPS3_CONFIG) DRC_SEEDS="$(TAPS3_DRC_SEEDS)" DRC_FULL_DIR=$(TAPS3_SIGNOFF_DIR)/taps3_full \
+	  DRC_DRAW_PREFIX=$(TAPS3_SIGNOFF_DIR)/taps3_drc_seed DRC_WINDOWS=$(TAPS3_SIGNOFF_DIR)/taps3_drc_windows.txt

@@ -2,9 +2,15 @@
 
 `define SAME(name) (original.name == mutant.name)
 
+// MITER_TAPS sets the unit's TAPS: 2 for release 1.1 and the ECO, 3 for
+// the three-tap derivative
+`ifndef MITER_TAPS
+`define MITER_TAPS 2
+`endif
+
 module config_miter;
 
-  localparam int TAPS = 2;
+  localparam int TAPS = `MITER_TAPS;
   localparam int TAP_WORDS = 16 * TAPS;
 
   logic clk;
