@@ -524,3 +524,254 @@ not the planned trunk layers, and it meets the insertion and skew limits
 at every corner without the planned SRAM lead. Although the flow gives
 clock nets M4 to M7, the nets that reach the sinks run almost entirely on
 M2 and M3, and no clock wire reaches M7.
+
+Three-tap derivative
+--------------------
+
+Release 2.0's derivative ``gingham_eq_taps3`` (``TAPS`` = 3) is built by
+the flow scripts of release 1.1 on its own outline, so its tree has the
+same structure and the same rule. Every figure in this section comes from
+run r31. You can write the derivative's table with::
+
+   make taps3-clock-note CLOCK_NOTE_RUN=r31
+
+which runs the clock note on the derivative's final database and writes
+``build/taps3/flow/reports/clock_note.txt``, with the corners and derates
+given above. The two modes give the same figures at every corner.
+
+Pin and trunk
+~~~~~~~~~~~~~
+
+The clock pin is at x = 128.508 um on M5, 12 nm west of the die's center
+line, below the south-row SRAM ``u_capture.u_sample_b0_odd_m0``. The pin
+buffer ``clktrunk`` is placed just north of that macro and its halo at
+(128.52, 46.31) um, and the root ``clkroot`` at about (124.6, 53.9) um.
+The port's net jogs 0.5 um west on M4 at the pin and then runs straight
+north on M5 over the macro, as the plan had it for release 1.1, where the
+router took it round the macro. The port's net has 46.3 um of wire, and
+the trunk, with the trunk buffer's net to the root, has 57.7 um (52.4 um
+on M5, 2.4 um on M4, 2.2 um on M6 and 0.7 um on M3), against 71.9 um in
+run r21.
+
+Insertion, skew and levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Insertion delay in ps, run r31, both modes
+   :header-rows: 1
+   :widths: 10 34 10 10 10 10 16
+
+   * - Corner
+     - Sinks
+     - Min
+     - Mean
+     - Max
+     - Skew
+     - Note
+   * - SS
+     - 6,421 flops
+     - 184.4
+     - 206.4
+     - 222.8
+     - 38.4
+     -
+   * - SS
+     - 20 SRAM clock pins
+     - 180.9
+     - 187.7
+     - 191.8
+     - 10.9
+     - estimate
+   * - SS
+     - together
+     - 180.9
+     - 206.3
+     - 222.8
+     - 41.9
+     - estimate
+   * - TT
+     - flops
+     - 145.8
+     - 162.2
+     - 174.2
+     - 28.4
+     -
+   * - TT
+     - SRAM clock pins
+     - 142.0
+     - 148.3
+     - 151.6
+     - 9.6
+     - estimate
+   * - TT
+     - together
+     - 142.0
+     - 162.2
+     - 174.2
+     - 32.2
+     - estimate
+   * - FF
+     - flops
+     - 125.9
+     - 139.4
+     - 151.7
+     - 25.8
+     -
+   * - FF
+     - SRAM clock pins
+     - 121.9
+     - 128.2
+     - 131.6
+     - 9.6
+     - estimate
+   * - FF
+     - together
+     - 121.9
+     - 139.4
+     - 151.7
+     - 29.7
+     - estimate
+
+At SS the tree leaves 127.2 ps of the insertion limit and 38.1 ps of the
+skew limit unused. The earliest SRAM clock pin again arrives ahead of the
+earliest flop at every corner.
+
+.. list-table:: SRAM clock pins ahead of the flop mean in ps, run r31 (estimates)
+   :header-rows: 1
+
+   * - Corner
+     - Mean
+     - Least
+     - Most
+   * - SS
+     - 18.6
+     - 14.6
+     - 25.5
+   * - TT
+     - 13.9
+     - 10.6
+     - 20.2
+   * - FF
+     - 11.2
+     - 7.9
+     - 17.5
+
+The 20 SRAM buffers are again BUFx16f_ASAP7_75t_SL two levels above the
+leaves. The SRAM pins lie closer together than in run r21 (10.9 against
+24.5 ps at SS), but their mean lead is still 18.6 ps against the 30 ps
+planned. The worst late slew at a flop clock pin is 57.7 ps at SS and
+43.4 ps at TT, where the sign-off judges it against 60 ps.
+
+The tree keeps the 11 levels of release 1.1. The pin buffer and the root
+are followed by six levels of INVx8_ASAP7_75t_SL (2 to 64 cells), the 20
+SRAM buffers sit at level 8, 128 taps of INVx3 to INVx13 at level 9, and
+205 clock gates and 160 leaf buffers at level 10 clock the 6,421 flops.
+The tree holds 436 buffers and inverters and 205 clock gates.
+
+Wire and rules
+~~~~~~~~~~~~~~
+
+.. list-table:: Routed clock wire in um by layer, run r31
+   :header-rows: 1
+
+   * - Layer
+     - Trunk
+     - Inner levels
+     - Leaf nets
+     - All
+   * - M2
+     - 0.0
+     - 40.2
+     - 4,476.9
+     - 4,517.2
+   * - M3
+     - 0.7
+     - 157.0
+     - 4,934.3
+     - 5,092.0
+   * - M4
+     - 2.4
+     - 2,099.6
+     - 586.2
+     - 2,688.1
+   * - M5
+     - 52.4
+     - 1,960.5
+     - 4.1
+     - 2,017.1
+   * - M6
+     - 2.2
+     - 130.9
+     - 3.2
+     - 136.3
+   * - M7
+     - 0.0
+     - 5.4
+     - 0.0
+     - 5.4
+   * - All
+     - 57.7
+     - 4,393.6
+     - 10,004.7
+     - 14,456.0
+   * - Nets
+     - 2
+     - 255
+     - 385
+     - 642
+
+The 257 nets above the leaves (2 trunk and 255 inner) carry ``CLOCK_2S``
+with 4,451.3 um of wire, and the 385 leaf nets keep the default rule with
+10,004.7 um. Unlike run r21, 5.4 um of inner clock wire lies on M7. The
+project's spacing check (``make taps3-checks``) passes on run r31's final
+database, with 255 of the 257 nets on the rule having wire on M4 to M7.
+
+Hold buffers and hold slack
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Hold buffers against 8,956.7 um2 of standard cells, run r31
+   :header-rows: 1
+
+   * - Hold buffers
+     - Count
+     - Area (um2)
+     - Share
+   * - ``hold`` and a number, every stage
+     - 1,873
+     - 136.5
+     - 1.52%
+   * - ``hold_port_*``, global route
+     - 73
+     - 5.3
+     - 0.06%
+   * - ``hold_sram_*``, global route (estimate)
+     - 1,516
+     - 110.5
+     - 1.23%
+   * - ``hold_eco_*``, ECO stage
+     - 0
+     - 0.0
+     - 0.00%
+   * - on register and port paths
+     - 1,825
+     - 133.0
+     - 1.49%
+   * - in front of an SRAM input (estimate)
+     - 1,637
+     - 119.3
+     - 1.33%
+   * - all (estimate)
+     - 3,462
+     - 252.4
+     - 2.82%
+
+In run r31 the worst hold slack at FF is 4.0 ps, on a scan shift path,
+and 23 endpoints lie under 5 ps in both modes. The worst SRAM input keeps
+11.4 ps (estimate), write data bit 2 of ``u_capture.u_sample_b0_even_m3``,
+and 3 SRAM inputs lie under the 15 ps margin that the global-route
+stage aims for.
+
+Against release 1.1 (run r21), the derivative clocks 6,421 flops in place
+of 5,403 through 205 clock gates in place of 146, on 14,456.0 um of clock
+wire in place of 11,872.9 um. Its insertion at SS is 222.8 ps against
+231.0 ps and its skew over flops and SRAMs 41.9 ps against 44.6 ps, and
+its hold buffers take 2.82% of the standard-cell area against 3.13%.

@@ -33,6 +33,258 @@ release 1.2's own views. The model check holds them within 1.2 ps of flat
 timing at SS, FF and TT (run r23). The only change that you see at the ports is that
 scan chain 3 gains one flop (see Scan).
 
+Release 2.0, three taps
+-----------------------
+
+Release 2.0 is the three-tap derivative ``gingham_eq_taps3``. It is the
+design of release 1.2, WRITE_FREQ included, at ``TAPS`` = 3 (Gingham-EQ
+specification, section Three-tap derivative). It keeps release 1.2's
+ports, clock, modes, port budgets and latency, and it has an outline, pin
+places and a clock tree of its own. Every figure in this section comes
+from run r31, the derivative's routed build and its sign-off, unless it
+names another run.
+
+Both releases have the top module ``gingham_eq``, and the LEF abstract,
+the Liberty views and the netlists of each describe a cell of that name.
+Only one of the two abstracts, and one set of Liberty views, can sit in a
+library at a time. You must pick the views of the release that your chip
+instantiates and keep the other release's views out of the libraries and
+search paths of the chip. ``gingham_eq_taps3`` is the name of the
+derivative's sign-off, not of a module.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 257.04 x 130.68 um (33,590.0 um2) with its origin at the lower
+left corner. Its area meets the specification's die-area goal of at most
+33,590 um2, but that goal was set after run r31's sign-off, so the
+sign-off report does not judge it. The core is 252.720 x 126.360 um, inset by
+2.16 um on every side as in release 1.1. Signals route on M2 to M7, and
+the LEF abstract obstructs M1 to M8 over the whole die, as for release
+1.1 (see Abstract).
+
+Signal pins keep release 1.1's sides, layers, size (0.024 x 0.084 um) and
+pitch (0.096 um). The north pins and the south scan pins keep release
+1.1's order and lie 12.96 um further east. On the west and east edges
+pin placement chose another order of the bus bits, so you must take each
+pin's place from the derivative's own LEF abstract.
+
+.. list-table:: Signal pins, run r31
+   :header-rows: 1
+   :widths: 12 34 8 22 24
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pin centers (um)
+     - Order
+   * - west
+     - ``in_valid``, ``in_data[63:0]``
+     - M4
+     - y = 62.316 to 68.460
+     - placement order
+   * - east
+     - ``out_valid``, ``out_data[31:0]``
+     - M4
+     - y = 65.388 to 68.460
+     - placement order
+   * - north
+     - ``rst_n``, ``cfg_in_*``, ``cfg_out_*`` (71 pins)
+     - M5
+     - x = 95.820 to 102.540
+     - placement order, the two streams interleaved
+   * - south
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - M5
+     - x = 100.908 to 102.444
+     - ``scan_en``, then ``scan_in[k]`` and ``scan_out[k]`` for *k* = 0
+       to 7, west to east
+   * - south
+     - ``clk``, 0.024 x 0.500 um
+     - M5
+     - x = 128.508
+     - alone
+
+The clock pin is placed by release 1.1's rule, 12 nm west of the die's
+center line (x = 128.520 um) on the M5 track that keeps the M5 spacing to
+the block's power straps. It lies below the SRAM
+``u_capture.u_sample_b0_odd_m0`` of the south row, which spans x = 122.92
+to 131.28 um. Inside the block the port's net jogs 0.5 um west on M4 at
+the pin and runs straight north on M5 over that SRAM to the block's clock
+buffer at (128.52, 46.31) um. As for release 1.1, the chip's clock route
+must reach the pin on M5 from the south.
+
+``VDD`` and ``VSS`` each have 12 straps on M9 in place of 11, with the
+width, pitch and positions of release 1.1. The ``VSS`` straps are
+centered at x = 6.16 + 21.6 *k* um and the ``VDD`` straps at
+x = 11.56 + 21.6 *k* um, for *k* = 0 to 11, and they reach the north and
+south edges.
+
+Port timing
+~~~~~~~~~~~
+
+The derivative's SDC of each mode gives every port the budget, driver or
+load, minimum delay and uncertainty of release 1.1 (see Port budgets).
+The budgets count from the derivative's own budget reference, which at
+SS is 9.9 ps earlier than release 1.1's. A neighbor that crosses at full
+rate must see its own port registers clocked at this reference, or you
+must take the difference out of the port budgets.
+
+.. list-table:: Clock arrival after ``clk`` in ps, run r31
+   :header-rows: 1
+
+   * - Corner
+     - Flop insertion, min to max
+     - Flop mean, late
+     - Budget reference
+   * - SS
+     - 184.4 to 222.8
+     - 206.4
+     - 184.4
+   * - TT
+     - 145.8 to 174.2
+     - 162.2
+     - 145.2
+   * - FF
+     - 125.9 to 151.7
+     - 139.4
+     - 125.0
+
+The port registers sit within 19.4 ps of the reference at SS, against the
+limit of 50 ps. At FF the smallest hold slack of any input port is
+11.5 ps, from ``scan_in[0]`` to the first flop of chain 0 in both modes,
+and ``scan_en`` keeps 19.5 ps to the scan enable of a flop in the
+``func`` mode. Inside the block the worst setup slack is 5.2 ps at SS and
+the worst hold slack 4.0 ps at FF.
+
+Views and model check
+~~~~~~~~~~~~~~~~~~~~~
+
+``make taps3-handoff`` writes the derivative's views into
+``build/taps3/flow/handoff`` from its final database. The files have the
+names, corners and contents of release 1.1's (see Views and timing
+models), and the LEF abstract holds the 187 signal pins and the 12 straps
+of each supply. Read and time them as release 1.1's, with the SS pair for
+setup, the FF pair for hold and the TT pair for typical timing, each as a
+late view and its ``_min`` early view. The arcs that pass through an SRAM
+are estimates.
+
+``make taps3-model-check`` times the derivative's 186 ports flat and
+through its models at SS, FF and TT, and compared 744 arcs at each corner
+in run r31.
+
+.. list-table:: Model against flat timing, run r31
+   :header-rows: 1
+
+   * - Corner
+     - Worst difference
+     - Arc
+   * - SS
+     - 1.3 ps
+     - ``cfg_out_data[26]``, clock to output, late
+   * - FF
+     - 1.3 ps
+     - ``cfg_out_data[26]``, clock to output, late
+   * - TT
+     - 1.3 ps
+     - ``cfg_out_data[26]``, clock to output, late
+
+Setup and hold at the inputs agree to within 0.1 ps, and the
+clock-to-output arcs of the models are up to 1.3 ps earlier than flat
+timing. ``make taps3-model-check-fails`` scales the late clock-to-output
+table of ``out_data[5]`` in the SS model by 5%, and the check rejected it
+by 17.2 ps.
+
+Against release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+The table gives what changes for you. Release 1.2's figures are those of
+the sections below, from run r21, or from run r23 where the ECO changed
+them.
+
+.. list-table:: Release 1.2 against release 2.0
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.2 (runs r21, r23)
+     - Release 2.0 (run r31)
+   * - ``TAPS``
+     - 2
+     - 3
+   * - data words of a PRELOAD_TAPS request and a READ_TAPS response
+     - 32
+     - 48
+   * - cycles of ``cfg_in_ready`` low for a READ_TAPS
+     - 35
+     - 51
+   * - update interval with continuous input
+     - 2,048 clocks
+     - 3,072 clocks
+   * - first commit after reset, with continuous input
+     - edge *f* + 3088
+     - edge *f* + 4112
+   * - die
+     - 244.08 x 124.20 um (30,315 um2)
+     - 257.04 x 130.68 um (33,590.0 um2)
+   * - core
+     - 239.76 x 119.88 um
+     - 252.72 x 126.36 um
+   * - ``clk`` pin
+     - x = 122.028 um
+     - x = 128.508 um
+   * - M9 straps per supply
+     - 11
+     - 12
+   * - standard cells
+     - 57,038 (7,550.7 um2)
+     - 66,210 (8,956.7 um2)
+   * - flops
+     - 5,404
+     - 6,421
+   * - flops per scan chain, shift cycles of a load
+     - 675 or 676, 676
+     - 802 or 803, 803
+   * - flop insertion at SS, max
+     - 231.0 ps
+     - 222.8 ps
+   * - budget reference at SS
+     - 194.3 ps
+     - 184.4 ps
+
+The Gingham-EQ interface specification gives the packet and update
+figures as formulas of ``TAPS`` in its sections Messages, Handshake rules
+and Adaptation, and the word of every tap in its section Taps. Taps 0 to
+31 keep their words, and taps 32 to 47 of position 2 follow them. Every
+other message is unchanged.
+
+In the derivative, chains 0, 2 and 5 have 802 flops and keep the polarity
+of ``scan_in``, and chains 1, 3, 4, 6 and 7 have 803 flops and invert it.
+A load takes 803 shift cycles, 8.03 us at 100 MHz. The scan check writes
+the order of the chains to ``build/taps3/checks/final/chains.json``.
+
+The following are the same in both releases:
+
+* the ports, their widths and directions, and the 187 signal pins
+* the pin sides, the pin layers (M4 on the west and east edges, M5 on the
+  north and south edges), the pin size and the pitch
+* the clock ``clk``, at 1.0 GHz in the ``func`` mode and 100 MHz in the
+  ``shift`` mode, and the SDC's driver of the clock port
+* the port budgets, drivers, loads and uncertainties
+* the latency, with a symbol accepted at edge *k* on ``out_data`` during
+  cycle *k* + 10, and the carrier loop of 10 registers
+* the modes ``func`` and ``shift``, the reset and the 8 scan chains
+* the 20 SRAMs and the sign-off corners
+
+On the workload at TT the sign-off reads 132.8 mW, with the SRAM power
+counted twice as described in section Power and IR drop, and the static
+IR drop is 1.37% (9.58 mV) on ``VDD`` and 1.83% (12.8 mV) on ``VSS``. The
+gaps of section What the block does not check hold for the derivative
+too, with its own figures. Its DRC draws covered 184 of its 364 windows, 50.5% of the die,
+with no marker, and the other 180 windows are unchecked. Every SRAM input
+keeps at least 11.4 ps of hold slack at FF (estimate), and 3 of them
+keep less than 15 ps.
+
 Abstract
 --------
 

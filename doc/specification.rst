@@ -1279,8 +1279,11 @@ not tuned for the derivative.
 The clock pin is placed by the rule of release 1.1 at the center of the
 south edge, on the M5 track nearest the die's center line that is clear
 of the power straps. In run r27 that is x = 128.508 um, 12 nm west of the
-center line. The port sides, the port orders and the pin pitch are those
-of release 1.1.
+center line. The port sides, the pin layers and the pin pitch are those
+of release 1.1. Pin placement chooses the order of the bus bits along
+each edge, and on the west and east edges it chose another order than in
+release 1.1, so each pin's place is taken from the derivative's own
+abstract.
 
 Filter and carrier loop at TAPS = 3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1405,21 +1408,13 @@ and prints it:
 The ``TAPS`` = 2 vectors stay byte-equal to the locked ones, which
 ``make vectors-check`` and the lock check confirm.
 
-The sign-off's mutant check with seed 0 on the derivative
-(``make taps3-mutants``) catches 29 of 30 mutants and 20 of 20 in control
-logic. The survivor, ``rst2_n`` inverted in the capture unit's
-``capture_enable``, is release 1.1's seed 0 survivor 29. The proof
-``capture_gate`` answers it, because the derivative's ``eq_capture`` is
-byte-equal to release 1.1's and has no parameter, and a copy of the proof
-pointed at the derivative's source also passes, with its ``short_reset``
-variant failing. The sign-off's own one-minute proof of that mutant did
-not finish in the draw. The draw did not pick the overflow-bit mutant
-that mixed_polarization's nudge is aimed at. A copy of the RTL at
-``TAPS`` = 3 with bit 12 left out of the updater's overflow test, made by
-hand and not kept, failed mixed_polarization at cycle 24,345 and passed
-workload. Coverage (``make taps3-coverage``) is 100% of 1,040 lines and
-100% of 667 branches. Draws with other seeds were not run on the
-derivative.
+The sign-off's mutant check runs on the derivative with seed 0
+(``make taps3-mutants``) and seeds 1 to 6 (``make taps3-mutant-draws``).
+Section `Survivors at TAPS = 3`_ gives every survivor and its answer.
+Seed 3 draws the overflow-bit mutant that mixed_polarization's nudge is
+aimed at (bit 0 of the updater's overflow test), and mixed_polarization
+catches it. Coverage (``make taps3-coverage``) is 100% of 1,040 lines and
+100% of 667 branches.
 
 
 Verification
@@ -1777,3 +1772,190 @@ continuous input from reset that commit is at edge *f* + 1040 + 2048 *
 ``rst_n`` high, and a READ_STATUS can show it a few clocks later. A run
 would need about 537 million cycles, against the 65,536 that the
 testbench accepts in one run and about 122,000 cycles in all twelve runs.
+
+Survivors at TAPS = 3
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's units are byte-equal to the ECO's, so its draws pick
+mostly the same places as release 1.1's, under other numbers. Every
+proof of the section `Proofs`_ runs again on the derivative's patched
+copy with ``make taps3-proofs``, and its variants with
+``make taps3-proofs-fails``. Each mutant is written from the copy by the
+proof's own ``sed`` edit, and the configuration proofs take the ECO's
+ports and ``TAPS`` = 3. Two proofs are not carried over, because at three
+taps their mutants change the ports and the derivative's runs catch them:
+
+* ``sample_write_enable``. Position 2 reads every odd sample word a second
+  time, as the proof's variant ``read_twice`` shows. Seed 3's mutant 4
+  (the write enable of ``u_sample_b1_odd_m2`` stuck at 1) is caught by
+  low_bandwidth.
+* ``config_packet_ok``. A preload packet has 48 words, and 47 + 1 has
+  bit 4 set, so the mutant never accepts a preload, and the proof's
+  induction fails at three taps. Seed 3's mutant 31 is caught by
+  reset_traffic.
+
+The draws were run on the derivative's source of run r31. The table
+counts each seed's draw before any answer, and what stays open after the
+proofs.
+
+.. list-table:: Survivors by seed at ``TAPS`` = 3, 30 mutants and 20 in control logic a seed
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - Seed
+     - Caught
+     - Control caught
+     - Survivors
+     - Proved
+     - Open
+   * - 0
+     - 29
+     - 20
+     - 1
+     - 1
+     - 0
+   * - 1
+     - 29
+     - 19
+     - 2
+     - 2
+     - 0
+   * - 2
+     - 29
+     - 19
+     - 2
+     - 2
+     - 0
+   * - 3
+     - 29
+     - 17
+     - 4
+     - 4
+     - 0
+   * - 4
+     - 29
+     - 19
+     - 2
+     - 2
+     - 0
+   * - 5
+     - 30
+     - 17
+     - 3
+     - 2
+     - 1
+   * - 6
+     - 29
+     - 20
+     - 1
+     - 1
+     - 0
+
+Before this release only seed 0 had been drawn on the derivative, and
+its survivor was answered by a copy of ``capture_gate`` that was run by
+hand. Of the 17 survivors of seeds 0 to 6, 16 are now proved on the
+derivative's source and one is listed below. Numbers in the next table
+are the derivative's, with release 1.1's number of the same change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 12 40 28
+
+   * - Seed
+     - Derivative
+     - Release 1.1
+     - Place and change
+     - Answer
+   * - 0
+     - 29
+     - 29
+     - ``rst2_n`` inverted in ``capture_enable``
+     - Proof ``capture_gate``
+   * - 1
+     - 25
+     - 24
+     - ``!rst2_n`` stuck at 0 in ``read_enable``
+     - Proof ``capture_read.stuck_low``
+   * - 1
+     - 100
+     - 100
+     - ``preload`` stuck at 1 in ``config_enable``
+     - Proof ``config_gate_preload``
+   * - 2
+     - 18
+     - 18
+     - ``read_held`` stuck at 1 in ``read_enable``
+     - Proof ``capture_read_held``
+   * - 2
+     - 94
+     - 94
+     - ``!word_header`` stuck at 1 in ``staging_write``
+     - Proof ``config_staging_header``
+   * - 3
+     - 10
+     - 10
+     - ``rst2_n`` stuck at 1 in the slicer
+     - Proof ``slicer``
+   * - 3
+     - 102
+     - 103
+     - ``commit_pending`` stuck at 1 in ``updater_enable``
+     - Proof ``updater_gate``
+   * - 3
+     - 104
+     - 105
+     - ``rst2_n`` stuck at 1 in the rotator
+     - Proof ``rotator``
+   * - 3
+     - 110
+     - not drawn (ECO 109)
+     - ``!rst2_n`` stuck at 1 in the ECO's ``config_enable``
+     - Proof ``config_gate``
+   * - 4
+     - 17
+     - 17
+     - ``!rst2_n`` inverted in ``read_enable``
+     - Proof ``capture_read.inverted``
+   * - 4
+     - 101
+     - 99
+     - ``rst2_n`` stuck at 1 in ``read_enable``
+     - Proof ``capture_read.reset_stuck_high``
+   * - 5
+     - 92
+     - 92
+     - ``update_count`` bit 18 stuck at 0
+     - Cycle count, see below
+   * - 5
+     - 98
+     - 98
+     - ``word_valid || preload`` stuck at 1 in ``config_enable``
+     - Proof ``config_gate_word``
+   * - 5
+     - 102
+     - 103
+     - ``packet_words`` bit 6 stuck at 0
+     - Proof ``config_packet_words``
+   * - 6
+     - 11
+     - 11
+     - The clock of staging word 17's gate inverted
+     - Proof ``config_early_tap``
+
+``make taps3-proofs`` runs 15 proofs and ``make taps3-proofs-fails`` 13
+variants, in about 70 s at four jobs.
+
+Up to release 1.2.1 the ``updater_gate`` proof elaborated ``eq_updater``
+at the unit's default ``TAPS`` of 3, and its invariants were written for
+a walk of 3,072 reads. It therefore covered the derivative's updater and
+not release 1.1's, which runs at ``TAPS`` = 2. The proof now takes
+``TAPS`` as a parameter, 2 in ``make proofs`` and 3 in
+``make taps3-proofs``, and passes at both, with its ``every_cycle``
+variant failing at both. At 2 with the old invariants the induction
+fails, which is how the gap showed.
+
+At ``TAPS`` = 3 the derivative commits every 3,072 clocks, and its first
+commit is at *f* + 1040 + 3072, so ``update_count`` bit 18 is first set
+at *f* + 1040 + 3072 x 262,144 = *f* + 805,307,408. A run would need
+about 805 million cycles, and the derivative's twelve runs take about
+139,000 cycles in all. It stays listed, as in release 1.2.1.

@@ -82,7 +82,7 @@ $(patsubst %,$(TAPS3_SBY_DIR)/%.sby,$(TAPS3_RESET_PROOFS)): $(TAPS3_SBY_DIR)/%.s
 	sed -e '/^\[files\]/,$$ s|^\([A-Za-z0-9_]*\.s\?v\)$$|tests/proofs/\1|' \
 	  -e 's|\.\./\.\./build/freq/src/rtl/|$(TAPS3_UNITS)/|' -e 's|\.\./\.\./rtl/|$(TAPS3_UNITS)/|' \
 	  -e 's|\.\./\.\./build/proofs/|$(TAPS3_MUTANT_DIR)/|' \
-	  -e 's/read_slang --top config_gate_proof/read_slang -G TAPS=3 --top config_gate_proof/' $< > $@.tmp
+	  -e 's/read_slang --top \(config_gate_proof\|updater_gate_proof\)/read_slang -G TAPS=3 --top \1/' $< > $@.tmp
 	$(taps3_sby_check)
 
 $(patsubst %,$(TAPS3_SBY_DIR)/%.sby,$(TAPS3_UNIT_PROOFS)): $(TAPS3_SBY_DIR)/%.sby: tests/proofs/config/%.sby taps3/proofs.mk

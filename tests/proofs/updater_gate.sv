@@ -1,7 +1,8 @@
 // Updater clock gate proof
 
 module updater_gate_proof #(
-  parameter bit EVERY_CYCLE = 1'b0
+  parameter bit EVERY_CYCLE = 1'b0,
+  parameter int TAPS = 2
 ) (
   input logic         rst1_n,
   input logic         freeze_taps,
@@ -12,7 +13,7 @@ module updater_gate_proof #(
   input logic [3:0]   block_state,
   input logic [31:0]  read_sample,
   input logic [31:0]  read_error,
-  input logic [575:0] active_taps
+  input logic [192*TAPS-1:0] active_taps
 );
 
   logic clk;
@@ -66,7 +67,7 @@ module updater_gate_proof #(
   logic [31:0]  mutant_count;
   logic [6:0]   mutant_status;
 
-  eq_updater u_original (
+  eq_updater #(.TAPS(TAPS)) u_original (
     .clk (clk), .rst1_n (rst1_n), .scan_en (1'b0),
     .freeze_taps (freeze_taps), .mu (mu), .preload (preload), .readback_busy (readback_busy),
     .cap_active (cap_active), .block_state (block_state),
@@ -82,7 +83,7 @@ module updater_gate_proof #(
     .update_count (original_count), .adapt_status (original_status)
   );
 
-  eq_updater_mutant u_mutant (
+  eq_updater_mutant #(.TAPS(TAPS)) u_mutant (
     .clk (clk), .rst1_n (rst1_n), .scan_en (1'b0),
     .freeze_taps (freeze_taps), .mu (mu), .preload (preload), .readback_busy (readback_busy),
     .cap_active (cap_active), .block_state (block_state),
@@ -166,14 +167,17 @@ module updater_gate_proof #(
   end
 
   // Relate the original's walk, tags and commit handshake
+  localparam logic [1:0] LAST_POSITION = 2'(TAPS - 1);
+  localparam logic [11:0] WALK_READS = 12'(1024 * TAPS);
+
   logic position_end;
   logic summing;
 
-  assign position_end = (u_original.tag1_valid && u_original.tag1_last && u_original.tag1_position == 2'd2)
-                     || (u_original.tag2_valid && u_original.tag2_last && u_original.tag2_position == 2'd2)
-                     || (u_original.tag3_valid && u_original.tag3_last && u_original.tag3_position == 2'd2)
-                     || (u_original.tag4_valid && u_original.tag4_position == 2'd2)
-                     || (u_original.done && u_original.done_position == 2'd2);
+  assign position_end = (u_original.tag1_valid && u_original.tag1_last && u_original.tag1_position == LAST_POSITION)
+                     || (u_original.tag2_valid && u_original.tag2_last && u_original.tag2_position == LAST_POSITION)
+                     || (u_original.tag3_valid && u_original.tag3_last && u_original.tag3_position == LAST_POSITION)
+                     || (u_original.tag4_valid && u_original.tag4_position == LAST_POSITION)
+                     || (u_original.done && u_original.done_position == LAST_POSITION);
 
   // Note a sum that a later tag still needs, from the first read of a
   // position until its last read leaves stage 3
@@ -205,7 +209,7 @@ module updater_gate_proof #(
 
   // Count reads from one index to a later one, across a walk restart
   function automatic logic [11:0] reads_between(input logic [11:0] earlier, input logic [11:0] later);
-    return later >= earlier ? later - earlier : later + 12'd3072 - earlier;
+    return later >= earlier ? later - earlier : later + WALK_READS - earlier;
   endfunction
 
   // Check the tag stages against the walk and the commit handshake
@@ -213,13 +217,13 @@ module updater_gate_proof #(
     if (reset_seen) begin
       for (int k = 1; k <= 5; k++) begin
         if (stage_valid[k]) begin
-          assert (stage_count[k] <= 12'd3071);
+          assert (stage_count[k] <= WALK_READS - 12'd1);
           if (u_original.walk_active) begin
             assert (reads_between(stage_count[k], u_original.read_count) >= 12'd1);
             assert (reads_between(stage_count[k], u_original.read_count) <= 12'(k));
           end else begin
-            assert (u_original.read_count == 12'd3072);
-            assert (stage_count[k] >= 12'(3072 - k));
+            assert (u_original.read_count == WALK_READS);
+            assert (stage_count[k] >= WALK_READS - 12'(k));
           end
         end
         for (int j = k + 1; j <= 5; j++) begin
@@ -257,7 +261,7 @@ module updater_gate_proof #(
       assert (!u_original.tag3_first || u_original.tag3_valid);
       assert (!u_original.shadow_done || u_original.commit_pending);
       assert (!position_end || (u_original.commit_pending && !u_original.shadow_done));
-      assert (!u_original.walk_active || u_original.read_count <= 12'd3071);
+      assert (!u_original.walk_active || u_original.read_count <= WALK_READS - 12'd1);
       assert (!(u_original.walk_active && u_original.read_count >= 12'd1024) || !u_original.commit_pending);
     end
   end
