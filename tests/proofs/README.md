@@ -8,3 +8,5 @@ Run `make proofs` for the proofs and `make proofs-fails` for their variants, eac
 |---|---|
 | `proofs.mk`, `models.v`, `*.sby`, `*.sv` | Reset proofs of the slicer, rotator, phase detector, capture unit and the ECO's configuration gate |
 | `config.mk`, `config/` | Proofs of the capture read gate and of the configuration unit, on release 1.1's unit and on the ECO's |
+
+The three-tap derivative runs the same proofs on its own patched copy in `build/taps3/src` with `make taps3-proofs` and `make taps3-proofs-fails` (rules in `taps3/proofs.mk`). The updater and configuration proofs there take `TAPS` = 3. `sample_write_enable` and `config_packet_ok` are not run on the derivative, because at three taps their mutants change the ports and its testbench catches them.
