@@ -531,7 +531,9 @@ Three-tap derivative
 Release 2.0's derivative ``gingham_eq_taps3`` (``TAPS`` = 3) is built by
 the flow scripts of release 1.1 on its own outline, so its tree has the
 same structure and the same rule. Every figure in this section comes from
-run r31. You can write the derivative's table with::
+run r31. Release run r33 rebuilt the same layout, and its clock note,
+written by ``make signoff``, equals r31's but for the run label. You can
+write the derivative's table with::
 
    make taps3-clock-note CLOCK_NOTE_RUN=r31
 

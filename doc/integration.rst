@@ -42,7 +42,9 @@ specification, section Three-tap derivative). It keeps release 1.2's
 ports, clock, modes, port budgets and latency, and it has an outline, pin
 places and a clock tree of its own. Every figure in this section comes
 from run r31, the derivative's routed build and its sign-off, unless it
-names another run.
+names another run. Run r33, the release run, rebuilt the same final DEF,
+netlist and GDS from a clean checkout and gave the same sign-off and
+model-check figures, and its views are the ones to use.
 
 Both releases have the top module ``gingham_eq``, and the LEF abstract,
 the Liberty views and the netlists of each describe a cell of that name.
@@ -57,8 +59,7 @@ Outline and pins
 
 The die is 257.04 x 130.68 um (33,590.0 um2) with its origin at the lower
 left corner. Its area meets the specification's die-area goal of at most
-33,590 um2, but that goal was set after run r31's sign-off, so the
-sign-off report does not judge it. The core is 252.720 x 126.360 um, inset by
+33,590 um2, which the sign-off of run r33 judges. The core is 252.720 x 126.360 um, inset by
 2.16 um on every side as in release 1.1. Signals route on M2 to M7, and
 the LEF abstract obstructs M1 to M8 over the whole die, as for release
 1.1 (see Abstract).
@@ -280,8 +281,9 @@ On the workload at TT the sign-off reads 132.8 mW, with the SRAM power
 counted twice as described in section Power and IR drop, and the static
 IR drop is 1.37% (9.58 mV) on ``VDD`` and 1.83% (12.8 mV) on ``VSS``. The
 gaps of section What the block does not check hold for the derivative
-too, with its own figures. Its DRC draws covered 184 of its 364 windows, 50.5% of the die,
-with no marker, and the other 180 windows are unchecked. Every SRAM input
+too, with its own figures. Nine DRC draws (runs r31 and r33) covered 218
+of its 364 windows, 59.9% of the die, with no marker, and the other 146
+windows are unchecked. Every SRAM input
 keeps at least 11.4 ps of hold slack at FF (estimate), and 3 of them
 keep less than 15 ps.
 

@@ -1232,7 +1232,9 @@ The outline is frozen in ``taps3/taps3.mk`` as ``TAPS3_CORE_SIZE``, which
 the derivative's targets pass to the flow as ``FLOW_CORE_SIZE``. The
 floorplan check (``flow/check_floorplan.py``) therefore holds the
 derivative to this outline, and ``make taps3-outline-fails`` shows that it
-rejects the derivative's placement at release 1.1's outline.
+rejects the derivative's placement at release 1.1's outline. The
+derivative's limits hold the die to this outline as a goal of at most
+33,590 um2, which release run r33 meets at 33,589.99 um2.
 
 Regions and pins
 ~~~~~~~~~~~~~~~~
@@ -1794,7 +1796,7 @@ taps their mutants change the ports and the derivative's runs catch them:
   induction fails at three taps. Seed 3's mutant 31 is caught by
   reset_traffic.
 
-The draws were run on the derivative's source of run r31. The table
+The draws were run on the derivative's source at commit 1d66bef, the source of runs r31 and r33. The table
 counts each seed's draw before any answer, and what stays open after the
 proofs.
 
