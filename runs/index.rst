@@ -310,3 +310,12 @@ reports were not kept.
      - 0
      - not run
      - 7,551
+   * - `r33 <r33_release.rst>`_
+     - 776def5 with the WRITE_FREQ patch, and at ``TAPS`` = 3
+     - release 2.0: clean checkout of 1d66bef, one ``make signoff`` of release 1.1, 1.2 and the derivative, SIGNOFF PASS for each, ``--release`` on each; final views equal to r26's and r31's
+     - +5.0 (release 1.1 and 1.2), +5.2 (derivative)
+     - 0
+     - +4.0
+     - 0
+     - 0 in the default draws and in four further draws of the derivative
+     - 7,551 (release 1.2), 8,957 (derivative)
