@@ -248,12 +248,12 @@ widths, the physical budgets and the byte-for-byte rebuild of release
        generator's own checks, ``make vectors-check`` and the lock check
        at ``TAPS`` = 2, and the derivative's mutant draw
        (``make taps3-mutants``)
-     - bench, generator, vectors-check and lock passed at commit d19d5ab.
-       The mutant draw caught 29 of 30 and 20 of 20 in control logic; its
-       survivor is the capture gate's reset term, which the proof
-       ``capture_gate`` answers on the same unit. That draw did not pick
-       the overflow-bit mutant; a hand-made copy of it fails
-       mixed_polarization at cycle 24,345 at ``TAPS`` = 3.
+     - bench, generator, vectors-check and lock passed at commit d19d5ab,
+       and the bench again in release run r33 (138,711 cycles). The draws
+       with seeds 0 to 6 left 17 survivors, 16 of them proved on the
+       derivative's source by ``make taps3-proofs`` in r33 and
+       ``update_count`` bit 18 listed. Seed 3 draws the overflow-bit
+       mutant, and mixed_polarization catches it.
    * - R15
      - L6 registers a partial sum of four products per position, so at
        ``TAPS`` = 3 the third partial joins L7's final add inside the
@@ -268,8 +268,9 @@ widths, the physical budgets and the byte-for-byte rebuild of release
        O1 stays.
      - the derivative's bench (every port in every cycle, loop latency
        against the limit of 12) and its placed timing
-     - passed, bench at commit d19d5ab (loop latency 10) and run r27 (no
-       violating path into L7)
+     - passed, bench at commit d19d5ab (loop latency 10), run r27 (no
+       violating path into L7), and release run r33 (loop latency 10,
+       setup +5.2 ps at SS)
    * - R16
      - CI goes past its 20-minute aim when the derivative's vector
        generation, Verilator build and twelve runs, its synthesis and
@@ -282,4 +283,6 @@ widths, the physical budgets and the byte-for-byte rebuild of release
      - CI's own timing, recorded in run r28's record
      - passed: 635 s on a clean clone of commit dcd7f2c, 744 s on one
        of commit 0d348be while two routing runs shared the machine, and
-       825 s on one of commit 47b8085 beside the derivative's checks
+       825 s on one of commit 47b8085 beside the derivative's checks.
+       With the derivative's proofs added, a clean clone of commit
+       8fd9c22 passed all 11 steps in 834 s on an idle machine.

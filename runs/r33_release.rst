@@ -188,9 +188,9 @@ Mutant draws and proofs
 to 6 on the derivative's source, four cores each, three at a time, in
 about 6 minutes a draw. The 17 survivors of seeds 0 to 6 are the
 specification's table in section Verification, Survivors at TAPS = 3.
-Every one but ``update_count`` bit 18 is a survivor of release 1.1's
-draws too, and each is proved on the derivative's source by a copy of
-release 1.1's proof (``make taps3-proofs``). Two of release 1.1's
+Each is a survivor of release 1.1's or the ECO's draws too, and each
+but ``update_count`` bit 18 is proved on the derivative's source by a
+copy of release 1.2.1's proof (``make taps3-proofs``). Two of release 1.1's
 survivors are caught at three taps and need no proof: the write enable
 of ``u_sample_b1_odd_m2`` stuck at 1 (seed 3, mutant 4, low_bandwidth)
 and bit 4 of ``packet_words + 1`` in ``packet_ok`` (seed 3, mutant 31,
@@ -208,9 +208,11 @@ takes ``TAPS``. At 2 with the old invariants its induction failed::
 With the walk's length and last position taken from ``TAPS`` it passes
 at 2 and at 3, and its ``every_cycle`` variant fails at both. The fix
 came after commit 1d66bef, so r33's ``make signoff`` ran the proof at 3
-for release 1.1. ``make proofs proofs-fails`` at commit ff2d36d, which
-holds the fix, passed on a clean clone with the derivative's proofs in
-2.9 minutes at four jobs.
+for release 1.1. ``make proofs proofs-fails`` with the derivative's
+proofs passed on a clean clone of commit 535bae8, which holds the fix,
+in 2.9 minutes at four jobs. CI runs them on every landing, and a clean
+clone of commit 8fd9c22 passed all 11 of its steps in 834 s on an idle
+machine, the proofs of the three configurations in 196 s.
 
 The sed rewrite of the proof files is itself checked: each copy must read
 a unit of the derivative and no unit or mutant of release 1.1 or the ECO.
@@ -279,8 +281,8 @@ Not run or not proved
 ---------------------
 
 - r33's ``make signoff`` ran release 1.1's ``updater_gate`` proof at
-  ``TAPS`` = 3, as release 1.2.1 did. The proof at 2 passed at commit
-  ff2d36d, outside that run.
+  ``TAPS`` = 3, as release 1.2.1 did. The proof at 2 passed on a clean
+  clone of commit 535bae8 and in CI, outside that run.
 - The mutant draws ran once each, on the derivative's source at commit
   1d66bef, before run r33 started.
 - 146 of the derivative's 364 DRC windows are unchecked.

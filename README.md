@@ -1,18 +1,47 @@
 # Gingham-EQ
 
-Gingham-EQ is the widely linear dual-polarization equalizer with joint carrier-frequency recovery of a coherent inter-satellite optical modem. It takes one DP-16QAM symbol per clock at 1.0 GHz (two T/2 samples of the rails XI, XQ, YI and YQ), removes the carrier phase with a second-order decision-directed loop, filters the derotated samples with a real 4x4 matrix per tap position (`TAPS` = 2), and returns soft symbols. A time-shared updater adapts the taps by block LMS from samples and errors held in 20 SRAM macros. The block is built flat in ASAP7 with the top module `gingham_eq`, in a die of 244.08 x 124.20 um.
+Gingham-EQ is the widely linear dual-polarization equalizer with joint carrier-frequency recovery of a coherent inter-satellite optical modem. It takes one DP-16QAM symbol per clock at 1.0 GHz (two T/2 samples of the rails XI, XQ, YI and YQ), removes the carrier phase with a second-order decision-directed loop, filters the derotated samples with a real 4x4 matrix per tap position, and returns soft symbols. A time-shared updater adapts the taps by block LMS from samples and errors held in 20 SRAM macros. The block is built flat in ASAP7 with the top module `gingham_eq`. Release 2.0 runs three tap positions (`TAPS` = 3), the plan's filter length, in a die of 257.04 x 130.68 um.
 
-![Routed block of release 1.2 with the ECO's 65 cells ringed in black near the north edge, run r23](runs/r23_route.png)
+![Routed block of release 2.0, the three-tap derivative, run r31; run r33's picture and layout are the same byte for byte](runs/r31_taps3_route.png)
 
-Release 2.0 adds `gingham_eq_taps3`, a derivative at the plan's filter length of three taps, beside the released block. Its first part is done: the derivative is synthesized (61,087 cells), its outline is derived (die 257.04 x 130.68 um, 33,590.0 um2), and it is routed to GDS. Run r28, its first routed sign-off, passed every check but the missing record row, and the own floorplan check failed on two gates in a pin channel. Run r31 (commit 4ae4896) moved those gates out in the clock-tree stage, and its whole sign-off ended in **SIGNOFF PASS** with every own check passing. The derivative is not released: its die-area goal is not yet in its limits, and its release follows. Release 1.2.1 stays the signed-off release, and make rebuilds its layout byte for byte.
+Release 2.0 is the three-tap derivative, signed off as `gingham_eq_taps3`. It is the design of release 1.2, WRITE_FREQ included, at `TAPS` = 3, with the same ports, clock, modes, memories, budgets and latency and an outline of its own. It is run r33, a clean checkout of commit 1d66bef with `build/` empty. One `make signoff` built release 1.1, release 1.2 and the derivative to GDS and ended in **SIGNOFF PASS** for all three by its own verdict, with every own check, hand-off view, model check and survivor proof passing. `signoff run --release` then passed on each of the three with nothing open. The derivative's layout equals run r31's byte for byte. The record is `runs/r33_release.rst`.
 
-Release 1.2.1 is run r26, commit 7a4993f. It keeps release 1.2's layout byte for byte and adds testbench cases and proofs, so that every surviving mutant of the sign-off's draws with seeds 0 to 6 is caught or proved to change no port, but one long counter bit. One `make signoff` from a clean checkout with `build/` empty ended in **SIGNOFF PASS** for both configurations, and `signoff run --release` passed on both. The record is `runs/r24_r26_release.rst`.
-
-Release 1.2 is run r23, commit 6cb775b. It adds the WRITE_FREQ message, which loads the carrier loop's frequency estimate, as a functional ECO on the routed release 1.1 database. The RTL, bench and model changes are patches in `eco/freq_load/` that make applies to a copy, and the frozen files of release 1.1 are unchanged. One `make signoff` from a clean checkout, with `build/` empty, built release 1.1 and the ECO to GDS, ran the whole sign-off of each configuration, their own checks, hand-off views and model checks, and ended in **SIGNOFF PASS** by its own verdict for both. `signoff run signoff/gingham_eq_freq.toml --release` then passed on the same build with nothing open. The record `runs/r23_release.rst` compares release 1.2 with release 1.1 (run r21, commit bd27aa3).
+Release 1.2.1 (run r26, commit 7a4993f) is the two-tap release, and make still rebuilds it: in run r33 the final DEF and netlist of release 1.1 and of release 1.2 equal r26's byte for byte. Its figures follow the derivative's below.
 
 ## Targets and results
 
-Every figure below is from run r26, release 1.2.1 (commit 7a4993f), unless the row names another run. Its layout is run r23's, and its sign-off figures for the ECO equal r23's. The ECO leaves release 1.1's figures unchanged wherever the table gives one value. Release 1.1's RTL is frozen at commit 776def5.
+### Release 2.0, three taps
+
+Every figure below is from run r33, a clean checkout of commit 1d66bef through one `make signoff`, unless the row names another run. The derivative's layout and sign-off figures equal run r31's, but for the bench's simulation time. Its limits are release 1.1's with `cells` at most 140,000, `TAPS` = 3 and the die-area goal of its outline.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Throughput | 1 symbol per clock | 1.0 | bench workload, r33 |
+| Tap update interval | 1024 x `TAPS` clocks | 3,072 at `TAPS` = 3 | bench workload, r33 |
+| Carrier loop latency | at most 12 cycles | 10 | bench phase_step, r33 |
+| Setup at SS, 1.0 GHz with OCV | 0 ps | +5.2 ps | sign-off slack, r33 |
+| Hold at FF | 0 ps | +4.0 ps (input ports at least +11.5 ps, SRAM inputs at least +11.4 ps, an estimate) | sign-off slack, r33 |
+| Data slew and capacitance | Liberty and SDC | no miss | sign-off electrical, r33 |
+| Insertion delay | at most 350 ps | 222.8 ps at SS, 151.7 ps at FF | own clock check, r33 |
+| Skew, flops and SRAM clock pins | at most 80 ps | 41.9 ps at SS, 29.7 ps at FF (flops alone 38.4 and 25.8 ps) | own clock check and clock note, r33 |
+| Port skew, clock slew at TT | 50 ps, 60 ps | 19.4 ps, 43.4 ps | sign-off clocks, r33 |
+| Clock pin | center of the south edge | x = 128.508 um, 12 nm from the center | floorplan check, r33 |
+| Clock nets above the leaves | spaced rule | 257 nets on `CLOCK_2S` | own clock spacing check, r33 |
+| Hold buffers | under 10% of cell area | 2.82% | own cell check, r33 |
+| SLVT share | at most 32% of cells | 19.76% | own cell check, r33 |
+| Static IR drop | at most 3% per rail | 1.37% VDD, 1.83% VSS | sign-off ir, r33 |
+| DRC | no marker | none in 218 of the 364 windows over nine draws: the default and seeds 5 to 8 on r33's build, seeds 1 to 4 on r31's, whose GDS equals r33's; 146 windows unchecked | sign-off drc and `make taps3-drc-draws`, r31 and r33 |
+| RTL proof and equivalence | every register | pass against the patched RTL and its netlist | sign-off rtl and equiv, r33 |
+| Die area | goal: at most 33,590 um2 | 33,590.0 um2 (257.04 x 130.68 um) | sign-off goals, r33 |
+| Standard cells | at most 140,000 | 61,067 synthesized, 66,210 routed | r33 |
+| Line and branch coverage | 90% | 100% of 1,040 lines and 667 branches | sign-off coverage, r33 |
+| Testbench | twelve runs under 40 s together | 138,711 cycles in 1.17 s of simulation | sign-off bench, r33 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 20 of 20; with seeds 1 to 6 every survivor is caught or proved on the derivative's source but `update_count` bit 18 | sign-off mutants, r33; `make taps3-mutant-draws`, `make taps3-proofs` |
+| Timing models against flat timing | within 3 ps | 1.3 ps at SS, FF and TT | own model check, r33 |
+
+### Release 1.2.1, two taps
+
+Every figure below is from run r26, release 1.2.1 (commit 7a4993f), unless the row names another run. Run r33 rebuilt its final DEF and netlist byte for byte, and its sign-off figures there equal r26's but for the bench's simulation time. Its layout is run r23's, and its sign-off figures for the ECO equal r23's. The ECO leaves release 1.1's figures unchanged wherever the table gives one value. Release 1.1's RTL is frozen at commit 776def5.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -42,23 +71,7 @@ Every figure below is from run r26, release 1.2.1 (commit 7a4993f), unless the r
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 20 of 20 on both configurations; with seeds 1 to 6 every survivor is caught or proved but `update_count` bit 18 | sign-off mutants, r26; `make mutant-draws`, `make proofs` |
 | Timing models against flat timing | within 3 ps | 1.2 ps at SS, FF and TT | own model check, r26 |
 
-The derivative's figures are from runs r27 (synthesis and placement, commit d19d5ab) and r31 (clock tree to GDS and sign-off, commit 4ae4896), with its RTL at commit d19d5ab. Its limits are release 1.1's with `cells` = 140,000 and `TAPS` = 3, and no die-area goal yet.
-
-| Target | Limit | Derivative | Source |
-|---|---|---|---|
-| Throughput, update interval, loop latency | 1 symbol per clock, 1024 x `TAPS`, at most 12 | 1.0, 3,072 at `TAPS` = 3, 10 | sign-off bench, r31 |
-| Setup at SS, hold at FF | 0 ps | +5.2 ps, +4.0 ps | sign-off slack, r31 |
-| Insertion delay, skew at SS | 350 ps, 80 ps | 222.8 ps, 41.9 ps | own clock check, r31 |
-| Hold buffers, SLVT | under 10%, at most 32% | 2.82%, 19.76% | own cell check, r31 |
-| Static IR drop | at most 3% per rail | 1.37% VDD, 1.83% VSS | sign-off ir, r31 |
-| DRC | no marker | none in 184 of the 364 windows over five draws | sign-off drc and `make drc-draws`, r31 |
-| Die area | no goal yet | 33,590.0 um2 (257.04 x 130.68 um) | sign-off figures, r31 |
-| Standard cells | at most 140,000 | 61,067 synthesized, 66,210 routed | r27, r31 |
-| Floorplan, pin channels | only buffers and inverters in the channels | passed | own floorplan check, r31 |
-| Testbench | twelve runs under 40 s | 138,711 cycles, 0 mismatches | sign-off bench, r31 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% and 100%; 29 of 30 and 20 of 20 | sign-off, r31 |
-
-Runs r01 to r32 are recorded in `runs/`; from run r13 on, each record also gives the worst setup path at SS and the worst hold path at FF.
+Runs r01 to r33 are recorded in `runs/`; from run r13 on, each record also gives the worst setup path at SS and the worst hold path at FF.
 
 ## What you need
 
@@ -93,17 +106,21 @@ The tools are those installed on the project's machines: Yosys (with `read_slang
 | `make taps3-backend`, `make taps3-checks` | Builds the derivative's clock tree, routing, ECO and V1 cut stages, fill and GDS, and runs the own checks on its build into `build/taps3/checks`. |
 | `make taps3-clock-note` | Writes the derivative's clock figures, SRAM lead included, to `build/taps3/flow/reports/clock_note.txt`. |
 | `make taps3-mutants`, `make taps3-coverage` | Runs the sign-off's mutant and coverage checks on the derivative. |
-| `make taps3-signoff` | Builds the derivative to GDS and runs its whole sign-off into `build/signoff/taps3_full` and its own checks with their faulty inputs. |
-| `make signoff` | Builds release 1.1, the ECO and the derivative to GDS, and runs each one's whole sign-off, own checks with their faulty inputs, and, for release 1.1 and the ECO, the hand-off views and model check, the survivor proofs and their variants, and the ECO's model test. The derivative runs beside release 1.1, and the ECO waits for release 1.1's routed database. Release 1.1 and the ECO alone took 109 minutes at 8 threads in run r23 and peak at about 13 GB, in the ECO stages. |
+| `make taps3-mutant-draws` | Runs the sign-off's mutant check on the derivative with seeds 1 to 6, each into `build/signoff/taps3_mutants_seedN`. |
+| `make taps3-proofs`, `make taps3-proofs-fails` | Runs the survivor proofs on the derivative's patched copy, with its own mutants and `TAPS` = 3, and their variants (`taps3/proofs.mk`). |
+| `make taps3-handoff`, `make taps3-model-check` | Writes the derivative's hand-off views into `build/taps3/flow/handoff`, and compares its Liberty models with flat timing of its routed build at SS, FF and TT; `make taps3-model-check-fails` must reject a faulty model. |
+| `make taps3-drc-draws` | Runs the derivative's DRC check with seeds 5 to 8 on its routed build and counts the windows that they and `make signoff`'s draw covered. |
+| `make taps3-signoff` | Builds the derivative to GDS and runs its whole sign-off into `build/signoff/taps3_full`, its own checks with their faulty inputs, its hand-off views and model check, its clock note and its survivor proofs. |
+| `make signoff` | Builds release 1.1, the ECO and the derivative to GDS, and runs each one's whole sign-off, own checks with their faulty inputs, hand-off views and model check, and the survivor proofs with their variants, the ECO's model test and the derivative's clock note. The derivative runs beside release 1.1, and the ECO waits for release 1.1's routed database. It took 190.6 minutes in run r33 at the pinned threads (8 a flow, 7 a sign-off run, 4 for the views) and peaked at 33.9 GB of the machine's memory. |
 | `make same-layout` | Compares the final DEF, netlist and GDS of two flow folders (`LAYOUT_A`, `LAYOUT_B`). |
 | `make drc-draws` | Runs the sign-off's DRC check with four further seeds on a routed build, each into its own folder, and counts the windows that they and `make signoff`'s draw covered together. |
-| `bash .ci/run` | Runs what CI runs: `make flow-ci` in the background, and beside it the vectors, the benches of release 1.1, the ECO and the derivative, mutants, coverage, the proofs and their variants, `make freq-early` and `make taps3-early`. |
+| `bash .ci/run` | Runs what CI runs: `make flow-ci` in the background, and beside it the vectors, the benches of release 1.1, the ECO and the derivative, mutants, coverage, the proofs of all three configurations and their variants, `make freq-early` and `make taps3-early`. |
 
 `build/` may be a link to a folder elsewhere; a clean checkout builds it from nothing.
 
 ## Hand-off views
 
-`make handoff` (also run by `make signoff`) writes these from `build/flow/6_final.odb` into `build/flow/handoff`, and `make freq-handoff` writes release 1.2's views under the same names into `build/freq/flow/handoff`. Nothing built is committed. The integration notes (`doc/integration.rst`) and the clock note (`doc/clock_note.rst`) describe how to use them.
+`make taps3-handoff` (also run by `make signoff`) writes release 2.0's views from the derivative's final database into `build/taps3/flow/handoff`. `make handoff` writes release 1.1's into `build/flow/handoff`, and `make freq-handoff` release 1.2's into `build/freq/flow/handoff`. All three use the names below, because every release's top module is `gingham_eq`, so only one release's views can sit in a library at a time. Nothing built is committed. The integration notes (`doc/integration.rst`) and the clock note (`doc/clock_note.rst`) describe how to use them.
 
 | File | View |
 |---|---|
@@ -136,24 +153,28 @@ The tools are those installed on the project's machines: Yosys (with `read_slang
 
 ## Status
 
-Release 1.2.1 is signed off: run r26 (commit 7a4993f) ended in SIGNOFF PASS for both configurations by the verdict of its own `make signoff`, with the own checks, the survivor proofs, the hand-off views, the model checks and the ECO's model test passing, and `signoff run --release` passed on its build for both configurations with nothing open. Its layout is release 1.2's: the final DEF and netlist of release 1.1 and of the ECO equal those of run r25, a clean rebuild of release 1.2's commit 6cb775b, byte for byte, and so does the GDS apart from its header dates. Release 1.2 is run r23 at commit 6cb775b, release 1.1 run r21 at commit bd27aa3, and release 1.0 run r16 at commit 69ad37b.
+Release 2.0 is signed off: run r33 (commit 1d66bef) ended in SIGNOFF PASS for `gingham_eq`, `gingham_eq_freq` and `gingham_eq_taps3` by the verdict of its own `make signoff`, with the own checks, the survivor proofs, the hand-off views, the model checks, the derivative's clock note and the ECO's model test passing, and `signoff run --release` then passed on r33's build for each of the three with nothing open. The figures below are from commit 1d66bef, with the proof fix of commit ff2d36d named where it matters. Release 1.2.1 (run r26, commit 7a4993f) is still rebuilt byte for byte by the same `make signoff`. Release 1.2 is run r23 at commit 6cb775b, release 1.1 run r21 at commit bd27aa3, and release 1.0 run r16 at commit 69ad37b.
 
-Closed in release 2.0, first part (the derivative `gingham_eq_taps3`):
-- The derivative's source is a patched copy (`make taps3-source`): the WRITE_FREQ patches, then `taps3/top.patch`, which sets `TAPS` to 3 in the top and the model, and `taps3/model.patch`. Every scenario's corners are derived again at `TAPS` = 3 and printed by the generator: the mixed-polarization update wait, its overflow nudge (-71 on the YQ tap at 3), the first-commit and spacing checks, and the freeze-and-gains load check. All twelve runs pass on the derivative's RTL with every port compared in every cycle, and the `TAPS` = 2 vectors are unchanged (review case R14).
-- The sign-off's mutant check with seed 0 catches 29 of 30 and 20 of 20 on the derivative. The survivor is release 1.1's capture-gate reset term, which the proof `capture_gate` answers on the same unit. Coverage is 100% of lines and branches.
-- The outline follows the rule of release 1.0 from the derivative's 7,935.1 um2 of synthesized cells: core 252.720 x 126.360 um, die 257.040 x 130.680 um (specification, section Three-tap derivative). The floorplan check holds the derivative to it and rejects it at release 1.1's outline. The west region's and the band's placed densities (47.7% and 37.1%) stay close to release 1.1's (48.0% and 37.7%).
-- Placed timing was -38.9 ps, within the stage's 50 ps, on release 1.1's read-data select path. The filter's final add of three partials had +47.3 ps, so no register was added and the port latency stays *k* + 10 (review case R15).
-- The derivative is routed to GDS with release 1.1's scripts (run r28), and its sign-off passed every check but the missing record row, which run r29 wrote. The clock port's net runs straight north on M5 over the south SRAM there, where release 1.1's goes round it.
-- The clock-tree stage takes gates other than buffers and inverters back out of the pin channels, where its last legalization could slide them one row in (two AO222x2 gates in r28). Run r31 rebuilt the derivative from that stage, and its sign-off ended in SIGNOFF PASS with every own check passing, setup +5.2 ps at SS and hold +4.0 ps at FF.
-- Release 1.1 and release 1.2 rebuilt from commit d19d5ab (run r30), and again from the clock tree with the changed clock-tree stage of commit 4ae4896 (run r32), give final DEFs and netlists equal byte for byte to run r26's build of commit 7a4993f, and GDS files equal apart from header dates (`make same-layout`).
-- CI runs the derivative's bench and `--early` on its synthesized netlist, and runs the released block's flow through placement beside the other steps (review case R16). It passed on clean clones in 635 s to 825 s, the longer times while layout runs or checks shared the machine (records of runs r28 and r31).
+`make signoff` took 190.6 minutes of wall time in run r33, with 8 threads for each flow, 7 for each sign-off run and 4 for the hand-off views, two configurations at a time. The machine's used memory peaked at 33.9 GB, and the largest single process reached 14.6 GB.
+
+Closed in release 2.0 (the derivative `gingham_eq_taps3`):
+- The derivative's source is a patched copy (`make taps3-source`): the WRITE_FREQ patches, then `taps3/top.patch`, which sets `TAPS` to 3 in the top and the model, and `taps3/model.patch`. Every scenario's corners are derived again at `TAPS` = 3 and printed by the generator. All twelve runs pass on the derivative's RTL with every port compared in every cycle, and the `TAPS` = 2 vectors are unchanged (review case R14).
+- The outline follows the rule of release 1.0 from the derivative's 7,935.1 um2 of synthesized cells: core 252.720 x 126.360 um, die 257.040 x 130.680 um (specification, section Three-tap derivative). The die-area goal of at most 33,590 um2 is in the derivative's limits, and r33's sign-off passed it. The floorplan check holds the derivative to its outline and rejects it at release 1.1's.
+- Placed timing was -38.9 ps on release 1.1's read-data select path, and the filter's final add of three partials had +47.3 ps, so no register was added and the port latency stays *k* + 10 (review case R15, run r27).
+- The clock-tree stage takes gates other than buffers and inverters back out of the pin channels (run r31). The derivative's clock port net runs straight north on M5 over the south SRAM.
+- Release run r33: one `make signoff` from a clean checkout built all three configurations to GDS and ended in SIGNOFF PASS for each, setup +5.2 ps at SS and hold +4.0 ps at FF on the derivative. The derivative's final DEF and netlist equal run r31's byte for byte, and release 1.1's and 1.2's equal run r26's (`make same-layout`).
+- Hand-off views of the derivative (`make taps3-handoff`) and its model check within 1.3 ps of flat timing at SS, FF and TT (`make taps3-model-check`), which rejects a faulty model. The integration notes give its outline, pins, port timing and what differs from release 1.2, and the clock note its insertion, skew, SRAM lead and hold buffers.
+- Mutant draws with seeds 1 to 6 on the derivative (`make taps3-mutant-draws`). Of the 17 survivors of seeds 0 to 6, 16 are proved on the derivative's source by copies of release 1.2.1's proofs at `TAPS` = 3 (`make taps3-proofs`, 15 proofs and 13 variants, in `make signoff` and CI), and `update_count` bit 18 is listed. Two of release 1.2.1's proofs do not hold at three taps, and the derivative's runs catch those mutants (specification, section Verification).
+- The `updater_gate` proof elaborated the updater at `TAPS` = 3 in release 1.1's proof as well, so it did not cover release 1.1's updater. It now takes `TAPS` and passes at 2 and 3 (commit ff2d36d, after r33's checkout).
+- Nine DRC draws on the derivative's layout (runs r31 and r33) covered 218 of its 364 windows with no marker.
+- CI runs the derivative's bench, `--early` and proofs beside the released block's flow through placement (review case R16). A clean clone of commit 8fd9c22 passed all 11 steps with an empty home in 834 s on an idle machine, the proofs of all three configurations in 196 s.
 
 Open in release 2.0:
-- The derivative's die-area goal is not yet in its limits, so its SIGNOFF PASS holds no bound on the outline. Its hand-off views and timing models were not built.
-- The SRAM clock pins lead the flop mean by 18.6 ps at SS in the derivative, against 30 ps planned. A trial tree with the SRAM buffers four levels above the leaves raised the skew to 107.8 ps and was dropped.
-- The derivative's mutants were drawn with seed 0 only. The overflow-bit mutant was not drawn; a copy made by hand fails mixed_polarization at `TAPS` = 3.
-- `make signoff` in its form with three configurations was not run end to end. Its parts were run on their own: release 1.1 and 1.2 to GDS (runs r30 and r32), and the derivative's build, sign-off and own checks (runs r28 and r31).
-- Five DRC draws on the derivative covered 184 of its 364 windows (50.5% of the die) with no marker. The other windows are unchecked.
+- 146 of the derivative's 364 DRC windows (40.1% of the die) are unchecked. The last four draws added 30 windows.
+- `update_count` bit 18 stuck at 0 survives on the derivative too. It is first set about 805 million cycles after reset at three taps.
+- The SRAM clock pins lead the flop mean by 18.6 ps at SS in the derivative, against 30 ps planned. A trial tree with the SRAM buffers four levels above the leaves raised the skew to 107.8 ps and was dropped. Three SRAM inputs keep under 15 ps of hold slack at FF (at least 11.4 ps, an estimate), where release 1.1 keeps 14.6 ps.
+- On the west and east edges the derivative's bus bits lie in another order than release 1.1's, so a chip must take the pins from the derivative's own abstract.
+- r33's `make signoff` ran release 1.1's `updater_gate` proof at `TAPS` = 3. The proof at 2 ran after it, on a clean clone of commit 535bae8 and in CI.
 - In release 1.1 the clock port's net still goes round the south SRAM. The derivative's layout avoided it without a change of script, so no change was made for release 1.1.
 
 Closed in release 1.2.1:
