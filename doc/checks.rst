@@ -57,6 +57,13 @@ and final databases and takes about six minutes, most of it in the two scan
 simulations. A check prints lines that begin with ``FIGURE`` for the
 figures that the README and the run records quote.
 
+Release 1.2 and the three-tap derivative run the same checks on their
+own builds. ``make freq-checks`` and ``make freq-checks-fails`` write to
+``build/freq/checks``, and ``make taps3-checks`` and
+``make taps3-checks-fails`` to ``build/taps3/checks``. The derivative's
+faulty inputs also include its placement at release 1.1's outline
+(``make taps3-outline-fails``), which the floorplan check must reject.
+
 Scan shift
 ----------
 
@@ -253,7 +260,9 @@ early clock-to-output, each for a rising and a falling edge, with the
 same SPEF, the same port slews and loads and the SDC's derates on both
 sides. An arc that differs by more than 3 ps fails. A correct model came
 within 1.4 ps in run r13, 1.5 ps in run r15 and 1.2 ps at each of the
-three corners in run r21, the difference lying in the output arcs, where the model treats the output net as a lumped load. The
+three corners in run r21 and in release run r33, and 1.3 ps for the
+derivative in run r33 (``make taps3-model-check``), the difference lying
+in the output arcs, where the model treats the output net as a lumped load. The
 tolerance is about twice that and below the ECO stage's hold margin of
 4 ps. Reports go to ``build/checks/model``, with every arc in
 ``arcs.txt``.
