@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/gingham_eq.toml
 CASES := tests/cases
 
-.PHONY: all vectors vectors-check bench mutants coverage early flow-ci signoff drc-draws clean
+.PHONY: all vectors vectors-check bench decisions-fails mutants coverage early flow-ci signoff drc-draws clean
 
 all: bench
 
@@ -22,6 +22,28 @@ vectors-check:
 # Run the testbench on the RTL
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# The bench's decision check must reject a faulty decisions.txt, and accept
+# one with every symbol turned by 90 degrees. It uses the bench that make
+# bench built.
+BENCH_BINARY := build/signoff/bench/bench/obj/bench
+DECISIONS_FAILS_DIR := build/decisions_fails
+DECISIONS_FAILS_TEST := phase_step
+
+decisions-fails:
+	@test -x $(BENCH_BINARY) || { echo "FAIL no $(BENCH_BINARY), so the decision check cannot be tried; run make bench first"; exit 1; }
+	rm -rf $(DECISIONS_FAILS_DIR)
+	mkdir -p $(DECISIONS_FAILS_DIR)
+	$(PYTHON) checks/break_decisions.py $(CASES) $(DECISIONS_FAILS_TEST) $(DECISIONS_FAILS_DIR) > $(DECISIONS_FAILS_DIR)/variants.txt
+	@status=0; while read variant outcome message; do \
+	  log=$(DECISIONS_FAILS_DIR)/$$variant.log; \
+	  $(BENCH_BINARY) +test=$(DECISIONS_FAILS_TEST) +cases=$(DECISIONS_FAILS_DIR)/$$variant +period_ns=1 > $$log 2>&1; \
+	  if grep -q "BENCH FAIL" $$log; then result=fail; elif grep -q "BENCH PASS" $$log; then result=pass; else result=crash; fi; \
+	  if [ $$result != $$outcome ]; then echo "FAIL $$variant: the bench's result is $$result, it must $$outcome; see $$log"; status=1; \
+	  elif [ $$outcome = fail ] && ! grep -q -e "$$message" $$log; then echo "FAIL $$variant: no \"$$message\" in $$log"; status=1; \
+	  elif [ $$outcome = fail ]; then echo "$$variant: the decision check rejects it, as it must: $$(grep -m1 -e "$$message" $$log)"; \
+	  else echo "$$variant: the decision check accepts it, as it must: $$(grep -m1 "tb: decisions of" $$log)"; fi; \
+	done < $(DECISIONS_FAILS_DIR)/variants.txt; exit $$status
 
 # Run the mutants and coverage
 mutants:

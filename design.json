@@ -32,9 +32,11 @@
     "sync": true
   },
   "bench": {
-    "top": "gingham_eq_tb",
+    "top": "gingham_eq_bench",
     "files": [
-      "tb/gingham_eq_tb.sv"
+      "tb/gingham_eq_tb.sv",
+      "tb/gingham_eq_decisions.sv",
+      "tb/gingham_eq_bench.sv"
     ],
     "inc": [],
     "data": [

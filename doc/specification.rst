@@ -1432,6 +1432,15 @@ sign-off runs the twelve runs on the RTL, on the synthesized and final
 netlists, for coverage and for each mutant of its draw. Together they
 must stay under 40 s.
 
+The bench top ``gingham_eq_bench`` holds this testbench and a decision
+check on ``out_data`` that does not use the expected vectors: in the
+window that the model marks in ``decisions.txt`` of a case (symbols
+3,000 to 4,999, counted from 0, of phase_step's acquisition from 0.5 rad
+at the reset gains, and in release 1.2 of offset_ramp's acquisition of
++380 MHz at 200 Hz/us), every decision must equal the sent symbol up to a turn by a
+multiple of 90 degrees in each polarization, which the model also checks
+and ``make decisions-fails`` shows to fail on a wrong decision.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 62 18
@@ -1444,8 +1453,9 @@ must stay under 40 s.
        clocks and the taps read once between updates
      - 20,000
    * - phase_step
-     - A carrier phase step, for the loop latency
-     - 1,808
+     - A carrier phase step, for the loop latency, then an acquisition
+       from 0.5 rad at the reset gains with no request
+     - 6,821
    * - bubbles
      - Input with empty slots, so that walks wait for captures
      - 16,600

@@ -8,9 +8,14 @@ import numpy as np
 
 from model import gingham_eq as eq
 from model.channel import Channel, slice_level, unpack_output
-from model.stimulus import Run, Source, control_word, header, packet
+from model.stimulus import OUTPUT_LATENCY, Run, Source, control_word, header, packet
 
 TURN = 1 << 32
+
+# The loop must lock within 3,000 symbols of the first, and every later
+# decision must be right up to a turn by a multiple of 90 degrees.
+DECISION_START = 3000
+DECISION_SYMBOLS = 2000
 
 
 def read_request(opcode, index=0):
@@ -47,12 +52,14 @@ def active_taps(model):
     return [model.active_tap(j) for j in range(16 * model.taps)]
 
 
-def symbol_errors(run, first_cycle):
-    """Decision errors of outputs after first_cycle, allowing a 90 degree turn per polarization."""
+def symbol_errors(run, first_cycle, last_cycle=None):
+    """Decision errors of outputs from first_cycle on, allowing a 90 degree turn per polarization."""
     counts = np.zeros((2, 4), dtype=int)
     total = 0
     for cycle, word in run.outputs:
         if cycle < first_cycle or cycle - 9 not in run.inputs:
+            continue
+        if last_cycle is not None and cycle > last_cycle:
             continue
         symbol = run.source.sent[run.inputs[cycle - 9]]
         rails = unpack_output(word)
@@ -64,6 +71,24 @@ def symbol_errors(run, first_cycle):
                 if decided != sent * 1j ** turn:
                     counts[pol][turn] += 1
     return total, int(counts[0].min() + counts[1].min())
+
+
+def check_decisions(run, start, what):
+    """Check every decision of the symbols from DECISION_START after start, and mark them for the testbench.
+
+    start is the edge that accepts the segment's first symbol, and the
+    segment's symbols run to the present cycle.
+    """
+    first = start + DECISION_START + OUTPUT_LATENCY
+    last = run.cycle - 1
+    total, errors = symbol_errors(run, first, last)
+    marked = run.mark_decisions(first, last)
+    print(f"scenarios: {run.name} {what}: {errors} of {2 * total} polarization decisions wrong "
+          f"from symbol {DECISION_START} on (cycles {first} to {last})")
+    run.check(total > 0 and marked == total, f"{run.name}: {what}: {marked} of {total} outputs marked")
+    run.check(errors == 0, f"{run.name}: {what}: {errors} of {2 * total} polarization decisions wrong "
+              f"from symbol {DECISION_START} on under the best turn")
+    return errors
 
 
 def carrier_error(run, channel, index):
@@ -215,6 +240,16 @@ def phase_step():
         run.check(errors == 0, f"phase_step: {errors} decision errors after the step")
     run.fact("step_rad", 0.25)
     run.fact("kp", 11)
+
+    # acquire a carrier 0.5 rad off from reset, with no request
+    # A purely decision-directed detector has stable false locks near 28 and
+    # 36 degrees, and 0.5 rad (28.6 degrees) starts next to one.
+    run.source = Source(Channel(204, phase=0.5, noise=1.0))
+    run.reset(4)
+    start = run.cycle
+    run.run(DECISION_START + DECISION_SYMBOLS + OUTPUT_LATENCY)
+    check_decisions(run, start, "acquisition from 0.5 rad")
+    run.fact("acquisition_phase_rad", 0.5)
     return run
 
 

@@ -210,7 +210,7 @@ diff -ruN a/model/pull_in.py b/model/pull_in.py
 diff -ruN a/model/scenarios.py b/model/scenarios.py
 --- a/model/scenarios.py
 +++ b/model/scenarios.py
-@@ -20,6 +20,15 @@
+@@ -26,6 +26,15 @@
      return packet([header(eq.OP_WRITE_CONTROL, index, 1), control_word(junk=junk, **fields)])
  
  
@@ -226,7 +226,7 @@ diff -ruN a/model/scenarios.py b/model/scenarios.py
  def preload(taps, index=0, junk=0):
      words = [header(eq.OP_PRELOAD_TAPS, index, len(taps))]
      words += [(tap & 0xFFF) | (junk << 12 & 0xFFFFF000) for tap in taps]
-@@ -238,6 +247,42 @@
+@@ -283,6 +292,45 @@
  
  # ---------------------------------------------------------------- carrier
  
@@ -235,6 +235,9 @@ diff -ruN a/model/scenarios.py b/model/scenarios.py
 +FREQ_LIMIT = 1 << 41
 +ACQUISITION_CYCLES = 2000
 +DOPPLER_RAMP = 2e11
++
++# 200 Hz/us, the ramp of the acquisition figures in the specification
++SPECIFIED_RAMP = 2e8
 +
 +
 +def acquisition_channel(offset_hz, seed, ramp_hz_per_s=DOPPLER_RAMP):
@@ -269,7 +272,7 @@ diff -ruN a/model/scenarios.py b/model/scenarios.py
  def offset_ramp():
      run = Run("offset_ramp", seed=401)
      channel = Channel(402, offset_hz=2.5e6, ramp_hz_per_s=2e11, phase=0.0, noise=2.0)
-@@ -259,6 +304,29 @@
+@@ -304,6 +352,48 @@
      print(f"scenarios: offset_ramp ends with freq {error_hz:+.0f} Hz off the channel")
      run.check(abs(error_hz) < 100e3, f"offset_ramp: freq is {error_hz:.0f} Hz off")
      run.check(errors == 0, f"offset_ramp: {errors} decision errors in the last {total} symbols")
@@ -296,10 +299,29 @@ diff -ruN a/model/scenarios.py b/model/scenarios.py
 +                  f"at {offset:.0f} Hz")
 +    run.fact("acquisition_offsets_hz", " ".join(f"{offset:.0f}" for offset, _, _ in ACQUISITIONS))
 +    run.fact("estimate_errors_hz", " ".join(f"{error:.0f}" for _, error, _ in ACQUISITIONS))
++
++    # acquire from reset at the reset gains, with the three steps before the first symbol
++    run.reset(4)
++    offset = ACQUISITIONS[0][0]
++    channel = Channel(405, offset_hz=offset, ramp_hz_per_s=SPECIFIED_RAMP, phase=0.5, noise=1.0)
++    estimate = freq_word(offset + 0.1e6)
++    run.send(write_control(freeze_loop=1))
++    run.send(write_freq(estimate, index=0x40))
++    run.send(write_control())
++    run.run(12, valid=lambda c: 0)
++    model = run.model
++    run.check(not run.queue and model.freq == eq.signed(estimate, 32) << 10 and not model.freeze_loop,
++              f"offset_ramp: acquisition steps not done by cycle {run.cycle}")
++    run.source = Source(channel)
++    start = run.cycle
++    run.run(DECISION_START + DECISION_SYMBOLS + OUTPUT_LATENCY)
++    check_decisions(run, start, f"acquisition of {offset / 1e6:+.0f} MHz at 200 Hz/us from 0.5 rad")
++    run.fact("reset_gains_offset_hz", f"{offset:.0f}")
++    run.fact("reset_gains_estimate_hz", f"{offset + 0.1e6:.0f}")
      return run
  
  
-@@ -661,9 +729,73 @@
+@@ -754,9 +844,73 @@
      status()
      settle(run, valid=slow)
      run.run(300)
@@ -373,7 +395,7 @@ diff -ruN a/model/scenarios.py b/model/scenarios.py
  # ---------------------------------------------------------------- malformed packets
  
  def malformed_packets():
-@@ -713,6 +845,33 @@
+@@ -806,6 +960,33 @@
      run.check(response_status(run)[2] == control_word(kp=6, ki=8, mu=11),
                "malformed_packets: split control write was lost")
      run.run(50, valid=valid, ready=ready)
@@ -407,7 +429,7 @@ diff -ruN a/model/scenarios.py b/model/scenarios.py
      return run
  
  
-@@ -773,6 +932,36 @@
+@@ -866,6 +1047,36 @@
      settle(run)
      run.check(reset_status(response_status(run)), "reset_traffic: write survived the reset")
      run.run(200)
