@@ -118,15 +118,6 @@ proc set_max_transition {args} {
 set ::clock_tree_built 1
 source $sdc
 
-# OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
-# which leaves every gated register without a clock in shift mode. Hold the
-# flops' SE pins at 1 in place of the port, so that the gates stay open.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set flop_cells [get_cells -of_objects $flop_pins]
-  set_case_analysis 1 [get_pins -of_objects $flop_cells -filter "name == SE"]
-}
-
 # Extract a routed database and estimate one from the tree stage. The
 # platform's clock wire figure (51 ohm/um) is close to M1, but the tree runs
 # mostly on M5, so clock wires are estimated as M5.

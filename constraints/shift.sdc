@@ -21,9 +21,17 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeram_256x64}]
 
-# Shift mode is defined by scan_en held high, which selects the scan input
-# of every flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode is scan_en held high at every scan flop's SE pin. The case
+# value sits on the flops and not on the port, because OpenSTA passes no
+# clock edge through a clock gate whose SE is held at 1, which would leave
+# every gated register untimed. The gates' SE pins stay free and the gates
+# are timed with their enables. Before scan insertion there are no scan
+# flops and the netlist is timed as in the functional mode.
+set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops]} {
+  # Select the scan input of every flop
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+}
 
 # Port drivers and loads
 set west_inputs [get_ports {in_valid in_data[*]}]

@@ -1125,8 +1125,6 @@ into ``build/taps3/src`` and applies these patches in order:
 2. ``taps3/top.patch``, which sets the top's ``TAPS`` default and the
    model's ``TAPS`` to 3. The testbench may not override parameters, so
    the default must change.
-3. ``taps3/model.patch``, which changes the load check of freeze_gains in
-   the copy (section `Testbench at TAPS = 3`_).
 
 It then generates the copy's vectors with the copy's model. The locked
 testbench file and its frequency-load patch are used unchanged.

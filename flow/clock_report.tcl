@@ -335,14 +335,6 @@ proc report_timing {database spef corner mode sdc output} {
     error "clk reaches the sinks of $database through no clock buffer; give a database after clock tree synthesis"
   }
 
-  # Open the clock gates in shift mode. OpenSTA passes no rising edge
-  # through a gate whose SE is held at 1, so the case value moves from the
-  # port to the flops' SE pins.
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 [get_pins -of_objects [get_cells -of_objects $flop_pins] -filter "name == SE"]
-  }
-
   # Measure late and early rising arrivals from the clock port
   set late_source [get_property $clock_port arrival_max_rise]
   set early_source [get_property $clock_port arrival_min_rise]

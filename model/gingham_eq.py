@@ -13,8 +13,8 @@ OP_READ_OFFSET = 0x11
 OP_READ_STATUS = 0x12
 
 # Control register reset values
-KP_RESET = 8
-KI_RESET = 10
+KP_RESET = 9
+KI_RESET = 11
 MU_RESET = 14
 
 # Block states
@@ -82,6 +82,16 @@ def slice_level(y):
     if y < 64:
         return 32
     return 96
+
+
+def detector_term(error_i, error_q, decision_i, decision_q):
+    """Phase error of one polarization: inner decisions, and corners with a small radial error."""
+    inner = abs(decision_i) == 32 and abs(decision_q) == 32
+    corner = abs(decision_i) == 96 and abs(decision_q) == 96
+    radial = (error_i if decision_i > 0 else -error_i) + (error_q if decision_q > 0 else -error_q)
+    if inner or (corner and -32 <= radial < 32):
+        return error_i * decision_q - error_q * decision_i
+    return 0
 
 
 def required_words(opcode, taps):
@@ -407,7 +417,7 @@ class GinghamEq:
         # phase detector
         d = l8_decision
         e = l8_error
-        next_pd = (e[0] * d[1] - e[1] * d[0]) + (e[2] * d[3] - e[3] * d[2])
+        next_pd = detector_term(e[0], e[1], d[0], d[1]) + detector_term(e[2], e[3], d[2], d[3])
         next_l9 = (0 if unit_reset else l8_valid, next_pd)
 
         # output stage

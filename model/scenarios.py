@@ -584,7 +584,7 @@ def readback_stall():
     # These gains sit just above the channel's, so with mu = 1 the first
     # update moves a tap by more than half the range without saturating it.
     run.send(write_control(mu=1))
-    start_taps = diagonal_taps(taps, [1045, 1042, 1048, 1047])
+    start_taps = diagonal_taps(taps, [1043, 1040, 1046, 1045])
     apply_preload(run, start_taps, 1)
     advance(run, lambda m: m.walk_active and m.walk_j >= 100, 2000, what="first walk")
     run.send(write_control(mu=eq.MU_RESET))

@@ -49,8 +49,8 @@ module eq_config #(
   localparam logic [7:0] OP_READ_OFFSET = 8'h11;
   localparam logic [7:0] OP_READ_STATUS = 8'h12;
 
-  localparam logic [3:0] KP_RESET = 4'd8;
-  localparam logic [4:0] KI_RESET = 5'd10;
+  localparam logic [3:0] KP_RESET = 4'd9;
+  localparam logic [4:0] KI_RESET = 5'd11;
   localparam logic [4:0] MU_RESET = 5'd14;
 
   // Unit reset

@@ -31,6 +31,31 @@ module eq_phase_detector (
     return level[1] ? -magnitude : magnitude;
   endfunction
 
+  // Weigh a polarization only for an inner decision, or for a corner
+  // decision whose radial error eI*sign(dI) + eQ*sign(dQ) lies in -32 to 31.
+  // Middle-ring decisions and corners taken from the middle ring are what
+  // hold the loop at false lock points near 28 and 36 degrees.
+  function automatic logic used(
+    input logic [31:0] errors,
+    input logic [31:0] decisions,
+    input int          pol
+  );
+    logic        [1:0] level_i;
+    logic        [1:0] level_q;
+    logic signed [8:0] error_i;
+    logic signed [8:0] error_q;
+    logic signed [8:0] radial;
+    level_i = decisions[16*pol + 6 +: 2];
+    level_q = decisions[16*pol + 14 +: 2];
+    error_i = 9'(signed'(errors[16*pol +: 8]));
+    error_q = 9'(signed'(errors[16*pol + 8 +: 8]));
+    radial  = (level_i[1] ? -error_i : error_i) + (level_q[1] ? -error_q : error_q);
+    if (!(level_i[1] ^ level_i[0]) && !(level_q[1] ^ level_q[0])) begin
+      return 1'b1;
+    end
+    return (level_i[1] ^ level_i[0]) && (level_q[1] ^ level_q[0]) && radial >= -9'sd32 && radial < 9'sd32;
+  endfunction
+
   // Register the unit reset
   logic rst2_n;
 
@@ -50,10 +75,12 @@ module eq_phase_detector (
   logic signed [9:0] cross_x;
   logic signed [9:0] cross_y;
 
-  assign cross_x = weighted_error(l8_error, l8_decision, 0, 1) - weighted_error(l8_error, l8_decision, 1, 0);
-  assign cross_y = weighted_error(l8_error, l8_decision, 2, 3) - weighted_error(l8_error, l8_decision, 3, 2);
+  assign cross_x = used(l8_error, l8_decision, 0) ?
+                   weighted_error(l8_error, l8_decision, 0, 1) - weighted_error(l8_error, l8_decision, 1, 0) : '0;
+  assign cross_y = used(l8_error, l8_decision, 1) ?
+                   weighted_error(l8_error, l8_decision, 2, 3) - weighted_error(l8_error, l8_decision, 3, 2) : '0;
 
-  // Register the phase error (L9), |pd| <= 12288
+  // Register the phase error (L9), |pd| <= 12096
   logic signed [9:0] pd_scaled;
 
   always_ff @(posedge clk) begin

@@ -4,7 +4,7 @@ TAPS3_DIR := build/taps3
 TAPS3_SOURCE := $(TAPS3_DIR)/src
 TAPS3_FLOW_DIR := $(TAPS3_DIR)/flow
 TAPS3_CONFIG := signoff/gingham_eq_taps3.toml
-TAPS3_PATCHES := $(sort $(wildcard eco/freq_load/*.patch)) taps3/top.patch taps3/model.patch
+TAPS3_PATCHES := $(sort $(wildcard eco/freq_load/*.patch)) taps3/top.patch
 TAPS3_RTL = $(addprefix $(TAPS3_SOURCE)/,$(shell $(PYTHON3) -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 
 # Outline of the derivative, derived in the specification from its first

@@ -9,7 +9,7 @@ diff -ruN a/model/gingham_eq.py b/model/gingham_eq.py
  OP_READ_TAPS = 0x10
  OP_READ_OFFSET = 0x11
  OP_READ_STATUS = 0x12
-@@ -88,6 +89,7 @@
+@@ -98,6 +99,7 @@
      return {
          OP_WRITE_CONTROL: 1,
          OP_PRELOAD_TAPS: 16 * taps,
@@ -17,7 +17,7 @@ diff -ruN a/model/gingham_eq.py b/model/gingham_eq.py
          OP_READ_TAPS: 0,
          OP_READ_OFFSET: 0,
          OP_READ_STATUS: 0,
-@@ -274,6 +276,7 @@
+@@ -284,6 +286,7 @@
                        self.parse_count, self.parse_words, self.parse_bad)
          staging_write = None
          control_write = None
@@ -25,7 +25,7 @@ diff -ruN a/model/gingham_eq.py b/model/gingham_eq.py
          if word_valid:
              if self.parse_header:
                  opcode = (word >> 24) & 0xFF
-@@ -299,6 +302,8 @@
+@@ -309,6 +312,8 @@
                          execute = (opcode, self.parse_index)
                          if opcode == OP_WRITE_CONTROL:
                              control_write = word
@@ -34,7 +34,7 @@ diff -ruN a/model/gingham_eq.py b/model/gingham_eq.py
                      else:
                          reject = True
                      next_parse = (1, opcode, self.parse_index, self.parse_count, n + 1, self.parse_bad)
-@@ -337,7 +342,12 @@
+@@ -347,7 +352,12 @@
          apply = l9_valid and not self.freeze_loop
          theta = self.theta + (freq_int if i0_valid else 0) + ((pd << self.kp) if apply else 0)
          next_theta = theta & 0xFFFFFFFF
@@ -210,7 +210,7 @@ diff -ruN a/model/pull_in.py b/model/pull_in.py
 diff -ruN a/model/scenarios.py b/model/scenarios.py
 --- a/model/scenarios.py
 +++ b/model/scenarios.py
-@@ -20,6 +20,15 @@
+@@ -21,6 +21,15 @@
      return packet([header(eq.OP_WRITE_CONTROL, index, 1), control_word(junk=junk, **fields)])
  
  
@@ -226,7 +226,7 @@ diff -ruN a/model/scenarios.py b/model/scenarios.py
  def preload(taps, index=0, junk=0):
      words = [header(eq.OP_PRELOAD_TAPS, index, len(taps))]
      words += [(tap & 0xFFF) | (junk << 12 & 0xFFFFF000) for tap in taps]
-@@ -238,6 +247,42 @@
+@@ -248,6 +257,42 @@
  
  # ---------------------------------------------------------------- carrier
  
@@ -269,7 +269,7 @@ diff -ruN a/model/scenarios.py b/model/scenarios.py
  def offset_ramp():
      run = Run("offset_ramp", seed=401)
      channel = Channel(402, offset_hz=2.5e6, ramp_hz_per_s=2e11, phase=0.0, noise=2.0)
-@@ -259,6 +304,29 @@
+@@ -269,6 +314,29 @@
      print(f"scenarios: offset_ramp ends with freq {error_hz:+.0f} Hz off the channel")
      run.check(abs(error_hz) < 100e3, f"offset_ramp: freq is {error_hz:.0f} Hz off")
      run.check(errors == 0, f"offset_ramp: {errors} decision errors in the last {total} symbols")
@@ -299,7 +299,7 @@ diff -ruN a/model/scenarios.py b/model/scenarios.py
      return run
  
  
-@@ -661,9 +729,73 @@
+@@ -719,9 +787,90 @@
      status()
      settle(run, valid=slow)
      run.run(300)
@@ -308,7 +308,6 @@ diff -ruN a/model/scenarios.py b/model/scenarios.py
 +    write(ki=2)
 +    run.run(200, valid=slow)
 +    for word, update in ((0x00155555, False), (0x002AAAAA, True)):
-+        run.check(run.model.freq & 0x3FF, "freeze_gains: freq[9:0] is 0 before a load")
 +        check_load(run, word, update, valid=slow, index=0x30 + int(update))
 +    run.run(200, valid=slow)
 +
@@ -329,21 +328,39 @@ diff -ruN a/model/scenarios.py b/model/scenarios.py
      return run
  
  
++def send_load(run, word, index, valid):
++    """Send WRITE_FREQ and READ_OFFSET, and run to the clock before the load edge."""
++    run.send(write_freq(word, index=index))
++    run.send(read_request(eq.OP_READ_OFFSET, index=index))
++    run.run(2, valid=valid)
++
++
++def ready_for_load(run, word, index, valid, update):
++    """True when a load sent now meets a nonzero freq[9:0], and pd if it meets a loop update, from a copy of the run."""
++    shadow = copy.deepcopy(run)
++    send_load(shadow, word, index, valid)
++    return shadow.model.freq & 0x3FF and (shadow.model.l9[1] != 0 or not update)
++
++
 +def check_load(run, word, update, valid=always, index=0):
 +    """Send WRITE_FREQ and at once READ_OFFSET, with the load on an edge with or without a loop update."""
 +    name = run.name
 +
 +    # The load edge is two edges after the header's, and L9 then holds the
-+    # symbol accepted eight edges before the header.
++    # symbol accepted eight edges before the header. The header also waits
++    # until freq[9:0] will not be zero at the load, so that the load is seen
++    # to clear it, and until pd will not be zero at a load with an update.
 +    run.run(12, valid=valid)
-+    while not run.idle() or bool(valid(run.cycle - 8)) != update:
++    while (not run.idle() or bool(valid(run.cycle - 8)) != update
++           or not ready_for_load(run, word, index, valid, update)):
 +        run.step(in_valid=valid(run.cycle))
-+    run.send(write_freq(word, index=index))
-+    run.send(read_request(eq.OP_READ_OFFSET, index=index))
-+    run.run(2, valid=valid)
++    send_load(run, word, index, valid)
 +
 +    # check the clock before the load edge
 +    model = run.model
++    low_bits = model.freq & 0x3FF
++    print(f"scenarios: {name} freq[9:0] = 0x{low_bits:03x} in the clock before the load edge {run.cycle}")
++    run.check(low_bits, f"{name}: freq[9:0] is 0 before a load")
 +    l9_valid, pd = model.l9
 +    applied = bool(l9_valid and not model.freeze_loop)
 +    run.check(model.in_word == (1, word, 1) and model.parse_opcode == eq.OP_WRITE_FREQ,
@@ -373,7 +390,7 @@ diff -ruN a/model/scenarios.py b/model/scenarios.py
  # ---------------------------------------------------------------- malformed packets
  
  def malformed_packets():
-@@ -713,6 +845,33 @@
+@@ -771,6 +920,33 @@
      run.check(response_status(run)[2] == control_word(kp=6, ki=8, mu=11),
                "malformed_packets: split control write was lost")
      run.run(50, valid=valid, ready=ready)
@@ -407,7 +424,7 @@ diff -ruN a/model/scenarios.py b/model/scenarios.py
      return run
  
  
-@@ -773,6 +932,36 @@
+@@ -831,6 +1007,36 @@
      settle(run)
      run.check(reset_status(response_status(run)), "reset_traffic: write survived the reset")
      run.run(200)
