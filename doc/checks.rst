@@ -173,11 +173,11 @@ A routed database is extracted with the platform's RC rules. A
 database from the tree stage is estimated from placement, with clock
 wires taken as M5.
 
-In shift mode, OpenSTA passes no rising edge through a clock gate whose
-``SE`` is held at 1, which would leave every gated register without a
-clock. The check therefore moves the case value of ``scan_en`` from the
-port to the ``SE`` pins of the flops and leaves the clock gates free.
-The tree and its delays are the same in both modes.
+In shift mode the check reads the SDC as it stands. The SDC holds the
+``SE`` pins of the scan flops at 1 and leaves the clock gates' ``SE``
+pins free, because OpenSTA passes no rising edge through a clock gate
+whose ``SE`` is held at 1. The tree and its delays are the same in both
+modes.
 
 Not covered: the early arrival and clock reconvergence pessimism, which
 the sign-off timing judges through setup and hold.

@@ -308,12 +308,12 @@ listed are ignored on a write and read as 0.
    * - [11:8]
      - ``kp``
      - 0 to 15
-     - 8
+     - 9
      - Proportional gain shift of the carrier loop.
    * - [20:16]
      - ``ki``
      - 0 to 31
-     - 10
+     - 11
      - Integral gain shift of the carrier loop.
    * - [28:24]
      - ``mu``
@@ -321,7 +321,7 @@ listed are ignored on a write and read as 0.
      - 14
      - Step-size shift of the tap update.
 
-The control register reads back as 0x0E0A0800 after reset. The useful
+The control register reads back as 0x0E0B0900 after reset. The useful
 ranges of ``kp``, ``ki`` and ``mu`` are derived in the Gingham-EQ
 specification, sections Carrier loop gains and Step size.
 
@@ -862,7 +862,7 @@ control register, the active taps (to the reset set), ``theta``,
 state. Data registers and SRAM contents are not reset, and no block is
 read before it has been captured after the reset. After a reset a
 READ_STATUS returns ``update_count`` 0, ``reject_count`` 0 and the control
-register 0x0E0A0800, a READ_OFFSET returns 0 and a READ_TAPS returns the
+register 0x0E0B0900, a READ_OFFSET returns 0 and a READ_TAPS returns the
 reset taps.
 
 A reset in mid-traffic has these effects:

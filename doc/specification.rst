@@ -268,11 +268,27 @@ Slicer and phase detector
 
 The error ``e = d - y`` lies in -31 to 32 and is kept in 8 bits. L9 holds
 
-``pd = (eXI*dXQ - eXQ*dXI) + (eYI*dYQ - eYQ*dYI)``
+``pd = wX*(eXI*dXQ - eXQ*dXI) + wY*(eYI*dYQ - eYQ*dYI)``
 
-which is Im(y*conj(d)) summed over both polarizations, so it is positive
-when the output leads the decision. Its magnitude is at most
-2 * 2 * 32 * 96 = 12,288, which fits 15 bits.
+which is Im(y*conj(d)) summed over the polarizations that the detector
+uses, so it is positive when the output leads the decision. The weight of
+a polarization is 1 in two cases and 0 otherwise:
+
+* an inner decision, with ``|dI|`` = ``|dQ|`` = 32
+* a corner decision, with ``|dI|`` = ``|dQ|`` = 96, whose radial error
+  ``r = eI*sign(dI) + eQ*sign(dQ)`` lies in -32 to 31
+
+Middle-ring decisions are left out because, when the field is turned by
+more than about 17 degrees, corner points are decided on the middle ring
+with an error that pulls the loop away from lock. A corner decision taken
+from a middle-ring point has ``r`` of at least 49, so the test on ``r``
+leaves it out too. Inner decisions are right up to 45 degrees and corner
+decisions that pass the test are right up to 17 degrees, so the detector's
+mean output has the restoring sign everywhere between -45 and +45 degrees
+and the loop has no stable point but the four true ones.
+
+An inner polarization gives at most 2 * 32 * 32 = 2,048 and a corner one
+at most 96 * 63 = 6,048, so ``|pd|`` is at most 12,096 and fits 15 bits.
 
 Loop filter and phase accumulator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -352,7 +368,7 @@ Number ranges
      - -31 to 32.
    * - ``pd``
      - 15
-     - At most 12,288.
+     - At most 12,096.
    * - update product
      - 16
      - 32 * 128 = 2^12.
@@ -372,27 +388,28 @@ The gains are powers of two, so the loop filter needs only shifters and
 adders. You set them with ``kp`` and ``ki`` in the control register.
 
 For a small phase error of phi radians the output is ``y = d*exp(j*phi)``,
-and ``pd`` is ``|dX|^2 + |dY|^2`` times phi. The mean of ``|d|^2`` over
-the constellation is 2 * (32^2 + 96^2) / 2 = 10,240 per polarization, so
-the detector gain is 20,480 per radian (about 2^14.3). In radians per
-symbol the loop gains are
+and a used polarization adds ``|d|^2`` times phi to ``pd``. A quarter of
+the symbols are inner points (``|d|^2`` = 2 * 32^2) and a quarter are
+corners (``|d|^2`` = 2 * 96^2), so the mean per polarization is
+(2,048 + 18,432) / 4 = 5,120 and the detector gain is 10,240 per radian
+(about 2^13.3). In radians per symbol the loop gains are
 
-* ``Kp = 20480 * 2^kp / 6.84e8 = 2.996e-5 * 2^kp``
-* ``Ki = 20480 * 2^ki / (6.84e8 * 1024) = 2.926e-8 * 2^ki``
+* ``Kp = 10240 * 2^kp / 6.84e8 = 1.498e-5 * 2^kp``
+* ``Ki = 10240 * 2^ki / (6.84e8 * 1024) = 1.463e-8 * 2^ki``
 
 For loop gains well below 1 the loop behaves as a second-order loop with
 natural frequency ``wn = sqrt(Ki)`` radians per symbol, which is
-``fn = 27.2 kHz * 2^(ki/2)`` at 1 GBd, and damping
-``zeta = Kp / (2*sqrt(Ki)) = 0.088 * 2^(kp - ki/2)``. The loop bandwidth
+``fn = 19.25 kHz * 2^(ki/2)`` at 1 GBd, and damping
+``zeta = Kp / (2*sqrt(Ki)) = 0.0619 * 2^(kp - ki/2)``. The loop bandwidth
 below is the natural frequency. Damping near 0.7 therefore needs
-``kp = 3 + ki/2``.
+``kp = 3.5 + ki/2``, which the integer shifts meet for odd ``ki``.
 
 The ten registers of the loop limit ``Kp``. With the proportional path
 alone the loop ``theta[n+1] = theta[n] - Kp*phi[n-9]`` is stable for
-``Kp < 2*sin(pi/38) = 0.165``, so ``kp`` must not exceed 12. The phase
-margins in the table are calculated from the loop transfer function with
-the delay, ``L(z) = z^-9 * (Kp*(z - 1) + Ki) / (z - 1)^2``, and are not
-simulation results.
+``Kp < 2*sin(pi/38) = 0.165``, so ``kp`` must not exceed 13. The phase
+margins and bandwidths in the table are calculated from the loop transfer
+function with the delay, ``L(z) = z^-9 * (Kp*(z - 1) + Ki) / (z - 1)^2``,
+and are not simulation results.
 
 .. list-table::
    :header-rows: 1
@@ -406,60 +423,60 @@ simulation results.
      - Phase margin
      - Note
    * - 100 kHz
-     - 4
      - 5
+     - 6
      - 109 kHz
      - 0.70
      - 65 deg
      -
    * - 1 MHz
-     - 10
-     - 8
+     - 11
+     - 9
      - 871 kHz
      - 0.70
-     - 60 deg
+     - 61 deg
      - Reset values.
    * - 10 MHz
-     - 17
-     - 11
+     - 18
+     - 12
      - 9.86 MHz
      - 0.50
      - 8 deg
      - Too little margin.
    * - 10 MHz
-     - 17
-     - 12
+     - 18
+     - 13
      - 9.86 MHz
      - 0.99
      - 8 deg
      - Too little margin.
    * - highest usable
-     - 16
-     - 11
+     - 17
+     - 12
      - 6.97 MHz
      - 0.70
      - 28 deg
      -
    * - 10 MHz at -3 dB
-     - 14
-     - 10
-     - 3.49 MHz
+     - 15
+     - 11
+     - 3.48 MHz
      - 0.70
      - 47 deg
-     - Closed-loop -3 dB bandwidth 10.0 MHz.
+     - Closed-loop -3 dB bandwidth 9.9 MHz.
 
-The range of 100 kHz to 10 MHz therefore takes ``ki`` from 4 to 17 and
-``kp`` from 5 to 12. Note that a natural frequency of 10 MHz is beyond
+The range of 100 kHz to 10 MHz therefore takes ``ki`` from 5 to 18 and
+``kp`` from 6 to 13. Note that a natural frequency of 10 MHz is beyond
 what ten registers of delay allow with useful margin. The loop reaches
 7 MHz at a damping of 0.7, or a closed-loop bandwidth of 10 MHz at
-``ki`` = 14 and ``kp`` = 10. The reset values ``kp`` = 8 and ``ki`` = 10
+``ki`` = 15 and ``kp`` = 11. The reset values ``kp`` = 9 and ``ki`` = 11
 give a natural frequency of 0.87 MHz at a damping of 0.70.
 
 The 10 fraction bits of ``freq`` are what make the low end reachable. If
 ``pd`` were added at the unit of ``theta``, the smallest integral gain
-(the present ``ki`` = 10) would give 0.87 MHz, and a 100 kHz loop would
-need ``kp`` near 4 with a damping of 0.04. With ``ki`` now reaching 0
-(27 kHz), the loop covers the range at the intended damping.
+(the present ``ki`` = 10) would give 0.62 MHz, and a 100 kHz loop would
+need ``kp`` near 5 with a damping of 0.06. With ``ki`` now reaching 0
+(19 kHz), the loop covers the range at the intended damping.
 
 Adaptation
 ----------

@@ -51,7 +51,7 @@ diff -ruN a/model/gingham_eq.py b/model/gingham_eq.py
 diff -ruN a/model/pull_in.py b/model/pull_in.py
 --- a/model/pull_in.py
 +++ b/model/pull_in.py
-@@ -0,0 +1,155 @@
+@@ -0,0 +1,175 @@
 +# Carrier pull-in with and without a frequency load
 +
 +import argparse
@@ -63,18 +63,17 @@ diff -ruN a/model/pull_in.py b/model/pull_in.py
 +                             symbol_errors)
 +from model.stimulus import Run
 +
-+# Frequency lock is the mean freq error of every block of BLOCK_SYMBOLS within
-+# LOCK_HZ from some block to the end of the trial, reached within LOCK_SYMBOLS
-+# of the release of the freeze. The mean removes the jitter of freq at high ki.
-+# The decision-directed detector also has stable points near +-28 degrees of
-+# phase, so a trial can lock in frequency with its decisions wrong. Such a
-+# false phase lock depends on the phase at the release, not on the estimate,
-+# and is reported apart.
++# A trial locks when the mean freq error of every block of BLOCK_SYMBOLS is
++# within LOCK_HZ from some block to the end of the trial, reached within
++# LOCK_SYMBOLS of the release of the freeze, and every decision of the last
++# CLEAN_SYMBOLS is right up to a turn by a multiple of 90 degrees. The mean
++# removes the jitter of freq at high ki.
 +LOCK_HZ = 100e3
 +BLOCK_SYMBOLS = 1000
 +LOCK_SYMBOLS = 10000
 +HOLD_SYMBOLS = 2000
 +CLEAN_SYMBOLS = 1000
++FAST_SYMBOLS = 3000
 +
 +RUN_GAINS = (11, 15)
 +RESET_GAINS = (eq.KP_RESET, eq.KI_RESET)
@@ -104,7 +103,17 @@ diff -ruN a/model/pull_in.py b/model/pull_in.py
 +        settled -= 1
 +    lock = (settled + 1) * BLOCK_SYMBOLS
 +    _, wrong = symbol_errors(run, run.cycle - CLEAN_SYMBOLS)
-+    return (lock if lock <= LOCK_SYMBOLS else None), errors_hz[-1], wrong
++    return (lock if lock <= LOCK_SYMBOLS and not wrong else None), errors_hz[-1], wrong
++
++
++def fast_limit(series):
++    """Largest estimate error of a scan up to which every trial locks within FAST_SYMBOLS."""
++    reach = 0.0
++    for args, (lock, _, _) in series:
++        if lock > FAST_SYMBOLS:
++            break
++        reach = abs(args[2])
++    return reach
 +
 +
 +def trial_args(args):
@@ -116,11 +125,11 @@ diff -ruN a/model/pull_in.py b/model/pull_in.py
 +    lock, final_hz, wrong = result
 +    what = f"estimate {error_hz / 1e6:+.2f} MHz off" if load else "no load"
 +    if lock is None:
-+        state = f"no lock, freq {final_hz / 1e6:+.3f} MHz off"
++        state = (f"no lock, freq {final_hz / 1e6:+.3f} MHz off, "
++                 f"{wrong} decision errors in the last {CLEAN_SYMBOLS}")
 +    else:
-+        phase = "false phase lock" if wrong else "phase locked"
-+        state = f"lock within {lock} symbols, {phase} ({wrong} decision errors in the last {CLEAN_SYMBOLS})"
-+    ramp = f"ramp {ramp_hz_per_s / 1e9:.0f} Hz/us" if ramp_hz_per_s else "static"
++        state = f"lock within {lock} symbols"
++    ramp = f"ramp {ramp_hz_per_s / 1e6:.0f} Hz/us" if ramp_hz_per_s else "static"
 +    return f"pull_in: {offset_hz / 1e6:+.2f} MHz {ramp}, kp {gains[0]} ki {gains[1]}, {what}: {state}"
 +
 +
@@ -194,10 +203,21 @@ diff -ruN a/model/pull_in.py b/model/pull_in.py
 +        slowest = max(lock for series in limits for args, (lock, _, _) in series if abs(args[2]) <= needed)
 +        print(f"pull_in:   estimate accuracy needed at the reset gains: {needed / 1e6:.2f} MHz, "
 +              f"every error up to it locks within {slowest} symbols")
++    if limits:
++        fast = min(fast_limit(series) for series in limits)
++        print(f"pull_in:   estimate errors up to {fast / 1e6:.2f} MHz of either sign lock within {FAST_SYMBOLS} "
++              f"symbols at the reset gains")
 +    for gains, series in pull_in:
 +        args, (lock, _, _) = series[-1]
 +        print(f"pull_in:   without a load, kp {gains[0]} ki {gains[1]} pulls in a static {args[0] / 1e6:+.1f} MHz "
 +              f"within {lock} symbols")
++    for gains in (RESET_GAINS, RUN_GAINS):
++        both = [series for series_gains, series in pull_in if series_gains == gains]
++        if len(both) == 2:
++            reach = min(abs(series[-1][0][0]) for series in both)
++            slowest = max(lock for series in both for args, (lock, _, _) in series if abs(args[0]) <= reach)
++            print(f"pull_in:   without a load, kp {gains[0]} ki {gains[1]} pulls in at least {reach / 1e6:.1f} MHz "
++                  f"of either sign within {slowest} symbols")
 +
 +    for failure in failures:
 +        print(f"pull_in: FAIL {failure}")
@@ -226,7 +246,7 @@ diff -ruN a/model/scenarios.py b/model/scenarios.py
  def preload(taps, index=0, junk=0):
      words = [header(eq.OP_PRELOAD_TAPS, index, len(taps))]
      words += [(tap & 0xFFF) | (junk << 12 & 0xFFFFF000) for tap in taps]
-@@ -283,6 +292,45 @@
+@@ -283,6 +292,44 @@
  
  # ---------------------------------------------------------------- carrier
  
@@ -234,10 +254,9 @@ diff -ruN a/model/scenarios.py b/model/scenarios.py
 +ACQUISITIONS = ((380e6, -1.0e6, 403), (-340e6, 1.0e6, 404))
 +FREQ_LIMIT = 1 << 41
 +ACQUISITION_CYCLES = 2000
-+DOPPLER_RAMP = 2e11
 +
 +# 200 Hz/us, the ramp of the acquisition figures in the specification
-+SPECIFIED_RAMP = 2e8
++DOPPLER_RAMP = 2e8
 +
 +
 +def acquisition_channel(offset_hz, seed, ramp_hz_per_s=DOPPLER_RAMP):
@@ -272,7 +291,7 @@ diff -ruN a/model/scenarios.py b/model/scenarios.py
  def offset_ramp():
      run = Run("offset_ramp", seed=401)
      channel = Channel(402, offset_hz=2.5e6, ramp_hz_per_s=2e11, phase=0.0, noise=2.0)
-@@ -304,6 +352,48 @@
+@@ -304,6 +351,48 @@
      print(f"scenarios: offset_ramp ends with freq {error_hz:+.0f} Hz off the channel")
      run.check(abs(error_hz) < 100e3, f"offset_ramp: freq is {error_hz:.0f} Hz off")
      run.check(errors == 0, f"offset_ramp: {errors} decision errors in the last {total} symbols")
@@ -303,7 +322,7 @@ diff -ruN a/model/scenarios.py b/model/scenarios.py
 +    # acquire from reset at the reset gains, with the three steps before the first symbol
 +    run.reset(4)
 +    offset = ACQUISITIONS[0][0]
-+    channel = Channel(405, offset_hz=offset, ramp_hz_per_s=SPECIFIED_RAMP, phase=0.5, noise=1.0)
++    channel = Channel(405, offset_hz=offset, ramp_hz_per_s=DOPPLER_RAMP, phase=0.5, noise=1.0)
 +    estimate = freq_word(offset + 0.1e6)
 +    run.send(write_control(freeze_loop=1))
 +    run.send(write_freq(estimate, index=0x40))
@@ -321,7 +340,7 @@ diff -ruN a/model/scenarios.py b/model/scenarios.py
      return run
  
  
-@@ -754,9 +844,90 @@
+@@ -754,9 +843,90 @@
      status()
      settle(run, valid=slow)
      run.run(300)
@@ -412,7 +431,7 @@ diff -ruN a/model/scenarios.py b/model/scenarios.py
  # ---------------------------------------------------------------- malformed packets
  
  def malformed_packets():
-@@ -806,6 +977,33 @@
+@@ -806,6 +976,33 @@
      run.check(response_status(run)[2] == control_word(kp=6, ki=8, mu=11),
                "malformed_packets: split control write was lost")
      run.run(50, valid=valid, ready=ready)
@@ -446,7 +465,7 @@ diff -ruN a/model/scenarios.py b/model/scenarios.py
      return run
  
  
-@@ -866,6 +1064,36 @@
+@@ -866,6 +1063,36 @@
      settle(run)
      run.check(reset_status(response_status(run)), "reset_traffic: write survived the reset")
      run.run(200)
