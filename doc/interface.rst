@@ -202,7 +202,9 @@ Configuration stream
 
 Requests arrive on ``cfg_in_*`` and responses leave on ``cfg_out_*``. A
 word transfers at edge *c* when valid and ready are both high during
-cycle *c*. A packet is one header word followed by its data words, and
+cycle *c*. While ``cfg_in_ready`` is low the sender may change or
+withdraw the word that it offers, and only a word taken with valid and
+ready high counts. A packet is one header word followed by its data words, and
 ``last`` is high on its final word. The sender can hold
 ``cfg_in_valid`` low between the words of a packet for any number of
 cycles, since there is no time-out. While ``cfg_out_valid`` is high and
@@ -885,4 +887,6 @@ Scan
 The block has full scan in 8 chains. ``scan_en`` must be held at 0 in
 the functional mode, where ``scan_in`` is ignored. In the scan shift mode
 ``scan_en`` is 1 and ``clk`` runs at 100 MHz. Until the chains are
-stitched, ``scan_out`` is 0.
+stitched, ``scan_out`` is 0. After scan shift the registers hold the
+shifted data, so hold ``rst_n`` low for at least 4 cycles before
+functional use.

@@ -36,8 +36,11 @@ the loop filter and the phase accumulator.
 
 The taps sit after the rotator, so the terms of the real 4x4 matrix that
 act as conjugate terms turn opposite to the direct terms. The filter is
-therefore widely linear and can correct receiver IQ imbalance as well as
-polarization mixing. The taps and the carrier loop adapt together.
+therefore widely linear. It corrects polarization mixing and IQ imbalance
+that arises before the carrier offset, in the transmitter. Receiver IQ
+imbalance arises after it, so behind the rotator its image turns at twice
+the offset, and the taps remove it only near zero offset. The taps and
+the carrier loop adapt together.
 
 In parallel the capture unit writes the derotated samples and their
 errors into one of two ping-pong blocks of 1,024 symbols, and the updater
@@ -167,18 +170,47 @@ freeze is cleared the loop starts from that value. The edge of each step
 and the outcome of a load that meets a loop update are given in the
 Gingham-EQ interface specification, section Frequency load.
 
-The estimate must be close enough for the loop to lock at the gains in
-use. At the reset gains (``kp`` = 8, ``ki`` = 10, a natural frequency of
-0.87 MHz at a damping of 0.70) and with a Doppler ramp of 200 Hz/us, the
-bit-exact model locks at offsets of +380 MHz and -340 MHz from estimate
-errors between -0.25 MHz and +2.35 MHz. The range is lopsided because the
-ramp runs away from an estimate that is too low. Your acquisition firmware
-must therefore estimate the offset to within 0.25 MHz, including any drift
-between its measurement and the load. Within that error the loop locks
-within 3,000 symbols. Without a load, the loop pulls in about 1 MHz from a
-zero estimate at the reset gains and about 2.4 MHz at ``kp`` = 11 and
-``ki`` = 15. The model test ``python3 -m model.pull_in``, run in the patched
-source copy of release 1.2 (``build/freq/src``), prints these figures.
+The loop has locked when ``freq`` follows the offset and every decision
+is right under one rotation by a multiple of 90 degrees. The block does
+not resolve that rotation, so the demapper must. The estimate error is
+the estimate less the offset, and it must be small enough for the loop
+to lock at the gains in use. The bit-exact model test
+``python3 -m model.pull_in``, run in the patched source copy of release
+1.2 (``build/freq/src``), acquires offsets of +380 MHz and -340 MHz with a
+Doppler ramp of 200 Hz/us, a start phase of 0.6 rad and noise of 2 codes
+rms. It counts a trial as locked when the 1,000-symbol means of the
+``freq`` error stay within 100 kHz and the last 1,000 decisions are right,
+and it steps the estimate error outwards by 50 kHz until a trial fails.
+At the reset gains (``kp`` = 9, ``ki`` = 11, a natural frequency of
+0.87 MHz at a damping of 0.70) it gives these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Estimate error
+     - Locks within
+     - Note
+   * - -0.50 to +0.50 MHz
+     - 3,000 symbols
+     - Both offsets
+   * - -0.80 to +0.80 MHz
+     - 9,000 symbols
+     - Both offsets
+   * - -1.00 and +0.95 MHz
+     - no lock within 10,000 symbols
+     - +380 MHz
+   * - -0.85 and +1.00 MHz
+     - no lock within 10,000 symbols
+     - -340 MHz
+
+The figures hold for a ramp in either direction, because the ramp moves
+the offset by only 0.6 kHz in 3,000 symbols. Your acquisition firmware
+must therefore estimate the offset to within 0.5 MHz, including any drift
+between its measurement and the load, and the loop then locks within
+3,000 symbols. Without a load, the loop pulls in at least 0.8 MHz of
+either sign from a zero estimate within 8,000 symbols at the reset gains,
+and at least 2.6 MHz within 4,000 symbols at ``kp`` = 11 and ``ki`` = 15.
 
 Arithmetic
 ----------
@@ -483,7 +515,9 @@ Adaptation
 
 The taps adapt by block LMS. The gradient of a block is
 ``G[k][o][i] = sum over n of e_o(n) * xk_i(n)`` over the 1,024 symbols of
-the block, and the update is ``W <= sat12(W + round(G / 2^mu))``. The
+the block, and the update is ``W <= sat12(W + ((G + 2^(mu-1)) >>> mu))``
+for ``mu`` of 1 or more, so a half rounds up, and ``W <= sat12(W + G)``
+for ``mu`` = 0. The
 exact conditions and cycle numbers of every event are given in the
 Gingham-EQ interface specification, section Adaptation.
 
@@ -505,8 +539,9 @@ it reads, in clocks *k* * 1024 + *n*, one sample word and one error of
 symbol *n* for *n* = 0 to 1,023, and accumulates the 16 products
 ``e_o * x_i`` in 26-bit accumulators. Positions 2 and 3 use the sample of
 symbol *n* - 1, and their term for *n* = 0 (before the block start) is
-zero. At the end of each position the sums are scaled by ``mu`` (a
-rounding arithmetic shift), added to that position's active taps with
+zero. At the end of each position the sums are scaled by ``mu`` as
+``(G + 2^(mu-1)) >>> mu`` for ``mu`` of 1 or more, so a half rounds up,
+added to that position's active taps with
 saturation and written into the shadow bank. The accumulators restart on
 the next clock, so positions follow without a gap.
 
@@ -1343,7 +1378,7 @@ Testbench at TAPS = 3
 
 ``make taps3-bench`` runs the sign-off's lock, design and bench checks of
 ``gingham_eq_taps3`` into ``build/signoff/taps3_bench``. On the source
-of commit d19d5ab all three pass, and every run ends with 0 mismatches.
+of commit 515e871 all three pass, and every run ends with 0 mismatches.
 
 .. list-table::
    :header-rows: 1
@@ -1356,13 +1391,13 @@ of commit d19d5ab all three pass, and every run ends with 0 mismatches.
      - 20,000
      - 0
    * - phase_step
-     - 1,808
+     - 6,821
      - 0
    * - bubbles
      - 16,600
      - 0
    * - offset_ramp
-     - 14,158
+     - 19,183
      - 0
    * - low_bandwidth
      - 12,086
@@ -1377,7 +1412,7 @@ of commit d19d5ab all three pass, and every run ends with 0 mismatches.
      - 10,578
      - 0
    * - freeze_gains
-     - 14,328
+     - 14,368
      - 0
    * - malformed_packets
      - 474
@@ -1389,7 +1424,7 @@ of commit d19d5ab all three pass, and every run ends with 0 mismatches.
      - 5,386
      - 0
    * - all twelve
-     - 138,711
+     - 148,789
      - 0
 
 The runs report ``symbols_per_clock`` 1, ``clocks_per_update`` 3072,
@@ -1406,14 +1441,15 @@ and prints it:
   that comes 4,108 clocks after the preload (3,136 and 3,084 at
   ``TAPS`` = 2). The old fixed wait was 4,000 clocks.
 * Its nudge on the YQ diagonal tap of position 1 (tap 31) is searched
-  from +40, which suits ``TAPS`` = 2 (a gradient sum of 5,472). At
-  ``TAPS`` = 3 the search gives -71 (804 to 733), and the YQ diagonal
-  gradient sum of position 0 is 7,931, inside the window of 4,096 to
-  8,191, so that only the lowest overflow bit saturates the tap.
+  from +40. At ``TAPS`` = 3 the search gives -62 (799 to 737), and the YQ
+  diagonal gradient sum of position 0 is 5,563, inside the window of
+  4,096 to 8,191, so that only the lowest overflow bit saturates the tap.
 * freeze_gains checks ``freq[9:0]`` in the clock before each load edge,
-  where it is 0x100 before edge 13,879 and 0x180 before edge 13,902 at
+  where it is 0x200 before edge 13,879 and 0x180 before edge 13,942 at
   ``TAPS`` = 3. It holds the load until a copy of the run shows a value
-  that is not zero there. This change is made in the copy only.
+  that is not zero there, and for the load with a loop update a ``pd``
+  that is not zero. Release 1.2's patch makes this change for both
+  sizes.
 * workload checks the first commit at 1,024 x (``TAPS`` + 1) + 16 clocks
   after the first input (3,088 at ``TAPS`` = 2, 4,112 at 3) and one
   commit per 1,024 x ``TAPS`` clocks after it.
@@ -1422,8 +1458,8 @@ and prints it:
   read 1,023.
 * freeze_gains freezes in the drain after read 3,071.
 
-The ``TAPS`` = 2 vectors stay byte-equal to the locked ones, which
-``make vectors-check`` and the lock check confirm.
+``make vectors-check`` confirms that the committed ``TAPS`` = 2 vectors
+are the model's.
 
 The sign-off's mutant check runs on the derivative with seed 0
 (``make taps3-mutants``) and seeds 1 to 6 (``make taps3-mutant-draws``).
