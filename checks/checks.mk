@@ -35,13 +35,13 @@ CHECKS_TARGETS += $(if $(wildcard $(CHECKS_SYNTH_NETLIST)),checks-reset-synth)
 CHECKS_TARGETS += $(if $(wildcard $(CHECKS_PLACE_DB)),checks-scan-place checks-reset-place checks-cells-place)
 CHECKS_TARGETS += $(if $(wildcard $(CHECKS_CTS_DB)),checks-cells-cts)
 CHECKS_TARGETS += $(if $(wildcard $(CHECKS_FINAL_DB)),checks-scan-final checks-reset-final checks-cells-final checks-clock-spacing checks-floorplan-final)
-CHECKS_TARGETS += $(if $(CHECKS_TREE_DB),$(addprefix checks-clock-,$(CHECKS_CLOCK_RUNS)))
+CHECKS_TARGETS += $(if $(CHECKS_TREE_DB),$(addprefix checks-clock-,$(CHECKS_CLOCK_RUNS)) checks-shift-endpoints)
 
 .PHONY: checks checks-fails checks-reset-rtl checks-reset-synth checks-reset-place checks-reset-final \
   checks-scan-place checks-scan-final checks-cells-place checks-cells-cts checks-cells-final \
   $(addprefix checks-clock-,$(CHECKS_CLOCK_RUNS)) \
   checks-clock-spacing checks-floorplan-final checks-scan-fails checks-reset-fails checks-clock-fails checks-cells-fails \
-  checks-clock-spacing-fails checks-floorplan-fails
+  checks-clock-spacing-fails checks-floorplan-fails checks-shift-endpoints checks-shift-endpoints-fails
 
 checks: $(CHECKS_TARGETS)
 	@echo "checks run: $(strip $(CHECKS_TARGETS))"
@@ -101,6 +101,12 @@ $(addprefix checks-clock-,$(CHECKS_CLOCK_RUNS)): checks-clock-%:
 	  CHECKS_SDC=constraints/$(word 2,$(subst -, ,$*)).sdc CHECKS_OUT=$(CHECKS_DIR)/clock \
 	  $(FLOW_OPENROAD) checks/clock_tree.tcl,$(CHECKS_DIR)/clock_$*.txt)
 
+# Setup and hold checks of every scan flop in shift mode
+checks-shift-endpoints:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call checks_report,CHECKS_DB=$(CHECKS_TREE_DB) CHECKS_SDC=constraints/shift.sdc \
+	  $(FLOW_OPENROAD) checks/shift_endpoints.tcl,$(CHECKS_DIR)/shift_endpoints.txt)
+
 # Hold buffers, SLVT and utilization
 checks-cells-place checks-cells-cts checks-cells-final: checks-cells-%:
 	@mkdir -p $(CHECKS_DIR)
@@ -122,7 +128,16 @@ checks-floorplan-final:
 
 # Each check must reject a faulty input
 checks-fails: checks-scan-fails checks-reset-fails checks-clock-fails checks-cells-fails checks-clock-spacing-fails \
-  checks-floorplan-fails
+  checks-floorplan-fails checks-shift-endpoints-fails
+
+# The faulty shift SDC holds scan_en at the port, which stops the clock
+# at every gate
+checks-shift-endpoints-fails:
+	@mkdir -p $(CHECKS_DIR)/bad
+	sed '/^set scan_flops/,/^}/c set_case_analysis 1 [get_ports scan_en]' constraints/shift.sdc > $(CHECKS_DIR)/bad/shift_port.sdc
+	@grep -q "get_ports scan_en" $(CHECKS_DIR)/bad/shift_port.sdc || { echo "the faulty shift SDC was not written"; exit 1; }
+	$(call checks_must_fail,CHECKS_DB=$(CHECKS_TREE_DB) CHECKS_SDC=$(CHECKS_DIR)/bad/shift_port.sdc \
+	  $(FLOW_OPENROAD) checks/shift_endpoints.tcl,$(CHECKS_DIR)/bad/shift_endpoints.txt,the shift endpoint check,^FAIL [0-9]* scan flops have no)
 
 checks-scan-fails: $(CHECKS_BREAK_NETLIST) $(CHECKS_BREAK_CHAINS) $(CHECKS_DIR)/models/netlist.f
 	@mkdir -p $(CHECKS_DIR)/bad

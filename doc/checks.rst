@@ -50,6 +50,9 @@ to ``build/checks``.
    * - ``checks-floorplan-final``
      - ``6_final.odb``
      - ``floorplan_final.txt``
+   * - ``checks-shift-endpoints``
+     - ``6_final.odb``, else ``4_1_cts.odb``, with ``shift.sdc``
+     - ``shift_endpoints.txt``
 
 ``make checks-fails`` runs each check on its faulty input and fails if
 the check passes it or fails for another reason. It needs the placed
@@ -181,6 +184,19 @@ modes.
 
 Not covered: the early arrival and clock reconvergence pessimism, which
 the sign-off timing judges through setup and hold.
+
+Shift-mode endpoints
+--------------------
+
+``checks/shift_endpoints.tcl`` reads the database with the slow
+libraries and the shift-mode SDC, and asks the timer for the setup and
+the hold slack at the ``SI`` pin of every scan flop. It fails when any of
+them is unconstrained. It also counts the flops that a clock gate drives
+straight. The faulty input is a copy of ``shift.sdc`` that holds the
+``scan_en`` port at 1, which stops the clock at every gate. The check
+must reject it.
+
+Not covered: the slack values, which the sign-off timing judges.
 
 Cell mix
 --------

@@ -28,6 +28,11 @@ update interval, the testbench's cycle budget, the outline and region
 widths, the physical budgets and the byte-for-byte rebuild of release
 1.2.1 were worked through with no fault found.
 
+Rows R17 and R18 were found after release 2.0, R17 by model runs from
+start phases across a quarter turn and R18 by timing a two-cell netlist
+of a clock gate and a scan flop with and without the shift mode's case
+value. Their runs are on the RTL of all three configurations.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 27 20 10
@@ -286,3 +291,36 @@ widths, the physical budgets and the byte-for-byte rebuild of release
        825 s on one of commit 47b8085 beside the derivative's checks.
        With the derivative's proofs added, a clean clone of commit
        8fd9c22 passed all 11 steps in 834 s on an idle machine.
+   * - R17
+     - Start at a carrier phase of 0.5 rad with no offset and the reset
+       gains. The detector weighed every 16-QAM decision alike, and its
+       mean output crosses zero with the restoring sign near 28 and 36
+       degrees (modulo 90), and the loop held there. In the model, 19 of
+       32 start phases 2.8 degrees apart, from 19.7 to 70.3 degrees, left
+       4,477 of 5,980 polarization decisions wrong from symbol 3,000 to
+       5,989.
+     - high
+     - The detector uses a polarization only for an inner decision, or
+       for a corner decision whose radial error lies in -32 to 31. Its
+       gain halves to 10,240 per radian, so the reset gains move to
+       ``kp`` = 9 and ``ki`` = 11 and the loop keeps its bandwidth and
+       damping.
+     - phase_step's acquisition from 0.5 rad and, in release 1.2 and
+       the derivative, offset_ramp's acquisition of +380 MHz at
+       200 Hz/us from 0.5 rad: every decision from symbol 3,000 right,
+       checked by the model and by the bench's decision check; the model
+       test ``make freq-pull-in``
+     - passed, bench at ``TAPS`` = 2 and 3 and in run r34; both checks
+       failed on the old detector (3,003 and 3,026 of 4,000 decisions
+       wrong)
+   * - R18
+     - Shift mode held ``scan_en`` at 1 on the port, and OpenSTA passes
+       no clock edge through a clock gate whose ``SE`` is held at 1, so
+       every register behind a gate had no setup or hold check in that
+       mode.
+     - medium
+     - ``constraints/shift.sdc`` holds the scan flops' ``SE`` pins at 1
+       and leaves the gates' ``SE`` free. The hand-off's
+       ``gingham_eq_shift.sdc`` is written from it.
+     - sign-off timing in shift mode, run r34
+     - see run r34
