@@ -1,7 +1,13 @@
 # Timing ECO on the routed block
 source flow/corners.tcl
 suppress_message STA 1111
-read_stage 5_2_route
+
+# Run each round in a session of its own. A second round in the first
+# round's session stopped in repair_timing (RSZ-0074), because the
+# incremental global routes missed pins of nets that the first round made.
+set round [expr {[info exists ::env(FLOW_ECO_ROUND)] ? $::env(FLOW_ECO_ROUND) : 1}]
+set start_stage [expr {$round == 1 ? "5_2_route" : "5_3_eco"}]
+read_stage $start_stage
 set ::clock_tree_built 1
 set_backend_rc
 set block [ord::get_db_block]
@@ -121,7 +127,7 @@ proc route_changed {} {
   error "detailed route still finds pins without access points after three attempts"
 }
 
-read_extracted $flow_dir/5_2_route.odb
+read_extracted $flow_dir/$start_stage.odb
 
 # Read the SDC on the extracted parasitics, as sign-off does. Read before
 # them, the port budgets counted from a register picked on bare pin loads,
@@ -129,8 +135,10 @@ read_extracted $flow_dir/5_2_route.odb
 # better here than at sign-off.
 read_port_budgets
 report_port_reference $reports/eco_ports.txt
-file delete $reports/eco_slack.txt
-report_slack $reports/eco_slack.txt "routed, before the ECO"
+if {$round == 1} {
+  file delete $reports/eco_slack.txt
+  report_slack $reports/eco_slack.txt "routed, before the ECO"
+}
 
 # Repair hold to a 4 ps margin. This extraction read the same fast-corner
 # hold as sign-off in run r10 (-5.2 ps), so the margin only covers the
@@ -139,7 +147,7 @@ report_slack $reports/eco_slack.txt "routed, before the ECO"
 # then stopped on pins without access points among them.
 set setup_margin 5
 set hold_margin 4
-for {set round 1} {$round <= 2 && [count_misses]} {incr round} {
+if {[count_misses]} {
   puts "ECO round $round"
   set signatures [dict create]
   foreach net [routed_nets] {
@@ -202,6 +210,13 @@ for {set round 1} {$round <= 2 && [count_misses]} {incr round} {
   write_stage 5_3_eco
   read_extracted $flow_dir/5_3_eco.odb
   report_slack $reports/eco_slack.txt "round $round, routed"
+
+  # Start the next round from the written database
+  if {$round < 2 && [count_misses]} {
+    set ::env(FLOW_ECO_ROUND) [expr {$round + 1}]
+    exec openroad -no_init -no_splash -exit flow/eco.tcl >@ stdout 2>@ stderr
+    exit 0
+  }
 }
 
 # Check the result
