@@ -28,6 +28,12 @@ $(TAPS3_MUTANT_DIR)/eq_rotator_mutant.sv: $(TAPS3_SOURCE)/patched
 $(TAPS3_MUTANT_DIR)/eq_phase_detector_mutant.sv: $(TAPS3_SOURCE)/patched
 	$(call proofs_mutant,$(TAPS3_UNITS)/eq_phase_detector.sv,eq_phase_detector,s/if (!rst2_n)/if (!1'b1)/,if (!1'b1))
 
+$(TAPS3_MUTANT_DIR)/eq_phase_detector_radial.sv: $(TAPS3_SOURCE)/patched
+	$(call proofs_mutant,$(TAPS3_UNITS)/eq_phase_detector.sv,eq_phase_detector,s/radial < 9'sd32;/(pol == 1 ? radial | 9'sd4 : radial) < 9'sd32;/,radial | 9'sd4 : radial)
+
+$(TAPS3_MUTANT_DIR)/eq_phase_detector_radial_bit5.sv: $(TAPS3_SOURCE)/patched
+	$(call proofs_mutant,$(TAPS3_UNITS)/eq_phase_detector.sv,eq_phase_detector,s/radial < 9'sd32;/(pol == 1 ? radial | 9'sd32 : radial) < 9'sd32;/,radial | 9'sd32 : radial)
+
 $(TAPS3_MUTANT_DIR)/eq_capture_read_stuck_low.sv: $(TAPS3_SOURCE)/patched
 	$(call proofs_mutant,$(TAPS3_UNITS)/eq_capture.sv,eq_capture,s/read_load || read_held || !rst2_n;/read_load || read_held || 1'b0;/,read_held || 1'b0;)
 
@@ -66,7 +72,7 @@ $(TAPS3_MUTANT_DIR)/capture_read_held_mutant.sv: $(TAPS3_SOURCE)/patched
 # derivative, and each mutant from the folder above. Every rewrite must
 # take, and no path may be left that reads release 1.1's or the ECO's
 # units or mutants.
-TAPS3_RESET_PROOFS := slicer rotator detector capture_read capture_gate config_gate updater_gate
+TAPS3_RESET_PROOFS := slicer rotator detector detector_radial capture_read capture_gate config_gate updater_gate
 TAPS3_UNIT_PROOFS := capture_read_held config_gate_preload config_gate_word config_packet_words \
   config_early_tap config_staging_header
 
@@ -93,12 +99,12 @@ $(patsubst %,$(TAPS3_SBY_DIR)/%.sby,$(TAPS3_UNIT_PROOFS)): $(TAPS3_SBY_DIR)/%.sb
 	$(taps3_sby_check)
 
 # Each run is a proof file and one of its tasks
-TAPS3_PROOF_RUNS := slicer.prove rotator.prove detector.prove \
+TAPS3_PROOF_RUNS := slicer.prove rotator.prove detector.prove detector_radial.prove \
   capture_read.stuck_low capture_read.inverted capture_read.reset_stuck_high capture_gate.prove \
   config_gate.prove updater_gate.prove capture_read_held.proof \
   config_gate_preload.proof config_gate_word.proof config_packet_words.proof \
   config_early_tap.proof config_staging_header.proof
-TAPS3_PROOF_FAIL_RUNS := slicer.short_reset rotator.short_reset detector.short_reset \
+TAPS3_PROOF_FAIL_RUNS := slicer.short_reset rotator.short_reset detector.short_reset detector_radial.bit5 \
   capture_read.from_reset capture_gate.short_reset config_gate.short_reset updater_gate.every_cycle \
   capture_read_held.short_reset config_gate_preload.short_reset config_gate_word.short_reset \
   config_packet_words.bit0 config_early_tap.every_cycle config_staging_header.every_cycle
@@ -106,6 +112,7 @@ TAPS3_PROOF_FAIL_RUNS := slicer.short_reset rotator.short_reset detector.short_r
 TAPS3_PROOF_INPUTS_slicer := $(TAPS3_MUTANT_DIR)/eq_slicer_mutant.sv
 TAPS3_PROOF_INPUTS_rotator := $(TAPS3_MUTANT_DIR)/eq_rotator_mutant.sv
 TAPS3_PROOF_INPUTS_detector := $(TAPS3_MUTANT_DIR)/eq_phase_detector_mutant.sv
+TAPS3_PROOF_INPUTS_detector_radial := $(addprefix $(TAPS3_MUTANT_DIR)/eq_phase_detector_radial,.sv _bit5.sv)
 TAPS3_PROOF_INPUTS_capture_read := $(addprefix $(TAPS3_MUTANT_DIR)/eq_capture_read_,stuck_low.sv inverted.sv reset_stuck_high.sv)
 TAPS3_PROOF_INPUTS_capture_gate := $(TAPS3_MUTANT_DIR)/eq_capture_gate.sv
 TAPS3_PROOF_INPUTS_config_gate := $(TAPS3_MUTANT_DIR)/eq_config_gate.sv

@@ -21,6 +21,14 @@ $(PROOFS_DIR)/eq_rotator_mutant.sv: rtl/eq_rotator.sv
 $(PROOFS_DIR)/eq_phase_detector_mutant.sv: rtl/eq_phase_detector.sv
 	$(call proofs_mutant,$<,eq_phase_detector,s/if (!rst2_n)/if (!1'b1)/,if (!1'b1))
 
+# Bit 2 of the radial sum stuck at 1 in the upper compare of Y, and bit 5
+# for the variant, which must fail
+$(PROOFS_DIR)/eq_phase_detector_radial.sv: rtl/eq_phase_detector.sv
+	$(call proofs_mutant,$<,eq_phase_detector,s/radial < 9'sd32;/(pol == 1 ? radial | 9'sd4 : radial) < 9'sd32;/,radial | 9'sd4 : radial)
+
+$(PROOFS_DIR)/eq_phase_detector_radial_bit5.sv: rtl/eq_phase_detector.sv
+	$(call proofs_mutant,$<,eq_phase_detector,s/radial < 9'sd32;/(pol == 1 ? radial | 9'sd32 : radial) < 9'sd32;/,radial | 9'sd32 : radial)
+
 $(PROOFS_DIR)/eq_capture_read_stuck_low.sv: rtl/eq_capture.sv
 	$(call proofs_mutant,$<,eq_capture,s/read_load || read_held || !rst2_n;/read_load || read_held || 1'b0;/,read_held || 1'b0;)
 
@@ -41,15 +49,16 @@ $(PROOFS_DIR)/eq_config_gate.sv: $(FREQ_SOURCE)/design.json
 	$(call proofs_mutant,$(FREQ_SOURCE)/rtl/eq_config.sv,eq_config,s/response_busy || !rst1_n || !rst2_n;/response_busy || !rst1_n || 1'b1;/,!rst1_n || 1'b1;)
 
 # Each run is a proof file and one of its tasks
-PROOFS_RUNS := slicer.prove rotator.prove detector.prove \
+PROOFS_RUNS := slicer.prove rotator.prove detector.prove detector_radial.prove \
   capture_read.stuck_low capture_read.inverted capture_read.reset_stuck_high capture_gate.prove \
   config_gate.prove updater_gate.prove
-PROOFS_FAIL_RUNS := slicer.short_reset rotator.short_reset detector.short_reset \
+PROOFS_FAIL_RUNS := slicer.short_reset rotator.short_reset detector.short_reset detector_radial.bit5 \
   capture_read.from_reset capture_gate.short_reset config_gate.short_reset updater_gate.every_cycle
 
 PROOFS_INPUTS_slicer := $(PROOFS_DIR)/eq_slicer_mutant.sv
 PROOFS_INPUTS_rotator := $(PROOFS_DIR)/eq_rotator_mutant.sv
 PROOFS_INPUTS_detector := $(PROOFS_DIR)/eq_phase_detector_mutant.sv
+PROOFS_INPUTS_detector_radial := $(addprefix $(PROOFS_DIR)/eq_phase_detector_radial,.sv _bit5.sv)
 PROOFS_INPUTS_capture_read := $(addprefix $(PROOFS_DIR)/eq_capture_read_,stuck_low.sv inverted.sv reset_stuck_high.sv)
 PROOFS_INPUTS_capture_gate := $(PROOFS_DIR)/eq_capture_gate.sv
 PROOFS_INPUTS_config_gate := $(PROOFS_DIR)/eq_config_gate.sv
