@@ -406,9 +406,12 @@ def overflow_window(value):
     return 4096 <= value < 8192 or -8192 <= value < -4096
 
 
-def update_at_mu_zero(run, values, wait):
-    """Preload at mu = 0 and run to the update; return the position YQ gradients and the clocks it took."""
-    run.send(write_control(mu=0))
+def update_at_mu(run, values, wait, mu=0, sum_index=15):
+    """Preload at mu and run to the update; return the positions' sums of one tap and the clocks it took.
+
+    sum_index is 4 * output rail + input rail, 15 for YQ.
+    """
+    run.send(write_control(mu=mu))
     count = apply_preload(run, values, 0x46)
     gradients = []
     for clocks in range(wait):
@@ -416,26 +419,28 @@ def update_at_mu_zero(run, values, wait):
         if model.update_count != count:
             return gradients, clocks
         if model.done is not None and not model.flush:
-            gradients.append(model.acc[15])
+            gradients.append(model.acc[sum_index])
         run.step(in_valid=1)
     return gradients, None
 
 
-def overflow_nudge(run, settled, tap, wait, first=40, trials=8):
-    """Step on one tap that puts the position 0 YQ gradient between 4,096 and 8,191.
+def overflow_nudge(run, settled, tap, wait, first=40, trials=8, window=(4096, 8192), mu=0, sum_index=15):
+    """Step on one tap that puts a position 0 gradient in a window, by default the YQ one in 4,096 to 8,191.
 
     Each trial runs a copy of the run. The second trial takes no step, and the
-    later ones follow the secant of the last two towards 6,144, the middle of
-    the window.
+    later ones follow the secant of the last two towards the middle of the
+    window.
     """
+    low, high = window
+    middle = (low + high) // 2
     tried = []
     step = first
     for _ in range(trials):
         values = list(settled)
         values[tap] += step
-        gradients, _ = update_at_mu_zero(copy.deepcopy(run), values, wait)
+        gradients, _ = update_at_mu(copy.deepcopy(run), values, wait, mu, sum_index)
         gradient = gradients[0] if gradients else 0
-        if 4096 <= gradient < 8192:
+        if low <= gradient < high:
             return step, gradient
         tried.append((step, gradient))
         if len(tried) == 1:
@@ -443,8 +448,8 @@ def overflow_nudge(run, settled, tap, wait, first=40, trials=8):
             continue
         (s0, g0), (s1, g1) = tried[-2:]
         slope = (g1 - g0) / (s1 - s0) if g1 != g0 else -1.0
-        target = s1 + round((6144 - g1) / slope)
-        step = target if target not in [s for s, _ in tried] else s1 + (1 if (6144 - g1) * slope > 0 else -1)
+        target = s1 + round((middle - g1) / slope)
+        step = target if target not in [s for s, _ in tried] else s1 + (1 if (middle - g1) * slope > 0 else -1)
     return None, None
 
 
@@ -503,7 +508,7 @@ def mixed_polarization():
 
     # wait for the update at mu = 0 and read it back
     count = run.model.update_count
-    gradients, clocks = update_at_mu_zero(run, nudged, wait)
+    gradients, clocks = update_at_mu(run, nudged, wait)
     print(f"scenarios: mixed_polarization update wait {wait} clocks for an update {clocks} after the preload")
     run.check(clocks is not None, f"mixed_polarization: no update within {wait} clocks of the mu = 0 preload")
     run.send(read_request(eq.OP_READ_TAPS, index=0x47))
@@ -514,6 +519,54 @@ def mixed_polarization():
     run.fact("yq_gradients", " ".join(str(value) for value in gradients))
     run.check(run.model.update_count == count + 1 and overflow_window(gradients[0]) and stepped[15] == 2047,
               f"mixed_polarization: YQ gradients {gradients} at mu = 0 give tap {stepped[15]}")
+    run.run(50)
+
+    # keep one update sum inside 12 bits at mu = 0
+    # The XQ gradient of position 0 is brought between -2^11 and 2^11 by the
+    # XQ tap of position 1. No overflow bit is then set, so the tap takes the
+    # whole sum, and overflow bit 1 must stay clear even though the sum's
+    # bit 13 equals its sign.
+    xq_diagonal = 16 + 5 * 1
+    step, window_gradient = overflow_nudge(run, settled, xq_diagonal, wait, window=(-2048, 2048), sum_index=5)
+    run.check(step is not None, "mixed_polarization: no step on the XQ tap puts the gradient within 2^11")
+    nudged = list(settled)
+    nudged[xq_diagonal] += step or 0
+    print(f"scenarios: mixed_polarization XQ tap of position 1 moved by {step} from {settled[xq_diagonal]}, "
+          f"position 0 XQ gradient sum {window_gradient} lies within 2^11")
+    count = run.model.update_count
+    gradients, clocks = update_at_mu(run, nudged, wait, sum_index=5)
+    run.check(clocks is not None, f"mixed_polarization: no update within {wait} clocks of the second mu = 0 preload")
+    run.send(read_request(eq.OP_READ_TAPS, index=0x48))
+    settle(run)
+    stepped = response_taps(run)
+    print(f"scenarios: mixed_polarization XQ gradients {gradients} at mu = 0, tap {nudged[5]} becomes {stepped[5]}")
+    run.fact("xq_gradients", " ".join(str(value) for value in gradients))
+    run.check(run.model.update_count == count + 1 and gradients and -2048 <= gradients[0] < 2048
+              and -2048 < stepped[5] < 2047 and stepped[5] == nudged[5] + gradients[0],
+              f"mixed_polarization: XQ gradients {gradients} at mu = 0 give tap {stepped[5]}")
+    run.run(50)
+
+    # overflow one update sum in bit 16 alone at mu = 4
+    # The YQ gradient of position 0 is stepped into 2^16 to 2^17 - 1. At
+    # mu = 4 the shift keeps sum bits 3 to 16, so only overflow bit 4
+    # saturates the tap, and the shifted sum alone would wrap negative.
+    step, window_gradient = overflow_nudge(run, settled, diagonal, wait, window=(1 << 16, 1 << 17), mu=4)
+    run.check(step is not None, "mixed_polarization: no step on the YQ tap puts the gradient in 2^16 to 2^17")
+    nudged = list(settled)
+    nudged[diagonal] += step or 0
+    print(f"scenarios: mixed_polarization YQ tap of position 1 moved by {step} from {settled[diagonal]}, "
+          f"position 0 YQ gradient sum {window_gradient} lies in the 65,536 to 131,071 window")
+    count = run.model.update_count
+    gradients, clocks = update_at_mu(run, nudged, wait, mu=4)
+    run.check(clocks is not None, f"mixed_polarization: no update within {wait} clocks of the mu = 4 preload")
+    run.send(read_request(eq.OP_READ_TAPS, index=0x49))
+    settle(run)
+    stepped = response_taps(run)
+    print(f"scenarios: mixed_polarization YQ gradients {gradients} at mu = 4, tap {nudged[15]} becomes {stepped[15]}")
+    run.fact("yq_gradients_mu4", " ".join(str(value) for value in gradients))
+    run.check(run.model.update_count == count + 1 and gradients and (1 << 16) <= gradients[0] < (1 << 17)
+              and stepped[15] == 2047,
+              f"mixed_polarization: YQ gradients {gradients} at mu = 4 give tap {stepped[15]}")
     run.run(50)
     return run
 

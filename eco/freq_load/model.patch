@@ -340,7 +340,7 @@ diff -ruN a/model/scenarios.py b/model/scenarios.py
      return run
  
  
-@@ -754,9 +843,90 @@
+@@ -807,9 +896,90 @@
      status()
      settle(run, valid=slow)
      run.run(300)
@@ -431,7 +431,7 @@ diff -ruN a/model/scenarios.py b/model/scenarios.py
  # ---------------------------------------------------------------- malformed packets
  
  def malformed_packets():
-@@ -806,6 +976,33 @@
+@@ -859,6 +1029,33 @@
      run.check(response_status(run)[2] == control_word(kp=6, ki=8, mu=11),
                "malformed_packets: split control write was lost")
      run.run(50, valid=valid, ready=ready)
@@ -465,7 +465,7 @@ diff -ruN a/model/scenarios.py b/model/scenarios.py
      return run
  
  
-@@ -866,6 +1063,36 @@
+@@ -919,6 +1116,36 @@
      settle(run)
      run.check(reset_status(response_status(run)), "reset_traffic: write survived the reset")
      run.run(200)
