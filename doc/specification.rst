@@ -1378,7 +1378,7 @@ Testbench at TAPS = 3
 
 ``make taps3-bench`` runs the sign-off's lock, design and bench checks of
 ``gingham_eq_taps3`` into ``build/signoff/taps3_bench``. On the source
-of commit 515e871 all three pass, and every run ends with 0 mismatches.
+of commit 2d864e7 all three pass, and every run ends with 0 mismatches.
 
 .. list-table::
    :header-rows: 1
@@ -1403,7 +1403,7 @@ of commit 515e871 all three pass, and every run ends with 0 mismatches.
      - 12,086
      - 0
    * - mixed_polarization
-     - 24,443
+     - 32,969
      - 0
    * - preload_commit
      - 16,860
@@ -1424,12 +1424,12 @@ of commit 515e871 all three pass, and every run ends with 0 mismatches.
      - 5,386
      - 0
    * - all twelve
-     - 148,789
+     - 157,315
      - 0
 
 The runs report ``symbols_per_clock`` 1, ``clocks_per_update`` 3072,
-``taps`` 3 and ``loop_latency`` 10. They take 1.153 s of RTL simulation,
-and the bench check takes 22.0 s with the Verilator build, against the
+``taps`` 3 and ``loop_latency`` 10. They take 1.252 s of RTL simulation,
+and the bench check takes 13 s with the Verilator build, against the
 40 s of section `Verification`_.
 
 Some corners of the scenarios were tuned at ``TAPS`` = 2. They are
@@ -1444,6 +1444,9 @@ and prints it:
   from +40. At ``TAPS`` = 3 the search gives -62 (799 to 737), and the YQ
   diagonal gradient sum of position 0 is 5,563, inside the window of
   4,096 to 8,191, so that only the lowest overflow bit saturates the tap.
+* Its two later nudges give, at ``TAPS`` = 3, an XQ gradient sum of 167
+  at ``mu`` = 0 and a YQ one of 111,972 at ``mu`` = 4, inside their
+  windows of -2,048 to 2,047 and 65,536 to 131,071.
 * freeze_gains checks ``freq[9:0]`` in the clock before each load edge,
   where it is 0x200 before edge 13,879 and 0x180 before edge 13,942 at
   ``TAPS`` = 3. It holds the load until a copy of the run shows a value
@@ -1519,9 +1522,10 @@ and ``make decisions-fails`` shows to fail on a wrong decision.
      - 12,086
    * - mixed_polarization
      - A 45 degree carrier and polarization mix, full-scale corner symbols
-       that saturate every rotator rail both ways, and an update sum that
-       overflows in bit 12 alone at ``mu`` = 0
-     - 23,371
+       that saturate every rotator rail both ways, and update sums that
+       overflow in bit 12 alone at ``mu`` = 0, stay inside 12 bits at
+       ``mu`` = 0 and overflow in bit 16 alone at ``mu`` = 4
+     - 29,785
    * - preload_commit
      - Preloads during a walk, two edges before a commit, against a commit
        held by a slow capture, and in the clock after a walk's last read
@@ -1654,9 +1658,21 @@ draw mostly the same mutants.
      - ``rst2_n`` stuck at 1 in ``read_enable``
      - Proof ``capture_read.reset_stuck_high``
    * - 5
+     - 5
+     - 5
+     - Bit 2 of the phase detector's radial sum stuck at 1 in
+       ``radial < 32`` of Y
+     - Proof ``detector_radial``
+   * - 5
      - 13
      - 13
      - A rotator saturation constant, another bit
+     - Caught by mixed_polarization
+   * - 5
+     - 21
+     - 21
+     - The test of sum bit 13 against the sign inverted in the XQ
+       diagonal's ``overflow``
      - Caught by mixed_polarization
    * - 5
      - 92
@@ -1688,6 +1704,31 @@ draw mostly the same mutants.
      - 11
      - The clock of staging word 17's gate inverted
      - Proof ``config_early_tap``
+   * - 6
+     - 17
+     - 17
+     - Bit 2 of the constant 4 inverted in ``tag4_mask[4]``, which is
+       then set only at ``mu`` = 0
+     - Caught by mixed_polarization
+
+Seeds 1 to 6 were drawn again after the phase detector gained its radial
+test, which moved some numbers. The tables give the new numbers.
+
+Mutant 21 of seed 5 changes the XQ diagonal tap only at ``mu`` = 0 or 1,
+and mutant 17 of seed 6 any tap only at ``mu`` = 1 to 4, each for an
+update sum in a narrow band. mixed_polarization therefore takes two more
+updates after its ``mu`` = 0 update, each from a preload of the settled
+taps with one diagonal tap of position 1 moved:
+
+* At ``mu`` = 0 the XQ gradient sum of position 0 is stepped to within
+  -2,048 to 2,047, so that no overflow bit is set and the tap takes the
+  whole sum. Mutant 21 sets the overflow and saturates the tap.
+* At ``mu`` = 4 the YQ gradient sum of position 0 is stepped into 65,536
+  to 131,071, so that only overflow bit 4 saturates the tap. With
+  mutant 17 the shifted sum wraps negative instead.
+
+The derivative draws the same change as its mutant 19 of seed 6, and
+freeze_gains catches it there.
 
 The sign-off's own proof sets aside mutants 94 of draw 2 and 31 of draw 3
 when it finishes within its time limit, and they survive when the machine
@@ -1698,14 +1739,17 @@ Proofs
 
 ``make proofs`` runs each proof with SymbiYosys by k-induction, and
 ``make proofs-fails`` runs, for each, a variant that drops its key
-assumption and must end in a counterexample. A proof compares one unit
+assumption and must end in a counterexample. The variant of
+``detector_radial`` instead forces bit 5 of the radial sum, which is not
+equivalent. A proof compares one unit
 from ``rtl/`` with a copy that make writes with one ``sed`` edit (the
 mutant), from any state that both copies share, and compares the copies'
 registers too so that the induction holds. These assumptions are common
 to every proof:
 
 * ``rst_n`` is held low for at least 4 cycles (section `Reset`_). The
-  ``capture_read`` and ``updater_gate`` proofs need no bound.
+  ``capture_read``, ``updater_gate`` and ``detector_radial`` proofs need
+  no bound.
 * Ports are compared from the first unit reset on, as the testbench does.
   Before it, every unit's reset register may hold another value.
 * Every other unit registers ``rst1_n`` once, as the unit under proof does.
@@ -1735,6 +1779,10 @@ to every proof:
      - ``pd_valid`` agrees at every edge where the carrier loop is out of
        reset, and ``pd`` with it
      - ``l8_valid`` is low after every edge of the slicer's reset
+   * - ``detector_radial``
+     - ``pd_valid`` and ``pd`` agree from the third edge on, for any
+       input and reset, with the mutant's compare in Y only
+     - None
    * - ``capture_read``
      - ``read_sample`` and ``read_error`` agree from the first read load
        after a reset
@@ -1795,10 +1843,13 @@ The proofs ``config_gate_preload``, ``config_gate_word``,
 with the prefix ``freq_``, on the ECO's, where ``freq_load`` is compared
 outside reset (the phase loop's reset takes priority over the load) and
 ``freq_value`` always. The ECO changes no other unit that a proof covers.
-``make proofs`` runs 22 proofs and ``make proofs-fails`` 20 variants, in
+``make proofs`` runs 23 proofs and ``make proofs-fails`` 21 variants, in
 about two minutes at four jobs.
 
-Each proof explains its survivor. A slicer, rotator or detector mutant
+Each proof explains its survivor. The radial compare mutant forces bit 2
+of the 9-bit sum in ``radial < 32``. A sum below 32 with bit 2 set is
+still below 32, because the bits above it are unchanged, and a sum of 32
+or more only grows. A slicer, rotator or detector mutant
 leaves its valid bit set for one or two cycles after the first edge of a
 reset, while the units that read it are already in reset. A capture gate
 mutant misses the first edge of a reset, and a capture start opens the
@@ -1834,7 +1885,7 @@ continuous input from reset that commit is at edge *f* + 1040 + 2048 *
 262,144 = *f* + 536,871,952, where *f* is the first edge that samples
 ``rst_n`` high, and a READ_STATUS can show it a few clocks later. A run
 would need about 537 million cycles, against the 65,536 that the
-testbench accepts in one run and about 122,000 cycles in all twelve runs.
+testbench accepts in one run and about 134,000 cycles in all twelve runs.
 
 Survivors at TAPS = 3
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1857,7 +1908,9 @@ taps their mutants change the ports and the derivative's runs catch them:
   induction fails at three taps. Seed 3's mutant 31 is caught by
   reset_traffic.
 
-The draws were run on the derivative's source at commit 1d66bef, the source of runs r31 and r33. The table
+Seeds 1 to 6 were drawn again on the derivative's source with the phase
+detector of commit 8a5f875, and seed 0 comes from the source of runs r31
+and r33 (commit 1d66bef). The table
 counts each seed's draw before any answer, and what stays open after the
 proofs.
 
@@ -1902,10 +1955,10 @@ proofs.
      - 2
      - 0
    * - 5
-     - 30
+     - 29
      - 17
+     - 4
      - 3
-     - 2
      - 1
    * - 6
      - 29
@@ -1916,7 +1969,7 @@ proofs.
 
 Before this release only seed 0 had been drawn on the derivative, and
 its survivor was answered by a copy of ``capture_gate`` that was run by
-hand. Of the 17 survivors of seeds 0 to 6, 16 are now proved on the
+hand. Of the 18 survivors of seeds 0 to 6, 17 are now proved on the
 derivative's source and one is listed below. Numbers in the next table
 are the derivative's, with release 1.1's number of the same change.
 
@@ -1985,6 +2038,11 @@ are the derivative's, with release 1.1's number of the same change.
      - ``rst2_n`` stuck at 1 in ``read_enable``
      - Proof ``capture_read.reset_stuck_high``
    * - 5
+     - 5
+     - 5
+     - Bit 2 of the radial sum stuck at 1 in ``radial < 32`` of Y
+     - Proof ``detector_radial``
+   * - 5
      - 92
      - 92
      - ``update_count`` bit 18 stuck at 0
@@ -2005,7 +2063,7 @@ are the derivative's, with release 1.1's number of the same change.
      - The clock of staging word 17's gate inverted
      - Proof ``config_early_tap``
 
-``make taps3-proofs`` runs 15 proofs and ``make taps3-proofs-fails`` 13
+``make taps3-proofs`` runs 16 proofs and ``make taps3-proofs-fails`` 14
 variants, in about 70 s at four jobs.
 
 Up to release 1.2.1 the ``updater_gate`` proof elaborated ``eq_updater``

@@ -178,7 +178,7 @@ Open in release 2.0:
 - In release 1.1 the clock port's net still goes round the south SRAM. The derivative's layout avoided it without a change of script, so no change was made for release 1.1.
 
 Closed in release 1.2.1:
-- Every survivor of the sign-off's mutant check with seeds 0 to 6 on both configurations, but one, is caught by a testbench run or has a decided proof that it changes no port (specification, section Verification). New cases inside existing runs catch five of them: full-scale corner symbols that saturate the rotator both ways and an update sum that overflows in bit 12 alone (mixed_polarization), a preload in the clock after a walk's last read (preload_commit), and packets with a bad count and the right length (malformed_packets). A fifth case, `freq` clamped at both ends with `ki` = 31 (low_bandwidth), brings release 1.1's line and branch coverage from 99.6% and 99.7% in run r23 to 100%. No case was removed or shortened, and the ECO's patches carry the new cases.
+- Every survivor of the sign-off's mutant check with seeds 0 to 6 on both configurations, but one, is caught by a testbench run or has a decided proof that it changes no port (specification, section Verification). New cases inside existing runs catch five of them: full-scale corner symbols that saturate the rotator both ways and an update sum that overflows in bit 12 alone (mixed_polarization), a preload in the clock after a walk's last read (preload_commit), and packets with a bad count and the right length (malformed_packets). A fifth case, `freq` clamped at both ends with `ki` = 31 (low_bandwidth), brings release 1.1's line and branch coverage from 99.6% and 99.7% in run r23 to 100%. Two more updates in mixed_polarization, with a sum inside 12 bits at `mu` = 0 and one that overflows in bit 16 alone at `mu` = 4, catch two survivors of the draws made after the phase detector change. No case was removed or shortened, and the ECO's patches carry the new cases.
 - `make proofs` runs 22 SymbiYosys proofs by k-induction for the other survivors, among them the capture gate's reset term that releases 1.0 to 1.2 listed, and `make proofs-fails` 20 variants, each of which ends in a counterexample. Both run in `make signoff` and in CI.
 - The floorplan check judges its keep-out section on final databases too, with fillers, taps and decaps left out, and rejects a final database with a cell moved into a keep-out.
 - The comments of the pin and clock-tree stage scripts now say that the clock's net goes round the south SRAM, and the rebuilt layout is unchanged.
