@@ -1,4 +1,6 @@
 # Timing ECO on the routed block
+set stage_libs $::env(FLOW_LIBS)
+set stage_macro_libs $::env(FLOW_MACRO_LIBS)
 source flow/corners.tcl
 suppress_message STA 1111
 
@@ -214,6 +216,8 @@ if {[count_misses]} {
   # Start the next round from the written database
   if {$round < 2 && [count_misses]} {
     set ::env(FLOW_ECO_ROUND) [expr {$round + 1}]
+    set ::env(FLOW_LIBS) $stage_libs
+    set ::env(FLOW_MACRO_LIBS) $stage_macro_libs
     exec openroad -no_init -no_splash -exit flow/eco.tcl >@ stdout 2>@ stderr
     exit 0
   }
