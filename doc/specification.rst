@@ -181,7 +181,8 @@ Doppler ramp of 200 Hz/us, a start phase of 0.6 rad and noise of 2 codes
 rms. It counts a trial as locked when the 1,000-symbol means of the
 ``freq`` error stay within 100 kHz and the last 1,000 decisions are right,
 and it steps the estimate error outwards by 50 kHz until a trial fails.
-At the reset gains (``kp`` = 9, ``ki`` = 11, a natural frequency of
+The figures below are from ``make freq-pull-in`` at commit 7def5cc. At
+the reset gains (``kp`` = 9, ``ki`` = 11, a natural frequency of
 0.87 MHz at a damping of 0.70) it gives these figures:
 
 .. list-table::

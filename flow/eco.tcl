@@ -72,6 +72,10 @@ proc routed_nets {} {
   }
 }
 
+proc worst_slack_ps {corner side} {
+  sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]
+}
+
 # Give each hold endpoint that repair left one more hold buffer, where
 # setup has room for it
 proc mend_hold {} {
@@ -160,11 +164,32 @@ if {[count_misses]} {
     dict set footprints [$inst getName] [footprint [$inst getMaster]]
   }
 
-  # Repair slew, setup and hold
+  # Repair slew, setup and hold. From the second round on, repair times
+  # the block on parasitics estimated from placement, because it stops
+  # (RSZ-0074) on global routes that the first round left with pins
+  # missing. The margins then grow by what the estimate reads better than
+  # the extraction.
   global_route -start_incremental
+  set round_setup_margin $setup_margin
+  set round_hold_margin $hold_margin
+  if {$round > 1} {
+    set extracted_setup [worst_slack_ps slow max]
+    set extracted_hold [worst_slack_ps fast min]
+    estimate_parasitics -placement
+    set round_setup_margin [expr {$setup_margin + max(0.0, [worst_slack_ps slow max] - $extracted_setup)}]
+    set round_hold_margin [expr {$hold_margin + max(0.0, [worst_slack_ps fast min] - $extracted_hold)}]
+    puts [format "round %d: setup margin %.1f ps, hold margin %.1f ps on placement estimates" \
+      $round $round_setup_margin $round_hold_margin]
+  }
   repair_design
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  if {$round > 1} {
+    # Size cells only. Buffer removal crashed on placement estimates.
+    repair_timing -setup -setup_margin $round_setup_margin -repair_tns 100 \
+      -skip_buffer_removal -skip_buffering -skip_gate_cloning
+  } else {
+    repair_timing -setup -setup_margin $round_setup_margin -repair_tns 100
+  }
+  repair_timing -hold -hold_margin $round_hold_margin -max_buffer_percent 10
   mend_hold
   report_slack $reports/eco_slack.txt "round $round, repaired"
 
