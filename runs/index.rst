@@ -319,3 +319,21 @@ reports were not kept.
      - 0
      - 0 in the default draws and in four further draws of the derivative
      - 7,551 (release 1.2), 8,957 (derivative)
+   * - `r34 <r34_eco_rounds.rst>`_
+     - 515e871: phase detector without false lock, reset gains 9 and 11
+     - clean checkout, ``make signoff``: release 1.1 and the derivative routed; release 1.1's ECO stopped in its second round (RSZ-0074); stopped
+     - -5.2 after the ECO's first round (release 1.1)
+     - not timed
+     - +4.2
+     - 0
+     - 0 (router)
+     - 7,469 at global route (release 1.1)
+   * - r35
+     - 1c20f5c, 7def5cc, then 6adfdbf
+     - clean checkouts, ``make signoff``; each stopped before its ECO stage, when the ECO change that it carried had failed on r34's database
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
