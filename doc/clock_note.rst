@@ -1,6 +1,10 @@
 Gingham-EQ clock note
 =====================
 
+The figures in this note are those of the releases that it names
+(runs r21, r23, r31 and r33). Release 2.1 has its own layout, and its
+clock figures are not in this note.
+
 Gingham-EQ has one clock, ``clk``. It enters on M5 at the south edge at
 x = 122.028 um, 12 nm west of the die's center line (x = 122.040 um). In
 release 1.0 it entered at x = 131.676 um, in a macro pin channel. A pin

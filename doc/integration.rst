@@ -10,6 +10,13 @@ standard cells and 20 SRAM macros, and it is signed off at SS (0.63 V,
 ports carry, cycle by cycle, is given in the Gingham-EQ interface
 specification.
 
+The layout figures in these notes are those of release 2.0 and release
+1.2.1 (runs r31, r33 and r26). Release 2.1, which repairs the phase
+detector and the shift-mode constraints, has the same ports, pins,
+outline, clock and modes, but its own layout, and its figures are not
+in these notes. Time scan shift with release 2.1's ``gingham_eq_shift.sdc``,
+which holds the scan flops' ``SE`` pins at 1, not the ``scan_en`` port.
+
 Every figure in this note comes from release run r21 (commit bd27aa3),
 a clean checkout built by one ``make signoff``, unless it names release
 1.2. The clock figures are detailed in the Gingham-EQ clock note.
