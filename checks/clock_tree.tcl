@@ -129,7 +129,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
-  set spef $::env(CHECKS_OUT)/[file rootname [file tail $database]]_$corner.spef
+  set spef $::env(CHECKS_OUT)/[file rootname [file tail $database]]_${corner}_$mode.spef
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_PLATFORM)/rcx_patterns.rules
   write_spef $spef
