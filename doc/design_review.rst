@@ -310,9 +310,10 @@ value. Their runs are on the RTL of all three configurations.
        200 Hz/us from 0.5 rad: every decision from symbol 3,000 right,
        checked by the model and by the bench's decision check; the model
        test ``make freq-pull-in``
-     - passed, bench at ``TAPS`` = 2 and 3 and in run r34; both checks
-       failed on the old detector (3,003 and 3,026 of 4,000 decisions
-       wrong)
+     - passed: ``make bench``, ``make freq-bench`` and
+       ``make taps3-bench`` in CI, and the sign-off bench of release 1.1
+       in run r36 and of the derivative; both checks failed on the old detector
+       (3,003 and 3,026 of 4,000 decisions wrong)
    * - R18
      - Shift mode held ``scan_en`` at 1 on the port, and OpenSTA passes
        no clock edge through a clock gate whose ``SE`` is held at 1, so
@@ -322,5 +323,8 @@ value. Their runs are on the RTL of all three configurations.
      - ``constraints/shift.sdc`` holds the scan flops' ``SE`` pins at 1
        and leaves the gates' ``SE`` free. The hand-off's
        ``gingham_eq_shift.sdc`` is written from it.
-     - sign-off timing in shift mode, run r34
-     - see run r34
+     - the own check ``checks-shift-endpoints``, which rejects the old
+       SDC, and sign-off timing in shift mode, run r36
+     - passed on release 1.1 in run r36: 5,403 of 5,403 scan flops
+       checked, 2,923 without a check under the old SDC, shift-mode hold
+       +4.2 ps at FF, and on the derivative: 6,421 of 6,421 checked, 3,480 without under the old SDC, shift-mode hold +4.0 ps at FF

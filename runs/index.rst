@@ -337,3 +337,12 @@ reports were not kept.
      - not reached
      - not reached
      - not reached
+   * - `r36 <r36_release.rst>`_
+     - 63899bc: the repair of r34 with the ECO stage's second round on placement estimates
+     - ``make signoff`` on r34's build, every stage from the ECO on run anew: SIGNOFF PASS for release 1.1 and the derivative; release 1.1's floorplan check fails (two gates in a pin channel); release 1.2's ECO stage stops
+     - +1.5 (release 1.1), +2.5 (derivative)
+     - 0
+     - +4.2 (release 1.1), +4.0 (derivative)
+     - 0
+     - 0 in the default draws
+     - 7,471 (release 1.1), 8,957 (derivative)
