@@ -13,6 +13,11 @@ Every later stage, every sign-off run, own check, hand-off view, model
 check and proof ran in r36. It is therefore not a clean run from an
 empty build folder, and release 2.1 is not signed off by it.
 
+``make signoff`` took 103.5 minutes of wall time (1:43:32 by
+``/usr/bin/time``), and its largest process reached 14.6 GB. It ended
+with exit status 2, from release 1.1's floorplan check and slow-corner
+functional clock check and from release 1.2's ECO stage.
+
 Verdicts
 --------
 
@@ -34,7 +39,7 @@ Verdicts
        one packet end gate``; no layout, no sign-off
    * - derivative (``gingham_eq_taps3``)
      - SIGNOFF PASS, 29 checks, the die-area goal and ``record`` among
-       them; own checks passed and rejected their faulty inputs (scan shift, reset, cell mix, clock tree at both corners in both modes, clock spacing, floorplan, shift endpoints); see below for the model check, the clock note and the proofs
+       them; own checks passed and rejected their faulty inputs (scan shift, reset, cell mix, clock tree at both corners in both modes, clock spacing, floorplan, shift endpoints); hand-off views written; model check within 3.0 ps at SS, FF and TT, faulty model rejected; clock note written; 16 survivor proofs passed and their 14 variants failed as they must
 
 Release 1.1's hand-off views were all written, and its model check put
 every arc of the SS, FF and TT models within 3.0 ps of flat timing and

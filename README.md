@@ -7,12 +7,12 @@ Gingham-EQ is the widely linear dual-polarization equalizer with joint carrier-f
 **Release 2.1 is not signed off.** It repairs the carrier loop's phase detector, which had stable false lock points (review case R17), and the scan shift mode's constraints, which left every register behind a clock gate untimed in that mode (review case R18), in all three configurations that make builds: the three-tap derivative `gingham_eq_taps3`, the two-tap block `gingham_eq` and its frequency-load ECO `gingham_eq_freq`. The RTL, the model, the tests, the constraints and the documents of the repair are in place, and CI passes on them.
 
 No clean `make signoff` of release 2.1 has ended. Run r34, a clean checkout with an empty build folder, routed release 1.1 and the derivative, and release 1.1's timing ECO then stopped in its second round inside OpenROAD's repair (RSZ-0074). After the ECO stage was changed (`runs/r34_eco_rounds.rst`), run r36 ran `make signoff` at commit 63899bc on r34's build, so every stage up to detailed routing came from r34, whose inputs for those stages are the same. In r36:
-- the derivative `gingham_eq_taps3` ended in **SIGNOFF PASS** (29 checks, the die-area goal and `record` among them): setup +2.5 ps at SS and hold +4.0 ps at FF in both modes, 61,663 synthesized and 66,163 routed cells, die 33,589.99 um2, IR drop 1.83%. Its own checks passed and rejected their faulty inputs: insertion 221.2 ps and skew 38.9 ps at SS, 152.9 ps and 28.3 ps at FF, and a setup and a hold check at all 6,421 scan flops in shift mode, where the old SDC left 3,480 without one.
+- the derivative `gingham_eq_taps3` ended in **SIGNOFF PASS** (29 checks, the die-area goal and `record` among them): setup +2.5 ps at SS and hold +4.0 ps at FF in both modes, 61,663 synthesized and 66,163 routed cells, die 33,589.99 um2, IR drop 1.83%. Its own checks passed and rejected their faulty inputs: insertion 221.2 ps and skew 38.9 ps at SS, 152.9 ps and 28.3 ps at FF, and a setup and a hold check at all 6,421 scan flops in shift mode, where the old SDC left 3,480 without one. Its hand-off views were written, its model check put every arc within 3.0 ps of flat timing at SS, FF and TT and rejected the faulty model, its clock note was written, and its 16 survivor proofs passed with their 14 variants failing as they must.
 - release 1.1 `gingham_eq` ended in **SIGNOFF PASS** (29 checks): setup +1.5 ps at SS, hold +4.2 ps at FF in both modes. Its own floorplan check fails on two AO222x2 cells in a macro pin channel (Open, below).
 - release 1.2 `gingham_eq_freq` did not build: its ECO script does not find the packet end gate on release 2.1's release 1.1 netlist (Open, below).
 - the shift mode timed every scan flop: the own check found a setup and a hold check at all 5,403 scan flops of release 1.1, where the old SDC left 2,923 without one, and the worst shift-mode hold path of release 1.1 (+4.2 ps) runs between two registers behind the capture unit's read gate.
 
-The record is `runs/r36_release.rst`.
+r36 took 103.5 minutes from the ECO stages on and ended with exit status 2, from release 1.1's floorplan and clock checks and release 1.2's ECO stage. The record is `runs/r36_release.rst`.
 
 Release 2.0 (run r33, commit 1d66bef) is the last signed-off release. Its figures follow. Its detector has the false lock of review case R17, so it must not be used where the carrier phase at start or after a freeze is arbitrary.
 
@@ -139,7 +139,7 @@ Closed in release 2.1:
 - The shift mode's SDC holds the scan flops' `SE` pins at 1 in place of the `scan_en` port, so that the timer passes the clock through every gate (review case R18). The hand-off's `gingham_eq_shift.sdc` is written from it. The own check `make checks-shift-endpoints` reads the timer's setup and hold slack at every scan flop's `SI` pin. On release 1.1's placed database of run r34 it found all 5,403 checked with the new SDC, and with the old SDC it found 2,923 without a check, 2,730 of them clocked straight from a clock gate. The check rejects the old SDC as its faulty input. On release 1.1's final database of run r36 the counts are the same, and the sign-off reads shift-mode hold of +4.2 ps at FF on release 1.1 and +4.0 ps on the derivative.
 - Mutant draws with seeds 1 to 6 ran again on all three configurations with the new detector. Three survivors were new. One is proved to change no port (`detector_radial`), and new updates in mixed_polarization catch the other two. Every survivor but `update_count` bit 18 is caught or proved (specification, section Verification).
 - The documents define lock, give the acquisition figures at 200 Hz/us, say that the taps remove receiver IQ imbalance only near zero offset, give the tap update's rounding, and say what a sender may do with a word that is not taken and what must follow scan shift.
-- CI passed all 12 steps with an empty home on a clean clone of commit 7def5cc in 1,152 s, and on one of commit 63899bc, which changes only the ECO stage and documents, in 1,333 s, both while layout runs shared the machine.
+- CI passed all 12 steps with an empty home on a clean clone of commit 7def5cc in 1,152 s, on one of commit 63899bc, which changes only the ECO stage and documents, in 1,333 s, and on one of commit 9d7d007 in 1,082 s, each while layout runs shared the machine.
 
 Open in release 2.1:
 - One clean `make signoff` of release 2.1 with SIGNOFF PASS for all three configurations and every own check passing. Run r34 stopped in release 1.1's ECO stage, and run r36 ran on r34's build, with the results at the top of this file.
