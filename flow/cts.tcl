@@ -254,44 +254,8 @@ report_slack $reports/cts_slack.txt "after hold repair"
 global_connect
 detailed_placement
 
-# Take logic back out of the pin channels, which hold only buffers and
-# inverters. The channels' soft blockages end inside a row, so the
-# legalizer can slide a gate at a channel's mouth one row into it. Only
-# such gates move, with every other cell locked and the channels blocked.
-set channels {}
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    lappend channels [$blockage getBBox]
-  }
-}
-set stray {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {^(BUF|HB|INV)} [$master getName]]} continue
-  set box [$inst getBBox]
-  foreach channel $channels {
-    if {[$box xMin] < [$channel xMax] && [$channel xMin] < [$box xMax] && [$box yMin] < [$channel yMax] && [$channel yMin] < [$box yMax]} {
-      lappend stray $inst
-      break
-    }
-  }
-}
-if {[llength $stray]} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $stray $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set hard [block_channels]
-  detailed_placement
-  release_channels $hard
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  puts "moved [llength $stray] gates out of the pin channels: [lmap inst $stray {$inst getName}]"
-}
+# Take logic back out of the pin channels
+clear_pin_channels
 check_placement -verbose
 
 # Check the result

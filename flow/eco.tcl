@@ -207,6 +207,7 @@ if {[count_misses]} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  clear_pin_channels
   global_connect
   check_placement -verbose
 

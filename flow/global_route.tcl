@@ -83,6 +83,7 @@ foreach class {port sram} margin [list $::env(FLOW_PORT_HOLD_MARGIN_PS) $sram_ma
 # Legalize and route the changed nets again
 global_route -start_incremental
 detailed_placement
+clear_pin_channels
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 global_connect
 check_placement -verbose

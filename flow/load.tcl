@@ -56,6 +56,55 @@ proc release_channels {hard} {
   }
 }
 
+# Take logic back out of the pin channels, which hold only buffers and
+# inverters. The channels' soft blockages end inside a row, so the
+# legalizer can slide a gate at a channel's mouth one row into it. Only
+# such gates move, with every other cell locked and the channels blocked.
+# Every stage that legalizes after the tree calls this after its
+# detailed_placement.
+proc clear_pin_channels {} {
+  set block [ord::get_db_block]
+  set channels {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      lappend channels [$blockage getBBox]
+    }
+  }
+  set stray {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {^(BUF|HB|INV)} [$master getName]]} continue
+    set box [$inst getBBox]
+    foreach channel $channels {
+      if {[$box xMin] < [$channel xMax] && [$channel xMin] < [$box xMax] && [$box yMin] < [$channel yMax] && [$channel yMin] < [$box yMax]} {
+        lappend stray $inst
+        break
+      }
+    }
+  }
+  if {![llength $stray]} {
+    return
+  }
+  set moving [dict create]
+  foreach inst $stray {
+    dict set moving [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set hard [block_channels]
+  detailed_placement
+  release_channels $hard
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "moved [llength $stray] gates out of the pin channels: [lmap inst $stray {$inst getName}]"
+}
+
 # Read an SDC, failing on any warning. A name that matches nothing
 # is only a warning in OpenSTA, so every warning is raised to an error
 # while the file is read.

@@ -183,27 +183,60 @@ set flag_next [add_gate NOR2x1_ASAP7_75t_R flag_next $control \
 lappend touched_pins [$flag findITerm D]
 
 # The load strobe copies the packet end gate of WRITE_CONTROL, with the
-# new flag in place of packet_control
+# new flag in place of packet_control. The gate is the one logic load of
+# packet_control, found through buffers and inverters, that does not drive
+# the register's own D pin. It is an AND, NAND, OR or NOR gate, whose value
+# while packet_control is 0 gives the strobe's sense.
+set control_d [pin_net $control D]
 set end_gates {}
-foreach iterm [[pin_net $control QN] getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && ![is_buffer $inst] && ![is_register $inst]} {
-    lappend end_gates $iterm
+set front [list [list [pin_net $control QN] 1]]
+while {[llength $front]} {
+  set front [lassign $front item]
+  lassign $item net inverted
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [is_register $inst]} continue
+    if {[is_buffer $inst]} {
+      set flip [string match INV* [[$inst getMaster] getName]]
+      lappend front [list [output_net $inst] [expr {$inverted ^ $flip}]]
+    } elseif {[output_net $inst] ne $control_d} {
+      lappend end_gates [list $iterm $inverted]
+    }
   }
 }
 if {[llength $end_gates] != 1} {
-  error "packet_control's output has [llength $end_gates] logic loads, not one packet end gate"
+  error "packet_control's output has [llength $end_gates] logic loads besides its own hold, not one packet end gate"
 }
-set end_pin [lindex $end_gates 0]
+lassign [lindex $end_gates 0] end_pin end_inverted
 set end_gate [$end_pin getInst]
+set end_master [[$end_gate getMaster] getName]
+if {![regexp {^(AND|NAND|OR|NOR)[2-5]x} $end_master -> kind]} {
+  error "packet end gate [$end_gate getName] is $end_master, not an AND, NAND, OR or NOR gate"
+}
+# The end pin's value while packet_control is 0, and the gate's output then
+set idle_in $end_inverted
+set controlling [expr {$kind in {AND NAND} ? 0 : 1}]
+if {$idle_in != $controlling} {
+  error "packet end gate [$end_gate getName] ($end_master) is not held by packet_control at 0"
+}
+set idle_out [expr {$kind in {AND OR} ? $controlling : !$controlling}]
+set flag_in $flag_net
+if {!$end_inverted} {
+  set flag_in [add_gate INVx1_ASAP7_75t_R flag_true $control [list A $flag_net]]
+}
 set end_inputs {}
 foreach iterm [$end_gate getITerms] {
   if {![$iterm isInputSignal]} continue
   set pin [[$iterm getMTerm] getName]
-  lappend end_inputs $pin [expr {$iterm eq $end_pin ? $flag_net : [$iterm getNet]}]
+  lappend end_inputs $pin [expr {$iterm eq $end_pin ? $flag_in : [$iterm getNet]}]
 }
-set load_n [add_gate [[$end_gate getMaster] getName] load_n $control $end_inputs]
-note "load strobe: copy of [$end_gate getName] ([[$end_gate getMaster] getName]) with pin [[$end_pin getMTerm] getName] on the new flag"
+if {$idle_out} {
+  set load_n [add_gate $end_master load_n $control $end_inputs]
+} else {
+  set load_p [add_gate $end_master load_p $control $end_inputs]
+  set load_n [add_gate INVx1_ASAP7_75t_R load_n $control [list A $load_p]]
+}
+note "load strobe: copy of [$end_gate getName] ($end_master) with pin [[$end_pin getMTerm] getName] on the new flag[expr {$end_inverted ? {} : { through an inverter}}], [expr {$idle_out ? {low} : {high, inverted}}] when active"
 
 # Find every start cell whose output reaches only freq's D pins
 proc freq_only {inst} {
@@ -403,6 +436,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+clear_pin_channels
 check_placement -verbose
 note "new cells: [llength $new_cells]"
 write_db $flow_dir/freq_1_edit.odb
@@ -585,6 +619,7 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  clear_pin_channels
   global_connect
   check_placement -verbose
   note "hold round $round: $mended hold buffers, wires of [destroy_changed_wires] nets destroyed"
