@@ -182,61 +182,137 @@ set flag_next [add_gate NOR2x1_ASAP7_75t_R flag_next $control \
 [$flag findITerm D] connect $flag_next
 lappend touched_pins [$flag findITerm D]
 
-# The load strobe copies the packet end gate of WRITE_CONTROL, with the
-# new flag in place of packet_control. The gate is the one logic load of
-# packet_control, found through buffers and inverters, that does not drive
-# the register's own D pin. It is an AND, NAND, OR or NOR gate, whose value
-# while packet_control is 0 gives the strobe's sense.
+# The load strobe is WRITE_CONTROL's execute strobe with the new flag in
+# place of packet_control. From packet_control's output the walk follows
+# each buffer, inverter and AND, NAND, OR or NOR gate that packet_control
+# at 0 holds at a known value. The strobe is the first net of that walk
+# whose registers include every register of the strobe's expression:
+# word_valid, word_last, word_header, packet_control, packet_bad,
+# packet_words and packet_required. The walk's gates that lead to it are
+# copied onto the flag, and the copy's value while the flag is 0 gives its
+# sense. Other inputs are shared.
+proc register_base {inst} {
+  regsub {\$.*$} [string map {\\ {}} [$inst getName]] {} name
+  regsub {\[[0-9]+\]$} $name {} name
+  return $name
+}
+
+proc net_support {net} {
+  global support_memo
+  set key [$net getName]
+  if {[info exists support_memo($key)]} {
+    return $support_memo($key)
+  }
+  set support_memo($key) {}
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  set inst [$driver getInst]
+  if {[is_register $inst]} {
+    set result [list [register_base $inst]]
+  } else {
+    set result {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set result [lsort -unique [concat $result [net_support [$iterm getNet]]]]
+      }
+    }
+  }
+  set support_memo($key) $result
+}
+
+# The value of a gate's output when one input is held, or "" when that
+# input does not decide it
+proc held_output {master value} {
+  if {[regexp {^(BUF|HB)} $master]} {
+    return $value
+  }
+  if {[regexp {^INV} $master]} {
+    return [expr {!$value}]
+  }
+  if {![regexp {^(AND|NAND|OR|NOR)[2-5]x} $master -> kind]} {
+    return ""
+  }
+  set controlling [expr {$kind in {AND NAND} ? 0 : 1}]
+  if {$value != $controlling} {
+    return ""
+  }
+  return [expr {$kind in {AND OR} ? $controlling : !$controlling}]
+}
+
+set control_qn [pin_net $control QN]
 set control_d [pin_net $control D]
-set end_gates {}
-set front [list [list [pin_net $control QN] 1]]
-while {[llength $front]} {
-  set front [lassign $front item]
-  lassign $item net inverted
+set held [dict create [$control_qn getName] 1]
+set walk_nets [dict create]
+set front [list $control_qn]
+set strobe ""
+set required {u_config.packet_bad u_config.packet_control u_config.packet_required u_config.packet_words \
+  u_config.word_header u_config.word_last u_config.word_valid}
+while {[llength $front] && $strobe eq ""} {
+  set front [lassign $front net]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || [is_register $inst]} continue
-    if {[is_buffer $inst]} {
-      set flip [string match INV* [[$inst getMaster] getName]]
-      lappend front [list [output_net $inst] [expr {$inverted ^ $flip}]]
-    } elseif {[output_net $inst] ne $control_d} {
-      lappend end_gates [list $iterm $inverted]
+    set out [output_net $inst]
+    if {$out eq $control_d || [dict exists $held [$out getName]]} continue
+    set value [held_output [[$inst getMaster] getName] [dict get $held [$net getName]]]
+    if {$value eq ""} continue
+    dict set held [$out getName] $value
+    dict set walk_nets [$out getName] $out
+    lappend front $out
+    set missing {}
+    set support [net_support $out]
+    foreach name $required {
+      if {[lsearch -exact $support $name] < 0} {
+        lappend missing $name
+      }
+    }
+    if {![llength $missing]} {
+      set strobe $out
+      break
     }
   }
 }
-if {[llength $end_gates] != 1} {
-  error "packet_control's output has [llength $end_gates] logic loads besides its own hold, not one packet end gate"
+if {$strobe eq ""} {
+  error "no net after packet_control reads every register of WRITE_CONTROL's execute strobe"
 }
-lassign [lindex $end_gates 0] end_pin end_inverted
-set end_gate [$end_pin getInst]
-set end_master [[$end_gate getMaster] getName]
-if {![regexp {^(AND|NAND|OR|NOR)[2-5]x} $end_master -> kind]} {
-  error "packet end gate [$end_gate getName] is $end_master, not an AND, NAND, OR or NOR gate"
+
+# Copy the walk's gates that lead to the strobe
+set copied [dict create]
+set copies {}
+proc copy_net {net} {
+  global control_qn flag_net walk_nets copied copies control
+  set name [$net getName]
+  if {$net eq $control_qn} {
+    return $flag_net
+  }
+  if {![dict exists $walk_nets $name]} {
+    return $net
+  }
+  if {[dict exists $copied $name]} {
+    return [dict get $copied $name]
+  }
+  set gate [[$net getFirstOutput] getInst]
+  set inputs {}
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs [[$iterm getMTerm] getName] [copy_net [$iterm getNet]]
+    }
+  }
+  set output [add_gate [[$gate getMaster] getName] strobe_[llength $copies] $control $inputs]
+  lappend copies "[$gate getName] ([[$gate getMaster] getName])"
+  dict set copied $name $output
+  return $output
 }
-# The end pin's value while packet_control is 0, and the gate's output then
-set idle_in $end_inverted
-set controlling [expr {$kind in {AND NAND} ? 0 : 1}]
-if {$idle_in != $controlling} {
-  error "packet end gate [$end_gate getName] ($end_master) is not held by packet_control at 0"
-}
-set idle_out [expr {$kind in {AND OR} ? $controlling : !$controlling}]
-set flag_in $flag_net
-if {!$end_inverted} {
-  set flag_in [add_gate INVx1_ASAP7_75t_R flag_true $control [list A $flag_net]]
-}
-set end_inputs {}
-foreach iterm [$end_gate getITerms] {
-  if {![$iterm isInputSignal]} continue
-  set pin [[$iterm getMTerm] getName]
-  lappend end_inputs $pin [expr {$iterm eq $end_pin ? $flag_in : [$iterm getNet]}]
-}
-if {$idle_out} {
-  set load_n [add_gate $end_master load_n $control $end_inputs]
+set strobe_copy [copy_net $strobe]
+set strobe_idle [dict get $held [$strobe getName]]
+if {$strobe_idle} {
+  set load_n $strobe_copy
 } else {
-  set load_p [add_gate $end_master load_p $control $end_inputs]
-  set load_n [add_gate INVx1_ASAP7_75t_R load_n $control [list A $load_p]]
+  set load_n [add_gate INVx1_ASAP7_75t_R load_n $control [list A $strobe_copy]]
 }
-note "load strobe: copy of [$end_gate getName] ($end_master) with pin [[$end_pin getMTerm] getName] on the new flag[expr {$end_inverted ? {} : { through an inverter}}], [expr {$idle_out ? {low} : {high, inverted}}] when active"
+note "load strobe: [$strobe getName], [expr {$strobe_idle ? {low} : {high}}] when active, copied onto the new flag as [join $copies {, }][expr {$strobe_idle ? {} : {, then inverted}}]"
 
 # Find every start cell whose output reaches only freq's D pins
 proc freq_only {inst} {
