@@ -348,7 +348,50 @@ for {set bit 0} {$bit < 42} {incr bit} {
 }
 
 # Phase loop: the load freezes freq against the loop. Each freeze_loop
-# input of a gate that feeds only freq takes freeze_loop or the load.
+# input of a gate that feeds only freq takes freeze_loop or the load. A
+# gate that feeds freq and other registers is copied with that input, and
+# the copy takes over the loads that feed only freq, through copies of the
+# buffers between them.
+proc freq_reaches {inst} {
+  global freq_reach_memo freq_d_pins
+  set name [$inst getName]
+  if {[info exists freq_reach_memo($name)]} {
+    return $freq_reach_memo($name)
+  }
+  set freq_reach_memo($name) 0
+  set result 0
+  foreach iterm [[output_net $inst] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[is_register $load]} {
+      set result [info exists freq_d_pins([$load getName]/[[$iterm getMTerm] getName])]
+    } else {
+      set result [freq_reaches $load]
+    }
+    if {$result} break
+  }
+  set freq_reach_memo($name) $result
+}
+
+set split_buffers 0
+set split_pins 0
+proc split_loads {net copy} {
+  global new_cells touched_pins split_buffers split_pins
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [is_register $inst] || [lsearch -exact $new_cells $inst] >= 0} continue
+    if {[freq_only $inst]} {
+      $iterm connect $copy
+      lappend touched_pins $iterm
+      incr split_pins
+    } elseif {[is_buffer $inst] && [freq_reaches $inst]} {
+      incr split_buffers
+      set out [add_gate [[$inst getMaster] getName] split_$split_buffers $inst [list A $copy]]
+      split_loads [output_net $inst] $out
+    }
+  }
+}
+
 set freeze [register u_config.freeze_loop]
 set loop_place $freq_flop(26)
 set load_local_n [add_gate BUFx4f_ASAP7_75t_R load_local_n $loop_place [list A $load_n]]
@@ -356,17 +399,32 @@ set load [add_gate INVx3_ASAP7_75t_R load $loop_place [list A $load_n]]
 set freeze_n [add_gate AND2x2_ASAP7_75t_R freeze_n $loop_place \
   [list A [pin_net $freeze QN] B $load_local_n]]
 set rewired {}
+set shared {}
 foreach iterm [[pin_net $freeze QN] getITerms] {
   set inst [$iterm getInst]
   if {![$iterm isInputSignal] || [lsearch -exact $new_cells $inst] >= 0} continue
-  if {[is_register $inst] || ![freq_only $inst]} continue
-  $iterm connect $freeze_n
-  lappend touched_pins $iterm
-  lappend rewired [$inst getName]/[[$iterm getMTerm] getName]
+  if {[is_register $inst] || ![freq_reaches $inst]} continue
+  if {[freq_only $inst]} {
+    $iterm connect $freeze_n
+    lappend touched_pins $iterm
+    lappend rewired [$inst getName]/[[$iterm getMTerm] getName]
+    continue
+  }
+  set inputs {}
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal]} {
+      lappend inputs [[$input getMTerm] getName] [expr {$input eq $iterm ? $freeze_n : [$input getNet]}]
+    }
+  }
+  set copy [add_gate [[$inst getMaster] getName] freeze_[llength $shared] $inst $inputs]
+  set before [list $split_pins $split_buffers]
+  split_loads [output_net $inst] $copy
+  lappend shared "[$inst getName] ([expr {$split_pins - [lindex $before 0]}] loads moved, [expr {$split_buffers - [lindex $before 1]}] buffers copied)"
 }
 note "freeze inputs on freq's select: [llength $rewired] ([join $rewired {, }])"
-if {![llength $rewired]} {
-  error "no gate takes freeze_loop into freq's select alone"
+note "freeze gates shared with other registers, copied for freq: [llength $shared] ([join $shared {, }])"
+if {![llength $rewired] && ![llength $shared]} {
+  error "no gate takes freeze_loop into freq"
 }
 
 # Each bit holds through one pin near its D pin that reads its own value,
