@@ -310,7 +310,7 @@ set strobe_idle [dict get $held [$strobe getName]]
 if {$strobe_idle} {
   set load_n $strobe_copy
 } else {
-  set load_n [add_gate INVx1_ASAP7_75t_R load_n $control [list A $strobe_copy]]
+  set load_n [add_gate INVx2_ASAP7_75t_R load_n $control [list A $strobe_copy]]
 }
 note "load strobe: [$strobe getName], [expr {$strobe_idle ? {low} : {high}}] when active, copied onto the new flag as [join $copies {, }][expr {$strobe_idle ? {} : {, then inverted}}]"
 
@@ -349,9 +349,13 @@ for {set bit 0} {$bit < 42} {incr bit} {
 
 # Phase loop: the load freezes freq against the loop. Each freeze_loop
 # input of a gate that feeds only freq takes freeze_loop or the load. A
-# gate that feeds freq and other registers is copied with that input, and
-# the copy takes over the loads that feed only freq, through copies of the
-# buffers between them.
+# gate that feeds freq and other registers is copied, and the copy takes
+# over the loads that feed only freq, through copies of the buffers
+# between them. An AND gate's copy takes the load strobe as one more
+# input, which keeps the strobe's path to freq one gate shorter; another
+# gate's copy takes freeze_loop or the load on the freeze input. The load
+# strobe reaches these gates without the hold cells' buffer, since its
+# path from the packet registers is the ECO's longest.
 proc freq_reaches {inst} {
   global freq_reach_memo freq_d_pins
   set name [$inst getName]
@@ -397,7 +401,7 @@ set loop_place $freq_flop(26)
 set load_local_n [add_gate BUFx4f_ASAP7_75t_R load_local_n $loop_place [list A $load_n]]
 set load [add_gate INVx3_ASAP7_75t_R load $loop_place [list A $load_n]]
 set freeze_n [add_gate AND2x2_ASAP7_75t_R freeze_n $loop_place \
-  [list A [pin_net $freeze QN] B $load_local_n]]
+  [list A [pin_net $freeze QN] B $load_n]]
 set rewired {}
 set shared {}
 foreach iterm [[pin_net $freeze QN] getITerms] {
@@ -411,15 +415,27 @@ foreach iterm [[pin_net $freeze QN] getITerms] {
     continue
   }
   set inputs {}
-  foreach input [$inst getITerms] {
-    if {[$input isInputSignal]} {
-      lappend inputs [[$input getMTerm] getName] [expr {$input eq $iterm ? $freeze_n : [$input getNet]}]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^AND([2-4])x[^_]*(_ASAP7_75t_[A-Z]+)$} $master -> count flavor]} {
+    set pins {A B C D E}
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend inputs [[$input getMTerm] getName] [$input getNet]
+      }
+    }
+    lappend inputs [lindex $pins $count] $load_n
+    set master AND[expr {$count + 1}]x2$flavor
+  } else {
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend inputs [[$input getMTerm] getName] [expr {$input eq $iterm ? $freeze_n : [$input getNet]}]
+      }
     }
   }
-  set copy [add_gate [[$inst getMaster] getName] freeze_[llength $shared] $inst $inputs]
+  set copy [add_gate $master freeze_[llength $shared] $inst $inputs]
   set before [list $split_pins $split_buffers]
   split_loads [output_net $inst] $copy
-  lappend shared "[$inst getName] ([expr {$split_pins - [lindex $before 0]}] loads moved, [expr {$split_buffers - [lindex $before 1]}] buffers copied)"
+  lappend shared "[$inst getName] as $master ([expr {$split_pins - [lindex $before 0]}] loads moved, [expr {$split_buffers - [lindex $before 1]}] buffers copied)"
 }
 note "freeze inputs on freq's select: [llength $rewired] ([join $rewired {, }])"
 note "freeze gates shared with other registers, copied for freq: [llength $shared] ([join $shared {, }])"
