@@ -239,8 +239,11 @@ if {[count_misses]} {
   read_extracted $flow_dir/5_3_eco.odb
   report_slack $reports/eco_slack.txt "round $round, routed"
 
-  # Start the next round from the written database
-  if {$round < 2 && [count_misses]} {
+  # Start the next round from the written database, up to three rounds.
+  # In run r39 release 1.1 read -15.4 ps after the first round and -0.4 ps
+  # after the second; a third round on that database, run alone, reached
+  # +3.4 ps.
+  if {$round < 3 && [count_misses]} {
     set ::env(FLOW_ECO_ROUND) [expr {$round + 1}]
     set ::env(FLOW_LIBS) $stage_libs
     set ::env(FLOW_MACRO_LIBS) $stage_macro_libs
