@@ -346,3 +346,30 @@ reports were not kept.
      - 0
      - 0 in the default draws
      - 7,471 (release 1.1), 8,957 (derivative)
+   * - r37
+     - 4d8dc6a: pin channels cleared after global route, release 1.2's load strobe through inverters
+     - clean checkout, ``make signoff``; stopped in global routing when a trial on r36's database showed release 1.2's load strobe without ``packet_ok``
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+   * - r38
+     - 381b6d1: release 1.2's whole execute strobe
+     - clean checkout, ``make signoff``; stopped in global routing when a trial on r36's database showed ``freq`` still updated during a load
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+   * - `r39 <r39_release.rst>`_
+     - f8f3b86, fast-forwarded to b74ebfb (release 1.2's ECO script only) before release 1.2's stages
+     - clean checkout, ``make signoff``: SIGNOFF PASS for the derivative, whose layout equals r36's; release 1.1 SIGNOFF FAIL on setup after two ECO rounds; release 1.2 built again (71 cells, ``equiv`` passed) and SIGNOFF FAIL on setup; every own check passed
+     - -1.8 (release 1.1), -0.6 (release 1.2), +2.5 (derivative)
+     - -0.004 (release 1.1), -0.001 (release 1.2), 0 (derivative)
+     - +4.0 (each)
+     - 0
+     - 0 in the default draws
+     - 7,471 (release 1.1), 7,479 (release 1.2), 8,957 (derivative)

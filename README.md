@@ -2,17 +2,17 @@
 
 Gingham-EQ is the widely linear dual-polarization equalizer with joint carrier-frequency recovery of a coherent inter-satellite optical modem. It takes one DP-16QAM symbol per clock at 1.0 GHz (two T/2 samples of the rails XI, XQ, YI and YQ), removes the carrier phase with a second-order decision-directed loop, filters the derotated samples with a real 4x4 matrix per tap position, and returns soft symbols. A time-shared updater adapts the taps by block LMS from samples and errors held in 20 SRAM macros. The block is built flat in ASAP7 with the top module `gingham_eq`. The release runs three tap positions (`TAPS` = 3), the plan's filter length, in a die of 257.04 x 130.68 um.
 
-![Routed block of the three-tap derivative with the repaired detector, run r36 (not signed off)](runs/r36_taps3_route.png)
+![Routed block of the three-tap derivative with the repaired detector, runs r36 and r39 (the same layout)](runs/r36_taps3_route.png)
 
 **Release 2.1 is not signed off.** It repairs the carrier loop's phase detector, which had stable false lock points (review case R17), and the scan shift mode's constraints, which left every register behind a clock gate untimed in that mode (review case R18), in all three configurations that make builds: the three-tap derivative `gingham_eq_taps3`, the two-tap block `gingham_eq` and its frequency-load ECO `gingham_eq_freq`. The RTL, the model, the tests, the constraints and the documents of the repair are in place, and CI passes on them.
 
-No clean `make signoff` of release 2.1 has ended. Run r34, a clean checkout with an empty build folder, routed release 1.1 and the derivative, and release 1.1's timing ECO then stopped in its second round inside OpenROAD's repair (RSZ-0074). After the ECO stage was changed (`runs/r34_eco_rounds.rst`), run r36 ran `make signoff` at commit 63899bc on r34's build, so every stage up to detailed routing came from r34, whose inputs for those stages are the same. In r36:
-- the derivative `gingham_eq_taps3` ended in **SIGNOFF PASS** (29 checks, the die-area goal and `record` among them): setup +2.5 ps at SS and hold +4.0 ps at FF in both modes, 61,663 synthesized and 66,163 routed cells, die 33,589.99 um2, IR drop 1.83%. Its own checks passed and rejected their faulty inputs: insertion 221.2 ps and skew 38.9 ps at SS, 152.9 ps and 28.3 ps at FF, and a setup and a hold check at all 6,421 scan flops in shift mode, where the old SDC left 3,480 without one. Its hand-off views were written, its model check put every arc within 3.0 ps of flat timing at SS, FF and TT and rejected the faulty model, its clock note was written, and its 16 survivor proofs passed with their 14 variants failing as they must.
-- release 1.1 `gingham_eq` ended in **SIGNOFF PASS** (29 checks): setup +1.5 ps at SS, hold +4.2 ps at FF in both modes. Its own floorplan check fails on two AO222x2 cells in a macro pin channel (Open, below).
-- release 1.2 `gingham_eq_freq` did not build: its ECO script does not find the packet end gate on release 2.1's release 1.1 netlist (Open, below).
-- the shift mode timed every scan flop: the own check found a setup and a hold check at all 5,403 scan flops of release 1.1, where the old SDC left 2,923 without one, and the worst shift-mode hold path of release 1.1 (+4.2 ps) runs between two registers behind the capture unit's read gate.
+No `make signoff` of release 2.1 has ended in SIGNOFF PASS for all three configurations. The latest, run r39, started from a clean checkout of commit f8f3b86 with an empty build folder. 61 minutes in, before any stage of release 1.2 had started, its checkout was fast-forwarded to commit b74ebfb, which changes only release 1.2's ECO script, so r39 is not a run from one commit (`runs/r39_release.rst`). In r39:
+- the derivative `gingham_eq_taps3` ended in **SIGNOFF PASS** (29 checks, the die-area goal and `record` among them): setup +2.5 ps at SS and hold +4.0 ps at FF in both modes, 61,663 synthesized and 66,163 routed cells, die 33,589.99 um2, IR drop 1.83%. Its final DEF and netlist equal run r36's byte for byte. Its own checks passed and rejected their faulty inputs, with a setup and a hold check at all 6,421 scan flops in shift mode; its hand-off views were written, its model check put every arc within 3.0 ps of flat timing at SS, FF and TT, its clock note was written, and its survivor proofs passed with their variants failing as they must.
+- release 1.1 `gingham_eq` ended in **SIGNOFF FAIL** on one check, `slack`: setup -1.8 ps at SS in the functional mode, on 4 of 17,467 endpoints, from the `scan_en` port to a flop's `SE` pin. Hold is +4.0 ps at FF in both modes, and the 28 other checks passed. Its ECO stage ended its second and last round at -0.4 ps by its own extraction. A third round, run alone on that stage's database, reached +3.4 ps; commit 45af05a lets the stage run three rounds, and no sign-off has yet read its result. Its own checks, floorplan and clock checks among them, passed and rejected their faulty inputs, with a setup and a hold check at all 5,403 scan flops in shift mode; its hand-off views were written and its model check put every arc within 3.0 ps of flat timing at SS, FF and TT.
+- release 1.2 `gingham_eq_freq` builds again, and ended in **SIGNOFF FAIL** on `slack` alone: setup -0.56 ps at SS on the same `scan_en` path as release 1.1 (2 of 17,470 endpoints), hold +4.0 ps at FF in both modes, 29 checks passed. Its ECO adds 71 cells (at most 92) and moves, removes and resizes none, and the sign-off's `equiv` check proves all 5,404 registers' next states equal to those of the patched RTL's netlist. The ECO script now takes WRITE_CONTROL's whole execute strobe, and copies a freeze gate that `freq` shares with other registers.
+- the global-route stage now takes gates out of the macro pin channels, which moved release 1.1's two stray `AO222x2` cells of run r36, and release 1.1's floorplan check passed.
 
-r36 took 103.5 minutes from the ECO stages on and ended with exit status 2, from release 1.1's floorplan and clock checks and release 1.2's ECO stage. The record is `runs/r36_release.rst`.
+r39 took 3 h 53 min (`/usr/bin/time`) while trials of the ECO scripts and a CI run shared the machine for part of it, its largest process reached 14.6 GB, and it ended with exit status 2, from the `slack` check of release 1.1 and 1.2. Release 1.2's own checks, hand-off views, model check and model test passed. The record is `runs/r39_release.rst`, and run r36's is `runs/r36_release.rst`.
 
 Release 2.0 (run r33, commit 1d66bef) is the last signed-off release. Its figures follow. Its detector has the false lock of review case R17, so it must not be used where the carrier phase at start or after a freeze is arbitrary.
 
@@ -47,7 +47,7 @@ Every figure below is from run r33, a clean checkout of commit 1d66bef through o
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 20 of 20; with seeds 1 to 6 every survivor is caught or proved on the derivative's source but `update_count` bit 18 | sign-off mutants, r33; `make taps3-mutant-draws`, `make taps3-proofs` |
 | Timing models against flat timing | within 3 ps | 1.3 ps at SS, FF and TT | own model check, r33 |
 
-Release 1.2.1 (run r26, commit 7a4993f), the last signed-off two-tap release, is recorded in `runs/r24_r26_release.rst`. Runs r01 to r36 are recorded in `runs/`; from run r13 on, each record also gives the worst setup path at SS and the worst hold path at FF.
+Release 1.2.1 (run r26, commit 7a4993f), the last signed-off two-tap release, is recorded in `runs/r24_r26_release.rst`. Runs r01 to r39 are recorded in `runs/`; from run r13 on, each record also gives the worst setup path at SS and the worst hold path at FF.
 
 ## What you need
 
@@ -130,7 +130,7 @@ The tools are those installed on the project's machines: Yosys (with `read_slang
 
 ## Status
 
-Release 2.1 is not signed off, and no `make signoff` of it has ended (top of this file). Release 2.0 is the last signed-off release: run r33 (commit 1d66bef) ended in SIGNOFF PASS for `gingham_eq`, `gingham_eq_freq` and `gingham_eq_taps3` by the verdict of its own `make signoff`, and `signoff run --release` then passed on each. The statements about release 2.0 below describe that run, whose RTL carries the old phase detector.
+Release 2.1 is not signed off: no `make signoff` of it has ended in SIGNOFF PASS for all three configurations (top of this file). Release 2.0 is the last signed-off release: run r33 (commit 1d66bef) ended in SIGNOFF PASS for `gingham_eq`, `gingham_eq_freq` and `gingham_eq_taps3` by the verdict of its own `make signoff`, and `signoff run --release` then passed on each. The statements about release 2.0 below describe that run, whose RTL carries the old phase detector.
 
 Closed in release 2.1:
 - The phase detector uses a polarization only for an inner decision, or for a corner decision whose radial error lies in -32 to 31 (specification, section Slicer and phase detector). Its mean output has the restoring sign everywhere between -45 and +45 degrees, so the loop has no stable point but the four true ones. With the old detector the model left the loop held with most decisions wrong from 19 of 32 start phases 2.8 degrees apart, 19.7 to 70.3 degrees; with the new one all 32 lock with no wrong decision from symbol 3,000 (review case R17). The detector gain halves to 10,240 per radian, so the reset gains move to `kp` = 9 and `ki` = 11 (control word 0x0E0B0900) and the loop keeps its bandwidth, damping and phase margins. The gain table and the ranges of `kp` (6 to 13) and `ki` (5 to 18) are derived again (section Carrier loop gains).
@@ -139,18 +139,19 @@ Closed in release 2.1:
 - The shift mode's SDC holds the scan flops' `SE` pins at 1 in place of the `scan_en` port, so that the timer passes the clock through every gate (review case R18). The hand-off's `gingham_eq_shift.sdc` is written from it. The own check `make checks-shift-endpoints` reads the timer's setup and hold slack at every scan flop's `SI` pin. On release 1.1's placed database of run r34 it found all 5,403 checked with the new SDC, and with the old SDC it found 2,923 without a check, 2,730 of them clocked straight from a clock gate. The check rejects the old SDC as its faulty input. On release 1.1's final database of run r36 the counts are the same, and the sign-off reads shift-mode hold of +4.2 ps at FF on release 1.1 and +4.0 ps on the derivative.
 - Mutant draws with seeds 1 to 6 ran again on all three configurations with the new detector. Three survivors were new. One is proved to change no port (`detector_radial`), and new updates in mixed_polarization catch the other two. Every survivor but `update_count` bit 18 is caught or proved (specification, section Verification).
 - The documents define lock, give the acquisition figures at 200 Hz/us, say that the taps remove receiver IQ imbalance only near zero offset, give the tap update's rounding, and say what a sender may do with a word that is not taken and what must follow scan shift.
-- CI passed all 12 steps with an empty home on a clean clone of commit 7def5cc in 1,152 s, on one of commit 63899bc, which changes only the ECO stage and documents, in 1,333 s, and on one of commit 9d7d007 in 1,082 s, each while layout runs shared the machine.
+- The global-route stage, the ECO stage and release 1.2's ECO take gates other than buffers and inverters back out of the macro pin channels after each legalization, as the clock-tree stage does. In r39 the global-route stage moved release 1.1's two `AO222x2` cells of run r36 out, and release 1.1's floorplan check passed.
+- Release 1.2's ECO script follows the new synthesis of release 1.1. It takes the first net after `packet_control` whose registers are all those of WRITE_CONTROL's execute strobe, and copies the gates that lead to it onto the new flag. A gate that feeds `freeze_loop` to `freq` and to other registers is copied for `freq`, with the load strobe as one more input. Three earlier versions were tried on r36's database and failed `equiv` or setup (`runs/r39_release.rst`).
+- The clock check writes one parasitics file per corner and mode (commit 8798a92). In r39 release 1.1's and the derivative's clock checks passed at SS and FF in both modes: insertion 217.5 ps and skew 37.9 ps at SS for release 1.1, 221.2 ps and 38.9 ps for the derivative.
+- CI passed all 12 steps with an empty home on a clean clone of commit 7def5cc in 1,152 s, on one of commit 63899bc, which changes only the ECO stage and documents, in 1,333 s, on one of commit 9d7d007 in 1,082 s, and on one of commit 45af05a in 995 s, each while layout runs shared the machine.
 
 Open in release 2.1:
-- One clean `make signoff` of release 2.1 with SIGNOFF PASS for all three configurations and every own check passing. Run r34 stopped in release 1.1's ECO stage, and run r36 ran on r34's build, with the results at the top of this file.
-- Release 1.1's floorplan check fails in r36: two AO222x2 cells (`_86013_`, `_86021_`) lie in a macro pin channel, which must hold only buffers and inverters. They entered it in the global-route stage, whose repair legalizes resized cells without the channels blocked; the clock-tree stage already takes such gates back out, and the global-route and ECO stages need the same step. It was found too late in the session to rebuild.
-- Release 1.2's ECO stage stops on r36's release 1.1 database: `packet_control's output has 0 logic loads, not one packet end gate`. With the new RTL, synthesis drives the packet end logic from `packet_control` through an inverter into two gates, where the ECO script expects one gate on the flop's output. The script must find the end gate through that inverter and copy both. Release 1.2 therefore has no layout and no sign-off in release 2.1.
-- The integration notes and the clock note still give release 2.0's and 1.2.1's figures.
-- The ECO stage's second round repairs on placement estimates, with the margins raised by one offset for the whole block. It took release 1.1 from -5.2 ps to +1.5 ps, but a path that the estimate reads worse than the extraction can be left short. The derivative needed no second round.
-- Only the sign-off's default DRC draw ran on release 2.1's layouts (run r36), with no marker. The further draws of release 2.0 judged its old layout.
-- In r36 release 1.1's slow-corner functional clock check failed because the slow shift-mode check wrote the same parasitics file at the same time. Commit 8798a92 gives each mode its own file, and run alone with it the check passed (insertion 216.3 ps, skew 36.7 ps at SS).
+- One clean `make signoff` of release 2.1 with SIGNOFF PASS for all three configurations and every own check passing. In run r39 release 1.1 and 1.2 missed setup by 1.8 ps and 0.56 ps (top of this file). On r39's release 1.1 database a third ECO round, run alone, reached +3.4 ps by the ECO stage's own extraction, which read -0.4 ps where the sign-off read -1.8 ps. Commit 45af05a lets the ECO stage run three rounds, and no `make signoff` has run with it.
+- r39 is not a run from one commit: its checkout was fast-forwarded during the run, before any stage of release 1.2 started, to a commit that changes only release 1.2's ECO script.
+- The integration notes and the clock note still give release 2.0's and 1.2.1's figures. The derivative's layout of release 2.1 is that of runs r36 and r39.
+- The ECO stage's later rounds repair on placement estimates, with the margins raised by one offset for the whole block. In r39 the first round read +5.6 ps on its own extraction before routing and -15.4 ps after it, and the second +23.4 ps on estimates and -0.4 ps after routing, so the offset does not predict the routed result.
+- Only the sign-off's default DRC draws ran on release 2.1's layouts (runs r36 and r39), with no marker. The further draws of release 2.0 judged its old layout.
 - The failing variant of the proof `detector_radial` is another mutant, not a dropped assumption, but `make proofs-fails` reports it with the words "fails without its assumption".
-- The mutant draws of seeds 1 to 6 ran on the RTL of commit 8a5f875's detector; the sign-off's own draw (seed 0) ran in r36 on release 1.1 and the derivative, with every mutant caught or set aside. No draw ran on release 1.2 in r36.
+- The mutant draws of seeds 1 to 6 ran on the RTL of commit 8a5f875's detector; the sign-off's own draw (seed 0) ran in r39 on all three configurations, with every mutant caught or set aside.
 
 Closed in release 2.0 (the derivative `gingham_eq_taps3`, run r33, commit 1d66bef):
 - The derivative's source is a patched copy (`make taps3-source`): the WRITE_FREQ patches, then `taps3/top.patch`, which sets `TAPS` to 3 in the top and the model, and `taps3/model.patch`. Every scenario's corners are derived again at `TAPS` = 3 and printed by the generator. All twelve runs pass on the derivative's RTL with every port compared in every cycle, and the `TAPS` = 2 vectors are unchanged (review case R14).
