@@ -64,6 +64,7 @@ include tests/proofs/proofs.mk
 include tests/proofs/config.mk
 include tests/proofs/sram.mk
 include taps3/proofs.mk
+include tests/count/count.mk
 
 # Hold the placed database's constraints and taps to the limits
 early: flow-detail-place
@@ -85,7 +86,7 @@ signoff-release: flow-backend
 
 signoff-base:
 	$(SIGNOFF) run $(CONFIG) -j 7 --out build/signoff/full; status=$$?; \
-	  $(MAKE) -k checks checks-fails handoff model-check model-check-fails proofs proofs-fails || status=1; exit $$status
+	  $(MAKE) -k checks checks-fails handoff model-check model-check-fails proofs proofs-fails count-check count-check-fails || status=1; exit $$status
 
 signoff-freq: freq-backend
 	$(SIGNOFF) run $(FREQ_CONFIG) -j 7 --out build/signoff/freq_full; status=$$?; \

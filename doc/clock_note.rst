@@ -1,15 +1,12 @@
 Gingham-EQ clock note
 =====================
 
-The figures in this note are those of the releases that it names
-(runs r21, r23, r31 and r33). Release 2.1 has its own layout, and its
-clock figures are not in this note.
-
-Gingham-EQ has one clock, ``clk``. It enters on M5 at the south edge at
-x = 122.028 um, 12 nm west of the die's center line (x = 122.040 um). In
-release 1.0 it entered at x = 131.676 um, in a macro pin channel. A pin
-buffer just north of the SRAM at the middle of the edge drives a trunk
-to the root of an inverting binary tree over the core. The last
+Gingham-EQ has one clock, ``clk``. In the two-tap block it enters on M5
+at the south edge at x = 122.028 um, 12 nm west of the die's center line
+(x = 122.040 um). In release 1.0 it entered at x = 131.676 um, in a
+macro pin channel. A pin buffer just north of the SRAM at the middle of
+the edge drives a trunk to the root of an inverting binary tree over the
+core. The last
 inverters of that tree (the taps) drive 146 clock gates and 139 leaf
 buffers, which clock the 5,403 flops, and each of the 20 SRAM clock pins
 has a buffer of its own two levels above the leaves. Every clock net
@@ -18,7 +15,14 @@ tree serves the functional mode (``core_clk``, 1.0 ns) and the scan
 shift mode (``scan_clk``, 10 ns), in which ``scan_en`` holds every clock
 gate open.
 
-Every figure in this note comes from release run r21 (commit bd27aa3).
+The sections before Three-tap derivative give the two-tap tree of
+release 1.2's layout. Their figures come from release run r21 (commit
+bd27aa3) unless they name another run, and release 1.2.1 (run r26)
+rebuilt the same final DEF and netlist. Release 2.1 gives the two-tap
+block a layout and a tree of its own, whose clock figures are given in
+the run record of run r39. Section Three-tap derivative gives release
+2.1's derivative, with its figures from run r39.
+
 Release 1.2 (run r23) leaves the tree as built and adds one sink, the
 WRITE_FREQ packet flag, on the clock gate of the configuration unit next
 to ``packet_control``, so 5,404 flops are clocked. Its figures equal
@@ -532,14 +536,14 @@ M2 and M3, and no clock wire reaches M7.
 Three-tap derivative
 --------------------
 
-Release 2.0's derivative ``gingham_eq_taps3`` (``TAPS`` = 3) is built by
-the flow scripts of release 1.1 on its own outline, so its tree has the
-same structure and the same rule. Every figure in this section comes from
-run r31. Release run r33 rebuilt the same layout, and its clock note,
-written by ``make signoff``, equals r31's but for the run label. You can
-write the derivative's table with::
+Release 2.1's derivative ``gingham_eq_taps3`` (``TAPS`` = 3, with the
+repaired phase detector) is built by the flow scripts of release 1.1 on
+its own outline, so its tree has the same structure and the same rule.
+Every figure in this section comes from run r39, its clock note and its
+own clock checks, unless it names another run. Run r36 built the same
+final DEF and netlist. You can write the derivative's table with::
 
-   make taps3-clock-note CLOCK_NOTE_RUN=r31
+   make taps3-clock-note CLOCK_NOTE_RUN=r39
 
 which runs the clock note on the derivative's final database and writes
 ``build/taps3/flow/reports/clock_note.txt``, with the corners and derates
@@ -551,18 +555,18 @@ Pin and trunk
 The clock pin is at x = 128.508 um on M5, 12 nm west of the die's center
 line, below the south-row SRAM ``u_capture.u_sample_b0_odd_m0``. The pin
 buffer ``clktrunk`` is placed just north of that macro and its halo at
-(128.52, 46.31) um, and the root ``clkroot`` at about (124.6, 53.9) um.
-The port's net jogs 0.5 um west on M4 at the pin and then runs straight
-north on M5 over the macro, as the plan had it for release 1.1, where the
-router took it round the macro. The port's net has 46.3 um of wire, and
-the trunk, with the trunk buffer's net to the root, has 57.7 um (52.4 um
-on M5, 2.4 um on M4, 2.2 um on M6 and 0.7 um on M3), against 71.9 um in
-run r21.
+(128.52, 46.31) um, and the root ``clkroot`` beside it at about
+(130.6, 49.0) um. The port's net jogs 0.5 um west on M4 at the pin and
+then runs straight north on M5 over the macro, as the plan had it for
+release 1.1, where the router took it round the macro. The port's net
+has 46.3 um of wire, and the trunk, with the trunk buffer's net to the
+root, has 50.4 um (48.0 um on M5, 2.0 um on M4 and 0.5 um on M3),
+against 71.9 um in run r21 and 57.7 um in release 2.0 (run r31).
 
 Insertion, skew and levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Insertion delay in ps, run r31, both modes
+.. list-table:: Insertion delay in ps, run r39, both modes
    :header-rows: 1
    :widths: 10 34 10 10 10 10 16
 
@@ -575,73 +579,74 @@ Insertion, skew and levels
      - Note
    * - SS
      - 6,421 flops
-     - 184.4
-     - 206.4
-     - 222.8
-     - 38.4
+     - 188.4
+     - 208.9
+     - 221.2
+     - 32.8
      -
    * - SS
      - 20 SRAM clock pins
-     - 180.9
-     - 187.7
-     - 191.8
-     - 10.9
+     - 182.3
+     - 188.1
+     - 193.7
+     - 11.4
      - estimate
    * - SS
      - together
-     - 180.9
-     - 206.3
-     - 222.8
-     - 41.9
+     - 182.3
+     - 208.8
+     - 221.2
+     - 38.9
      - estimate
    * - TT
      - flops
-     - 145.8
-     - 162.2
-     - 174.2
-     - 28.4
+     - 148.9
+     - 164.9
+     - 175.6
+     - 26.7
      -
    * - TT
      - SRAM clock pins
-     - 142.0
-     - 148.3
-     - 151.6
-     - 9.6
+     - 144.3
+     - 148.2
+     - 153.2
+     - 8.9
      - estimate
    * - TT
      - together
-     - 142.0
-     - 162.2
-     - 174.2
-     - 32.2
+     - 144.3
+     - 164.8
+     - 175.6
+     - 31.4
      - estimate
    * - FF
      - flops
-     - 125.9
-     - 139.4
-     - 151.7
-     - 25.8
+     - 128.8
+     - 142.2
+     - 152.9
+     - 24.1
      -
    * - FF
      - SRAM clock pins
-     - 121.9
-     - 128.2
-     - 131.6
-     - 9.6
+     - 124.5
+     - 127.8
+     - 132.6
+     - 8.1
      - estimate
    * - FF
      - together
-     - 121.9
-     - 139.4
-     - 151.7
-     - 29.7
+     - 124.5
+     - 142.1
+     - 152.9
+     - 28.3
      - estimate
 
-At SS the tree leaves 127.2 ps of the insertion limit and 38.1 ps of the
-skew limit unused. The earliest SRAM clock pin again arrives ahead of the
-earliest flop at every corner.
+The own clock checks read the same insertion and skew at SS and FF in
+both modes, and passed. At SS the tree leaves 128.8 ps of the insertion limit
+and 41.1 ps of the skew limit unused. The earliest SRAM clock pin again
+arrives ahead of the earliest flop at every corner.
 
-.. list-table:: SRAM clock pins ahead of the flop mean in ps, run r31 (estimates)
+.. list-table:: SRAM clock pins ahead of the flop mean in ps, run r39 (estimates)
    :header-rows: 1
 
    * - Corner
@@ -649,34 +654,61 @@ earliest flop at every corner.
      - Least
      - Most
    * - SS
-     - 18.6
-     - 14.6
-     - 25.5
+     - 20.7
+     - 15.2
+     - 26.6
    * - TT
-     - 13.9
-     - 10.6
-     - 20.2
+     - 16.7
+     - 11.7
+     - 20.6
    * - FF
-     - 11.2
-     - 7.9
-     - 17.5
+     - 14.4
+     - 9.6
+     - 17.7
 
 The 20 SRAM buffers are again BUFx16f_ASAP7_75t_SL two levels above the
-leaves. The SRAM pins lie closer together than in run r21 (10.9 against
-24.5 ps at SS), but their mean lead is still 18.6 ps against the 30 ps
-planned. The worst late slew at a flop clock pin is 57.7 ps at SS and
-43.4 ps at TT, where the sign-off judges it against 60 ps.
+leaves. The SRAM pins lie closer together than in run r21 (11.4 against
+24.5 ps at SS), but their mean lead is still 20.7 ps against the 30 ps
+planned.
+
+.. list-table:: Worst late clock slew in ps, run r39
+   :header-rows: 1
+
+   * - Corner
+     - Tree cells
+     - Flop clock pins
+     - SRAM clock pins (estimate)
+   * - SS
+     - 54.6
+     - 54.7
+     - 21.8
+   * - TT
+     - 47.8
+     - 42.4
+     - 16.7
+   * - FF
+     - 47.9
+     - 37.4
+     - 14.3
+
+The sign-off judges the flop clock pins at TT against 60 ps. At SS the
+worst pins are the output of the clock gate
+``u_config.g_staging[35].u_gate.u_icg`` and the clock pin of
+``u_config.g_staging[35].tap[9]``, which it clocks. At TT and FF the
+worst pin of the tree is the input of ``clknode_0`` and the worst flop
+clock pin that of ``u_filter.g_shadow[1].taps[29]``.
 
 The tree keeps the 11 levels of release 1.1. The pin buffer and the root
 are followed by six levels of INVx8_ASAP7_75t_SL (2 to 64 cells), the 20
 SRAM buffers sit at level 8, 128 taps of INVx3 to INVx13 at level 9, and
-205 clock gates and 160 leaf buffers at level 10 clock the 6,421 flops.
-The tree holds 436 buffers and inverters and 205 clock gates.
+188 clock gates (ICGx2 to ICGx8DC) and 157 leaf buffers (BUFx2 to
+BUFx16f) at level 10 clock the 6,421 flops. The tree holds 433 buffers
+and inverters and 188 clock gates.
 
 Wire and rules
 ~~~~~~~~~~~~~~
 
-.. list-table:: Routed clock wire in um by layer, run r31
+.. list-table:: Routed clock wire in um by layer, run r39
    :header-rows: 1
 
    * - Layer
@@ -686,55 +718,95 @@ Wire and rules
      - All
    * - M2
      - 0.0
-     - 40.2
-     - 4,476.9
-     - 4,517.2
+     - 36.6
+     - 3,856.6
+     - 3,893.2
    * - M3
-     - 0.7
-     - 157.0
-     - 4,934.3
-     - 5,092.0
+     - 0.5
+     - 169.3
+     - 4,223.1
+     - 4,392.9
    * - M4
-     - 2.4
-     - 2,099.6
-     - 586.2
-     - 2,688.1
+     - 2.0
+     - 2,110.9
+     - 475.7
+     - 2,588.5
    * - M5
-     - 52.4
-     - 1,960.5
-     - 4.1
-     - 2,017.1
+     - 48.0
+     - 1,861.5
+     - 6.1
+     - 1,915.7
    * - M6
-     - 2.2
-     - 130.9
-     - 3.2
-     - 136.3
+     - 0.0
+     - 111.1
+     - 1.9
+     - 113.0
    * - M7
      - 0.0
-     - 5.4
+     - 2.9
      - 0.0
-     - 5.4
+     - 2.9
    * - All
-     - 57.7
-     - 4,393.6
-     - 10,004.7
-     - 14,456.0
+     - 50.4
+     - 4,292.3
+     - 8,563.4
+     - 12,906.2
    * - Nets
      - 2
      - 255
-     - 385
-     - 642
+     - 365
+     - 622
 
-The 257 nets above the leaves (2 trunk and 255 inner) carry ``CLOCK_2S``
-with 4,451.3 um of wire, and the 385 leaf nets keep the default rule with
-10,004.7 um. Unlike run r21, 5.4 um of inner clock wire lies on M7. The
-project's spacing check (``make taps3-checks``) passes on run r31's final
-database, with 255 of the 257 nets on the rule having wire on M4 to M7.
+.. list-table:: Clock net wires in um by routing rule, run r39
+   :header-rows: 1
+
+   * - Layer
+     - CLOCK_2S
+     - Default
+     - All
+   * - M2
+     - 36.6
+     - 3,856.6
+     - 3,893.2
+   * - M3
+     - 169.8
+     - 4,223.1
+     - 4,392.9
+   * - M4
+     - 2,112.8
+     - 475.7
+     - 2,588.5
+   * - M5
+     - 1,909.5
+     - 6.1
+     - 1,915.7
+   * - M6
+     - 111.1
+     - 1.9
+     - 113.0
+   * - M7
+     - 2.9
+     - 0.0
+     - 2.9
+   * - All
+     - 4,342.8
+     - 8,563.4
+     - 12,906.2
+   * - Nets
+     - 257
+     - 365
+     - 622
+
+The 257 nets above the leaves (2 trunk and 255 inner) carry ``CLOCK_2S``,
+and the 365 leaf nets keep the default rule. As in release 2.0 and unlike
+run r21, a little inner clock wire lies on M7. The project's spacing
+check (``make taps3-checks``) passes on run r39's final database, with
+256 of the 257 nets on the rule having wire on M4 to M7.
 
 Hold buffers and hold slack
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Hold buffers against 8,956.7 um2 of standard cells, run r31
+.. list-table:: Hold buffers against 8,956.8 um2 of standard cells, run r39
    :header-rows: 1
 
    * - Hold buffers
@@ -742,42 +814,53 @@ Hold buffers and hold slack
      - Area (um2)
      - Share
    * - ``hold`` and a number, every stage
-     - 1,873
-     - 136.5
-     - 1.52%
+     - 1,502
+     - 109.5
+     - 1.22%
    * - ``hold_port_*``, global route
-     - 73
-     - 5.3
-     - 0.06%
+     - 86
+     - 6.3
+     - 0.07%
    * - ``hold_sram_*``, global route (estimate)
-     - 1,516
-     - 110.5
-     - 1.23%
+     - 1,545
+     - 112.6
+     - 1.26%
    * - ``hold_eco_*``, ECO stage
      - 0
      - 0.0
      - 0.00%
    * - on register and port paths
-     - 1,825
-     - 133.0
-     - 1.49%
+     - 1,504
+     - 109.6
+     - 1.22%
    * - in front of an SRAM input (estimate)
-     - 1,637
-     - 119.3
+     - 1,629
+     - 118.8
      - 1.33%
    * - all (estimate)
-     - 3,462
-     - 252.4
-     - 2.82%
+     - 3,133
+     - 228.4
+     - 2.55%
 
-In run r31 the worst hold slack at FF is 4.0 ps, on a scan shift path,
-and 23 endpoints lie under 5 ps in both modes. The worst SRAM input keeps
-11.4 ps (estimate), write data bit 2 of ``u_capture.u_sample_b0_even_m3``,
-and 3 SRAM inputs lie under the 15 ps margin that the global-route
-stage aims for.
+In run r39 the worst hold slack at FF is 4.0 ps, on a scan shift path
+from ``u_capture.error_read[35]`` to the SI pin of
+``u_updater.product_low[2][9]``, and 19 endpoints lie under 5 ps in both
+modes, 18 of them scan inputs and one a data input at 4.8 ps. The worst
+SRAM input keeps 13.8 ps (estimate), write data bit 8 of
+``u_capture.u_sample_b1_odd_m3``, and 4 SRAM inputs lie under the 15 ps
+margin that the global-route stage aims for. The lowest input port is
+``scan_in[6]`` at 5.0 ps, to the first flop of chain 6.
 
 Against release 1.1 (run r21), the derivative clocks 6,421 flops in place
-of 5,403 through 205 clock gates in place of 146, on 14,456.0 um of clock
-wire in place of 11,872.9 um. Its insertion at SS is 222.8 ps against
-231.0 ps and its skew over flops and SRAMs 41.9 ps against 44.6 ps, and
-its hold buffers take 2.82% of the standard-cell area against 3.13%.
+of 5,403 through 188 clock gates in place of 146, on 12,906.2 um of clock
+wire in place of 11,872.9 um. Its insertion at SS is 221.2 ps against
+231.0 ps and its skew over flops and SRAMs 38.9 ps against 44.6 ps, and
+its hold buffers take 2.55% of the standard-cell area against 3.13%.
+
+Against release 2.0 (run r31), the tree has 188 clock gates in place of
+205 and 157 leaf buffers in place of 160, and 12,906.2 um of clock wire
+in place of 14,456.0 um. Insertion at SS falls from 222.8 ps to 221.2 ps
+and the skew over flops and SRAMs from 41.9 ps to 38.9 ps, while the
+SRAM lead at SS grows from 18.6 ps to 20.7 ps. The hold buffers take
+2.55% in place of 2.82%, and the worst SRAM input keeps 13.8 ps in place
+of 11.4 ps (estimates).

@@ -4,22 +4,25 @@ Gingham-EQ integration notes
 Gingham-EQ is a flat ASAP7 hard block with one clock, ``clk``, at
 1.0 GHz. Samples enter on the west edge, soft symbols leave on the east
 edge, the configuration streams and the reset sit on the north edge, and
-the clock and scan ports on the south edge. It contains about 57,000
-standard cells and 20 SRAM macros, and it is signed off at SS (0.63 V,
-100 C) with 5% OCV, and for hold also at FF (0.77 V, 0 C). What the
-ports carry, cycle by cycle, is given in the Gingham-EQ interface
-specification.
+the clock and scan ports on the south edge. The two-tap block contains
+about 57,000 standard cells and the three-tap derivative about 66,000,
+each with 20 SRAM macros. The sign-off corners are SS (0.63 V, 100 C)
+with 5% OCV, and for hold also FF (0.77 V, 0 C). What the ports carry,
+cycle by cycle, is given in the Gingham-EQ interface specification.
 
-The layout figures in these notes are those of release 2.0 and release
-1.2.1 (runs r31, r33 and r26). Release 2.1, which repairs the phase
-detector and the shift-mode constraints, has the same ports, pins,
-outline, clock and modes, but its own layout, and its figures are not
-in these notes. Time scan shift with release 2.1's ``gingham_eq_shift.sdc``,
-which holds the scan flops' ``SE`` pins at 1, not the ``scan_en`` port.
-
-Every figure in this note comes from release run r21 (commit bd27aa3),
-a clean checkout built by one ``make signoff``, unless it names release
-1.2. The clock figures are detailed in the Gingham-EQ clock note.
+The sections on the two-tap block (Release 1.2, and Abstract to What the
+block does not check) give the layout of release 1.2. Their figures come
+from release run r21 (commit bd27aa3), a clean checkout built by one
+``make signoff``, or from run r23 where they name release 1.2, and
+release 1.2.1 (run r26) rebuilt the same final DEF and netlist. Release
+2.1, which repairs the phase detector and the shift-mode constraints,
+keeps the two-tap block's ports, outline, pin sides, clock and modes but
+has its own two-tap layout, whose figures are given in the run record of
+run r39. Section Release 2.1, three taps gives release 2.1's derivative,
+with its figures from run r39. In every configuration of release 2.1
+you must time scan shift with its own ``gingham_eq_shift.sdc``, which
+holds the scan flops' ``SE`` pins at 1, not the ``scan_en`` port. The
+clock figures are detailed in the Gingham-EQ clock note.
 
 Release 1.2
 -----------
@@ -40,24 +43,27 @@ release 1.2's own views. The model check holds them within 1.2 ps of flat
 timing at SS, FF and TT (run r23). The only change that you see at the ports is that
 scan chain 3 gains one flop (see Scan).
 
-Release 2.0, three taps
+Release 2.1, three taps
 -----------------------
 
-Release 2.0 is the three-tap derivative ``gingham_eq_taps3``. It is the
-design of release 1.2, WRITE_FREQ included, at ``TAPS`` = 3 (Gingham-EQ
-specification, section Three-tap derivative). It keeps release 1.2's
+Release 2.1's three-tap derivative ``gingham_eq_taps3`` is the design of
+release 1.2, WRITE_FREQ included, at ``TAPS`` = 3 (Gingham-EQ
+specification, section Three-tap derivative), with release 2.1's
+repaired phase detector and shift-mode SDC. It keeps release 1.2's
 ports, clock, modes, port budgets and latency, and it has an outline, pin
 places and a clock tree of its own. Every figure in this section comes
-from run r31, the derivative's routed build and its sign-off, unless it
-names another run. Run r33, the release run, rebuilt the same final DEF,
-netlist and GDS from a clean checkout and gave the same sign-off and
-model-check figures, and its views are the ones to use.
+from run r39, the derivative's routed build, its own checks and its
+sign-off, unless it names another run. Run r36 built the same final DEF
+and netlist, and the views of run r39 are the ones to use. The
+derivative's sign-off passed in run r39. Release 2.1 as a whole is not
+signed off, because its two-tap configurations missed setup in that run,
+as the run record of run r39 gives.
 
-Both releases have the top module ``gingham_eq``, and the LEF abstract,
-the Liberty views and the netlists of each describe a cell of that name.
-Only one of the two abstracts, and one set of Liberty views, can sit in a
-library at a time. You must pick the views of the release that your chip
-instantiates and keep the other release's views out of the libraries and
+Every configuration has the top module ``gingham_eq``, and the LEF
+abstract, the Liberty views and the netlists of each describe a cell of
+that name. Only one abstract, and one set of Liberty views, can sit in a
+library at a time. You must pick the views of the configuration that your
+chip instantiates and keep the other views out of the libraries and
 search paths of the chip. ``gingham_eq_taps3`` is the name of the
 derivative's sign-off, not of a module.
 
@@ -66,10 +72,10 @@ Outline and pins
 
 The die is 257.04 x 130.68 um (33,590.0 um2) with its origin at the lower
 left corner. Its area meets the specification's die-area goal of at most
-33,590 um2, which the sign-off of run r33 judges. The core is 252.720 x 126.360 um, inset by
-2.16 um on every side as in release 1.1. Signals route on M2 to M7, and
-the LEF abstract obstructs M1 to M8 over the whole die, as for release
-1.1 (see Abstract).
+33,590 um2, which the sign-off of run r39 judges. The core is 252.720 x
+126.360 um, inset by 2.16 um on every side as in release 1.1. Signals
+route on M2 to M7, and the LEF abstract obstructs M1 to M8 over the whole
+die, as for release 1.1 (see Abstract).
 
 Signal pins keep release 1.1's sides, layers, size (0.024 x 0.084 um) and
 pitch (0.096 um). The north pins and the south scan pins keep release
@@ -77,7 +83,7 @@ pitch (0.096 um). The north pins and the south scan pins keep release
 pin placement chose another order of the bus bits, so you must take each
 pin's place from the derivative's own LEF abstract.
 
-.. list-table:: Signal pins, run r31
+.. list-table:: Signal pins, run r39
    :header-rows: 1
    :widths: 12 34 8 22 24
 
@@ -134,11 +140,12 @@ Port timing
 The derivative's SDC of each mode gives every port the budget, driver or
 load, minimum delay and uncertainty of release 1.1 (see Port budgets).
 The budgets count from the derivative's own budget reference, which at
-SS is 9.9 ps earlier than release 1.1's. A neighbor that crosses at full
-rate must see its own port registers clocked at this reference, or you
-must take the difference out of the port budgets.
+SS is 7.4 ps earlier than the 194.3 ps of release 1.2 (see Clock). A
+neighbor that crosses at full rate must see its own port registers
+clocked at this reference, or you must take the difference out of the
+port budgets.
 
-.. list-table:: Clock arrival after ``clk`` in ps, run r31
+.. list-table:: Clock arrival after ``clk`` in ps, run r39
    :header-rows: 1
 
    * - Corner
@@ -146,24 +153,25 @@ must take the difference out of the port budgets.
      - Flop mean, late
      - Budget reference
    * - SS
-     - 184.4 to 222.8
-     - 206.4
-     - 184.4
+     - 188.4 to 221.2
+     - 208.9
+     - 186.9
    * - TT
-     - 145.8 to 174.2
-     - 162.2
-     - 145.2
+     - 148.9 to 175.6
+     - 164.9
+     - 147.8
    * - FF
-     - 125.9 to 151.7
-     - 139.4
-     - 125.0
+     - 128.8 to 152.9
+     - 142.2
+     - 127.7
 
-The port registers sit within 19.4 ps of the reference at SS, against the
+The port registers sit within 17.8 ps of the reference at SS, against the
 limit of 50 ps. At FF the smallest hold slack of any input port is
-11.5 ps, from ``scan_in[0]`` to the first flop of chain 0 in both modes,
-and ``scan_en`` keeps 19.5 ps to the scan enable of a flop in the
-``func`` mode. Inside the block the worst setup slack is 5.2 ps at SS and
-the worst hold slack 4.0 ps at FF.
+5.0 ps, from ``scan_in[6]`` to the first flop of chain 6 in both modes,
+so you must drive the scan inputs from registers clocked no earlier than
+the reference. ``scan_en`` keeps 16.0 ps to the scan enable of a flop in
+the ``func`` mode. Inside the block the worst setup slack is 2.5 ps at SS
+and the worst hold slack 4.0 ps at FF, in both modes.
 
 Views and model check
 ~~~~~~~~~~~~~~~~~~~~~
@@ -179,29 +187,29 @@ are estimates.
 
 ``make taps3-model-check`` times the derivative's 186 ports flat and
 through its models at SS, FF and TT, and compared 744 arcs at each corner
-in run r31.
+in run r39.
 
-.. list-table:: Model against flat timing, run r31
+.. list-table:: Model against flat timing, run r39
    :header-rows: 1
 
    * - Corner
      - Worst difference
      - Arc
    * - SS
-     - 1.3 ps
-     - ``cfg_out_data[26]``, clock to output, late
+     - 1.0 ps
+     - ``cfg_out_data[12]``, clock to output, late
    * - FF
-     - 1.3 ps
-     - ``cfg_out_data[26]``, clock to output, late
+     - 1.0 ps
+     - ``cfg_out_data[12]``, clock to output, late
    * - TT
-     - 1.3 ps
-     - ``cfg_out_data[26]``, clock to output, late
+     - 1.0 ps
+     - ``cfg_out_data[12]``, clock to output, late
 
 Setup and hold at the inputs agree to within 0.1 ps, and the
-clock-to-output arcs of the models are up to 1.3 ps earlier than flat
+clock-to-output arcs of the models are up to 1.0 ps earlier than flat
 timing. ``make taps3-model-check-fails`` scales the late clock-to-output
 table of ``out_data[5]`` in the SS model by 5%, and the check rejected it
-by 17.2 ps.
+by 16.6 ps.
 
 Against release 1.2
 ~~~~~~~~~~~~~~~~~~~
@@ -210,13 +218,13 @@ The table gives what changes for you. Release 1.2's figures are those of
 the sections below, from run r21, or from run r23 where the ECO changed
 them.
 
-.. list-table:: Release 1.2 against release 2.0
+.. list-table:: Release 1.2 against release 2.1's derivative, run r39
    :header-rows: 1
    :widths: 40 30 30
 
    * - Item
      - Release 1.2 (runs r21, r23)
-     - Release 2.0 (run r31)
+     - Release 2.1 (run r39)
    * - ``TAPS``
      - 2
      - 3
@@ -246,7 +254,7 @@ them.
      - 12
    * - standard cells
      - 57,038 (7,550.7 um2)
-     - 66,210 (8,956.7 um2)
+     - 66,163 (8,956.8 um2)
    * - flops
      - 5,404
      - 6,421
@@ -255,10 +263,10 @@ them.
      - 802 or 803, 803
    * - flop insertion at SS, max
      - 231.0 ps
-     - 222.8 ps
+     - 221.2 ps
    * - budget reference at SS
      - 194.3 ps
-     - 184.4 ps
+     - 186.9 ps
 
 The Gingham-EQ interface specification gives the packet and update
 figures as formulas of ``TAPS`` in its sections Messages, Handshake rules
@@ -286,13 +294,103 @@ The following are the same in both releases:
 
 On the workload at TT the sign-off reads 132.8 mW, with the SRAM power
 counted twice as described in section Power and IR drop, and the static
-IR drop is 1.37% (9.58 mV) on ``VDD`` and 1.83% (12.8 mV) on ``VSS``. The
+IR drop is 1.37% (9.57 mV) on ``VDD`` and 1.83% (12.8 mV) on ``VSS``. The
 gaps of section What the block does not check hold for the derivative
-too, with its own figures. Nine DRC draws (runs r31 and r33) covered 218
-of its 364 windows, 59.9% of the die, with no marker, and the other 146
-windows are unchecked. Every SRAM input
-keeps at least 11.4 ps of hold slack at FF (estimate), and 3 of them
-keep less than 15 ps.
+too, with its own figures. The sign-off's DRC draw in run r39 covered 73
+of its 364 windows, 20.1% of the die, with no marker. The further draws
+of release 2.0 judged release 2.0's layout, so the other 291 windows of
+this layout are unchecked. Every SRAM input keeps at least 13.8 ps of
+hold slack at FF (estimate), and 4 of them keep less than 15 ps.
+
+Against release 2.0
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 changes no port, message, outline, pin side or mode of the
+derivative. The figures of the table in section Outline and pins, and
+the clock pin, the clock buffer and the supply straps, are the same as in
+release 2.0 (run r31). The phase detector changed, so synthesis, scan
+chains, clock tree and routing are new, and the bus bits on the west and
+east edges must be taken from release 2.1's abstract, not from release
+2.0's.
+
+.. list-table:: Derivative of release 2.0 (run r31) against release 2.1 (run r39)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 2.0 (runs r31, r33)
+     - Release 2.1 (run r39)
+   * - phase detector gain
+     - 20,480 per radian
+     - 10,240 per radian
+   * - control register after reset
+     - 0x0E0A0800 (``kp`` = 8, ``ki`` = 10)
+     - 0x0E0B0900 (``kp`` = 9, ``ki`` = 11)
+   * - useful range of ``kp``, of ``ki``
+     - 5 to 12, 4 to 17
+     - 6 to 13, 5 to 18
+   * - case value of the ``shift`` mode
+     - ``scan_en`` port at 1
+     - ``SE`` pins of the 6,421 scan flops at 1
+   * - synthesized and routed cells
+     - 61,067 and 66,210
+     - 61,663 and 66,163
+   * - standard-cell area
+     - 8,956.7 um2
+     - 8,956.8 um2
+   * - hold buffers, SLVT share
+     - 2.82%, 19.76%
+     - 2.55%, 18.67%
+   * - flop insertion at SS, min to max
+     - 184.4 to 222.8 ps
+     - 188.4 to 221.2 ps
+   * - budget reference at SS, TT and FF
+     - 184.4, 145.2 and 125.0 ps
+     - 186.9, 147.8 and 127.7 ps
+   * - port registers from the reference at SS
+     - within 19.4 ps
+     - within 17.8 ps
+   * - worst setup slack at SS
+     - +5.2 ps
+     - +2.5 ps
+   * - worst hold slack at FF
+     - +4.0 ps
+     - +4.0 ps in both modes
+   * - smallest hold slack at FF of an input port
+     - 11.5 ps (``scan_in[0]``)
+     - 5.0 ps (``scan_in[6]``)
+   * - hold slack at FF of ``scan_en``, ``func`` mode
+     - 19.5 ps
+     - 16.0 ps
+   * - smallest hold slack at FF of an SRAM input (estimate)
+     - 11.4 ps, 3 inputs under 15 ps
+     - 13.8 ps, 4 inputs under 15 ps
+   * - static IR drop on ``VDD`` and ``VSS``
+     - 1.37% and 1.83%
+     - 1.37% and 1.83%
+   * - models against flat timing, worst arc
+     - 1.3 ps
+     - 1.0 ps
+
+The repaired detector has half the gain of release 2.0's, so the reset
+values of ``kp`` and ``ki`` are one step higher and the loop keeps its
+bandwidth and damping (Gingham-EQ specification, section Carrier loop
+gains). Gains that your firmware wrote for release 2.0 give half the loop
+gain in release 2.1, and you must add 1 to both ``kp`` and ``ki`` to keep
+that loop. The detector no longer holds the loop at a false lock point
+(Gingham-EQ design review, case R17), and no message or port changes
+with it.
+
+Release 2.0's ``gingham_eq_shift.sdc`` held the ``scan_en`` port at 1.
+The timer passes no clock through a clock gate whose ``SE`` is held at 1,
+so every register behind a gate had no setup or hold check in that mode
+(Gingham-EQ design review, case R18). Release 2.1's file holds the ``SE``
+pin of every scan flop at 1 and leaves the gates' ``SE`` pins free. Time
+scan shift with release 2.1's file only. On run r39's final database it
+gives every scan flop a setup and a hold check at its ``SI`` pin, 3,308
+of them clocked straight from a clock gate, where release 2.0's file
+leaves 3,480 of the 6,421 without one. The worst shift-mode slack is
++5,512.3 ps for setup at SS and +4.0 ps for hold at FF.
 
 Abstract
 --------

@@ -7,8 +7,8 @@ straight from a register. The block takes one symbol per clock on the
 west edge, returns one soft symbol per clock on the east edge and is
 configured through two 32-bit packet streams on the north edge. The
 parameter ``TAPS`` (2 to 4) sets the number of T/2-spaced tap positions.
-It is 2 in the released block and 3 in the derivative
-``gingham_eq_taps3`` of release 2.0, which has the same ports and
+It is 2 in the two-tap block and 3 in the derivative
+``gingham_eq_taps3``, added in release 2.0, which has the same ports and
 messages. A figure that depends on ``TAPS`` is given as a formula with
 its values at ``TAPS`` = 2 and 3.
 

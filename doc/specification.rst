@@ -1679,7 +1679,7 @@ draw mostly the same mutants.
      - 92
      - 92
      - ``update_count`` bit 18 stuck at 0
-     - Cycle count, see below
+     - Caught by the count test
    * - 5
      - 94
      - 94
@@ -1878,15 +1878,31 @@ block before its next walk, so no overwritten word is ever read. At
 ``TAPS`` = 3 position 2 reads each word again, and the proof's variant
 ``read_twice`` shows the mutant there.
 
-Survivor without a proof
-~~~~~~~~~~~~~~~~~~~~~~~~
+Survivor caught by the count test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``update_count`` bit 18 is first set by the 262,144th commit. With
 continuous input from reset that commit is at edge *f* + 1040 + 2048 *
 262,144 = *f* + 536,871,952, where *f* is the first edge that samples
 ``rst_n`` high, and a READ_STATUS can show it a few clocks later. A run
 would need about 537 million cycles, against the 65,536 that the
-testbench accepts in one run and about 134,000 cycles in all twelve runs.
+testbench accepts in one run and about 134,000 cycles in all twelve runs,
+so the sign-off's mutant check counts it as a survivor.
+
+The unit test ``make count-check`` (``tests/count/``) catches it. It runs
+``eq_updater`` alone at ``TAPS`` = 2 and 3 with both blocks full, so the
+updater walks and commits back to back, and counts the ``commit`` pulses
+itself. After three commits from reset it forces the counter to
+2\ :sup:`k` - 1 for each *k* from 1 to 32 in turn, just after a commit,
+and requires 2\ :sup:`k` modulo 2\ :sup:`32` after the next one, and no
+change between commits. Forcing the counter leaves the unit in a
+reachable state, because no other register of the unit reads it, so the
+rest of the unit is in the state that it would have after any number of
+commits. A watchdog fails the run when a commit is more than
+2 x 1024 x ``TAPS`` + 64 cycles late. ``make count-check-fails`` runs the
+test on three edited copies of the unit, which it must reject: bit 18 of
+``update_count + 32'd1`` held at 0 (the survivor of seed 5), bit 31 held
+at 0, and ``commit`` held low.
 
 Survivors at TAPS = 3
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2047,7 +2063,7 @@ are the derivative's, with release 1.1's number of the same change.
      - 92
      - 92
      - ``update_count`` bit 18 stuck at 0
-     - Cycle count, see below
+     - Caught by the count test
    * - 5
      - 98
      - 98
@@ -2080,4 +2096,4 @@ At ``TAPS`` = 3 the derivative commits every 3,072 clocks, and its first
 commit is at *f* + 1040 + 3072, so ``update_count`` bit 18 is first set
 at *f* + 1040 + 3072 x 262,144 = *f* + 805,307,408. A run would need
 about 805 million cycles, and the derivative's twelve runs take about
-139,000 cycles in all. It stays listed, as in release 1.2.1.
+139,000 cycles in all. The count test at ``TAPS`` = 3 catches it.

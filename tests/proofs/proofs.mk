@@ -86,15 +86,16 @@ $(addprefix proof-,$(PROOFS_RUNS)): proof-%: tests/proofs/models.v
 	@mkdir -p $(PROOFS_DIR)
 	$(call proofs_run,$*)
 
-# Each variant drops the assumption that makes its proof hold, so it must fail
+# Each variant drops an assumption of its proof, checks a port that the proof
+# leaves out, or moves its edit where the port changes, so it must fail
 proofs-fails: $(addprefix proof-fail-,$(PROOFS_FAIL_RUNS))
 	@echo "proofs: $(words $(PROOFS_FAIL_RUNS)) of $(words $(PROOFS_FAIL_RUNS)) variants failed, as they must"
 
 $(addprefix proof-fail-,$(PROOFS_FAIL_RUNS)): proof-fail-%: tests/proofs/models.v
 	@mkdir -p $(PROOFS_DIR)
-	@if $(MAKE) --no-print-directory proof-run-$*; then echo "proofs: $* passed without its assumption"; exit 1; fi
+	@if $(MAKE) --no-print-directory proof-run-$*; then echo "proofs: variant $* passed, but it must fail"; exit 1; fi
 	@grep -q "DONE (FAIL" $(PROOFS_DIR)/$*.log || { echo "proofs: $* ended without a counterexample"; exit 1; }
-	@echo "proofs: $* fails without its assumption, as it must"
+	@echo "proofs: variant $* ends in a counterexample, as it must"
 
 proof-run-%:
 	$(call proofs_run,$*)
