@@ -20,8 +20,9 @@ release 1.2's layout. Their figures come from release run r21 (commit
 bd27aa3) unless they name another run, and release 1.2.1 (run r26)
 rebuilt the same final DEF and netlist. Release 2.1 gives the two-tap
 block a layout and a tree of its own, whose clock figures are given in
-the run record of run r39. Section Three-tap derivative gives release
-2.1's derivative, with its figures from run r39.
+the run record of run r40, the release run. Section Three-tap derivative
+gives release 2.1's derivative, with its figures from run r39, whose
+layout r40 rebuilt byte for byte.
 
 Release 1.2 (run r23) leaves the tree as built and adds one sink, the
 WRITE_FREQ packet flag, on the clock gate of the configuration unit next
@@ -540,8 +541,9 @@ Release 2.1's derivative ``gingham_eq_taps3`` (``TAPS`` = 3, with the
 repaired phase detector) is built by the flow scripts of release 1.1 on
 its own outline, so its tree has the same structure and the same rule.
 Every figure in this section comes from run r39, its clock note and its
-own clock checks, unless it names another run. Run r36 built the same
-final DEF and netlist. You can write the derivative's table with::
+own clock checks, unless it names another run. Runs r36 and r40 built
+the same final DEF and netlist, and r40's clock checks gave the same
+figures. You can write the derivative's table with::
 
    make taps3-clock-note CLOCK_NOTE_RUN=r39
 

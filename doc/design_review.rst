@@ -312,7 +312,9 @@ value. Their runs are on the RTL of all three configurations.
        test ``make freq-pull-in``
      - passed: ``make bench``, ``make freq-bench`` and
        ``make taps3-bench`` in CI, and the sign-off bench of release 1.1
-       and of the derivative in runs r36 and r39; both checks failed on the old detector
+       and of the derivative in runs r36 and r39, and of all three
+       configurations in release run r40; both checks failed on the old
+       detector
        (3,003 and 3,026 of 4,000 decisions wrong)
    * - R18
      - Shift mode held ``scan_en`` at 1 on the port, and OpenSTA passes
@@ -328,6 +330,6 @@ value. Their runs are on the RTL of all three configurations.
      - passed on release 1.1 in run r36: 5,403 of 5,403 scan flops
        checked, 2,923 without a check under the old SDC, shift-mode hold
        +4.2 ps at FF, and on the derivative: 6,421 of 6,421 checked, 3,480 without under the old SDC, shift-mode hold +4.0 ps at FF.
-       In run r39: 5,403, 5,404 and 6,421 of as many scan flops checked
-       in release 1.1, release 1.2 and the derivative, shift-mode hold
-       +4.0 ps at FF in each
+       In runs r39 and r40: 5,403, 5,404 and 6,421 of as many scan flops
+       checked in release 1.1, release 1.2 and the derivative, shift-mode
+       hold +4.0 ps at FF in each, and in r40 SIGNOFF PASS for all three

@@ -18,8 +18,9 @@ release 1.2.1 (run r26) rebuilt the same final DEF and netlist. Release
 2.1, which repairs the phase detector and the shift-mode constraints,
 keeps the two-tap block's ports, outline, pin sides, clock and modes but
 has its own two-tap layout, whose figures are given in the run record of
-run r39. Section Release 2.1, three taps gives release 2.1's derivative,
-with its figures from run r39. In every configuration of release 2.1
+run r40, the release run. Section Release 2.1, three taps gives release
+2.1's derivative, with its figures from run r39, whose layout r40
+rebuilt byte for byte. In every configuration of release 2.1
 you must time scan shift with its own ``gingham_eq_shift.sdc``, which
 holds the scan flops' ``SE`` pins at 1, not the ``scan_en`` port. The
 clock figures are detailed in the Gingham-EQ clock note.
@@ -53,11 +54,10 @@ repaired phase detector and shift-mode SDC. It keeps release 1.2's
 ports, clock, modes, port budgets and latency, and it has an outline, pin
 places and a clock tree of its own. Every figure in this section comes
 from run r39, the derivative's routed build, its own checks and its
-sign-off, unless it names another run. Run r36 built the same final DEF
-and netlist, and the views of run r39 are the ones to use. The
-derivative's sign-off passed in run r39. Release 2.1 as a whole is not
-signed off, because its two-tap configurations missed setup in that run,
-as the run record of run r39 gives.
+sign-off, unless it names another run. Runs r36 and r40 built the same
+final DEF and netlist, and the derivative's sign-off passed in both r39
+and r40. Release run r40 signed off release 2.1 in all three
+configurations, and its views are the ones to use.
 
 Every configuration has the top module ``gingham_eq``, and the LEF
 abstract, the Liberty views and the netlists of each describe a cell of
@@ -296,10 +296,12 @@ On the workload at TT the sign-off reads 132.8 mW, with the SRAM power
 counted twice as described in section Power and IR drop, and the static
 IR drop is 1.37% (9.57 mV) on ``VDD`` and 1.83% (12.8 mV) on ``VSS``. The
 gaps of section What the block does not check hold for the derivative
-too, with its own figures. The sign-off's DRC draw in run r39 covered 73
-of its 364 windows, 20.1% of the die, with no marker. The further draws
-of release 2.0 judged release 2.0's layout, so the other 291 windows of
-this layout are unchecked. Every SRAM input keeps at least 13.8 ps of
+too, with its own figures. The sign-off's DRC check ran with its
+default draw and seven further seeds (1 to 3 and 5 to 8,
+``make taps3-drc-draws``) on run r39's GDS, which equals run r40's but
+for the header dates. Together the eight draws covered 213 of the 364
+windows, 58.5% of the die, with no marker, and the other 151 windows are
+unchecked. Every SRAM input keeps at least 13.8 ps of
 hold slack at FF (estimate), and 4 of them keep less than 15 ps.
 
 Against release 2.0

@@ -373,3 +373,12 @@ reports were not kept.
      - 0
      - 0 in the default draws
      - 7,471 (release 1.1), 7,479 (release 1.2), 8,957 (derivative)
+   * - `r40 <r40_release.rst>`_
+     - 840f3c2: release 2.1, with release 1.1's ECO stage at up to three rounds
+     - release 2.1: clean checkout, ``make signoff`` started twice on one checkout and build folder after the first invocation's release 1.1 ECO stage was killed for lack of memory; SIGNOFF PASS for release 1.1, release 1.2 and the derivative, every own check passed; derivative's layout equal to r36's and r39's
+     - +3.5 (release 1.1), +3.2 (release 1.2), +2.5 (derivative)
+     - 0
+     - +4.0 (each)
+     - 0
+     - 0 in the default draws; 0 in seven further draws on the derivative's GDS
+     - 7,471 (release 1.1), 7,479 (release 1.2), 8,957 (derivative)

@@ -2,19 +2,25 @@
 
 Gingham-EQ is the widely linear dual-polarization equalizer with joint carrier-frequency recovery of a coherent inter-satellite optical modem. It takes one DP-16QAM symbol per clock at 1.0 GHz (two T/2 samples of the rails XI, XQ, YI and YQ), removes the carrier phase with a second-order decision-directed loop, filters the derotated samples with a real 4x4 matrix per tap position, and returns soft symbols. A time-shared updater adapts the taps by block LMS from samples and errors held in 20 SRAM macros. The block is built flat in ASAP7 with the top module `gingham_eq`. The release runs three tap positions (`TAPS` = 3), the plan's filter length, in a die of 257.04 x 130.68 um.
 
-![Routed block of the three-tap derivative with the repaired detector, runs r36 and r39 (the same layout)](runs/r36_taps3_route.png)
+![Routed block of the three-tap derivative with the repaired detector, runs r36, r39 and r40 (the same layout)](runs/r36_taps3_route.png)
 
-**Release 2.1 is not signed off.** It repairs the carrier loop's phase detector, which had stable false lock points (review case R17), and the scan shift mode's constraints, which left every register behind a clock gate untimed in that mode (review case R18), in all three configurations that make builds: the three-tap derivative `gingham_eq_taps3`, the two-tap block `gingham_eq` and its frequency-load ECO `gingham_eq_freq`. The RTL, the model, the tests, the constraints and the documents of the repair are in place, and CI passes on them.
+**Release 2.1 is signed off by run r40** (commit 840f3c2): `make signoff` from a clean checkout ended in **SIGNOFF PASS** for all three configurations that it builds, the three-tap derivative `gingham_eq_taps3`, the two-tap block `gingham_eq` and its frequency-load ECO `gingham_eq_freq`, with every own check passing. Release 2.1 repairs the carrier loop's phase detector, which had stable false lock points (review case R17), and the scan shift mode's constraints, which left every register behind a clock gate untimed in that mode (review case R18).
 
-No `make signoff` of release 2.1 has ended in SIGNOFF PASS for all three configurations. The latest, run r39, started from a clean checkout of commit f8f3b86 with an empty build folder. 61 minutes in, before any stage of release 1.2 had started, its checkout was fast-forwarded to commit b74ebfb, which changes only release 1.2's ECO script, so r39 is not a run from one commit (`runs/r39_release.rst`). In r39:
-- the derivative `gingham_eq_taps3` ended in **SIGNOFF PASS** (29 checks, the die-area goal and `record` among them): setup +2.5 ps at SS and hold +4.0 ps at FF in both modes, 61,663 synthesized and 66,163 routed cells, die 33,589.99 um2, IR drop 1.83%. Its final DEF and netlist equal run r36's byte for byte. Its own checks passed and rejected their faulty inputs, with a setup and a hold check at all 6,421 scan flops in shift mode; its hand-off views were written, its model check put every arc within 3.0 ps of flat timing at SS, FF and TT, its clock note was written, and its survivor proofs passed with their variants failing as they must.
-- release 1.1 `gingham_eq` ended in **SIGNOFF FAIL** on one check, `slack`: setup -1.8 ps at SS in the functional mode, on 4 of 17,467 endpoints, from the `scan_en` port to a flop's `SE` pin. Hold is +4.0 ps at FF in both modes, and the 28 other checks passed. Its ECO stage ended its second and last round at -0.4 ps by its own extraction. A third round, run alone on that stage's database, reached +3.4 ps; commit 45af05a lets the stage run three rounds, and no sign-off has yet read its result. Its own checks, floorplan and clock checks among them, passed and rejected their faulty inputs, with a setup and a hold check at all 5,403 scan flops in shift mode; its hand-off views were written and its model check put every arc within 3.0 ps of flat timing at SS, FF and TT.
-- release 1.2 `gingham_eq_freq` builds again, and ended in **SIGNOFF FAIL** on `slack` alone: setup -0.56 ps at SS on the same `scan_en` path as release 1.1 (2 of 17,470 endpoints), hold +4.0 ps at FF in both modes, 29 checks passed. Its ECO adds 71 cells (at most 92) and moves, removes and resizes none, and the sign-off's `equiv` check proves all 5,404 registers' next states equal to those of the patched RTL's netlist. The ECO script now takes WRITE_CONTROL's whole execute strobe, and copies a freeze gate that `freq` shares with other registers.
-- the global-route stage now takes gates out of the macro pin channels, which moved release 1.1's two stray `AO222x2` cells of run r36, and release 1.1's floorplan check passed.
+| Figure, run r40 | `gingham_eq_taps3` | `gingham_eq` | `gingham_eq_freq` |
+|---|---|---|---|
+| Sign-off | PASS, 29 checks | PASS, 29 checks | PASS, 30 checks |
+| Setup at SS, functional mode | +2.5 ps | +3.5 ps | +3.2 ps |
+| Hold at FF, both modes | +4.0 ps | +4.0 ps | +4.0 ps |
+| Scan flops with a setup and a hold check in shift mode | 6,421 of 6,421 | 5,403 of 5,403 | 5,404 of 5,404 |
+| Insertion and skew at SS (own clock check) | 221.2 and 38.9 ps | 217.5 and 37.9 ps | 217.5 and 37.9 ps |
+| Synthesized and routed cells | 61,663 and 66,163 | 51,741 and 55,971 | 51,751 and 56,042 (71 added by the ECO) |
+| Die | 257.04 x 130.68 um | 244.08 x 124.20 um | as `gingham_eq` |
+| Static IR drop | 1.83% | 1.83% | 1.83% |
+| Timing models against flat timing | within 1.0 ps | within 1.3 ps | within 1.3 ps |
 
-r39 took 3 h 53 min (`/usr/bin/time`) while trials of the ECO scripts and a CI run shared the machine for part of it, its largest process reached 14.6 GB, and it ended with exit status 2, from the `slack` check of release 1.1 and 1.2. Release 1.2's own checks, hand-off views, model check and model test passed. The record is `runs/r39_release.rst`, and run r36's is `runs/r36_release.rst`.
+`make signoff` ran twice on r40's checkout and build folder. In the first invocation, release 1.1's ECO stage was killed by the kernel's out-of-memory killer after its third round had routed, while DRC draws on an older build ran beside the run. The second invocation, with nothing else running, kept the stages whose inputs had not changed and ran release 1.1's ECO stage and everything after it anew. The rerun ECO printed the same figures in every round as the killed one. The derivative's final DEF and netlist equal runs r36's and r39's byte for byte. The record is `runs/r40_release.rst`.
 
-Release 2.0 (run r33, commit 1d66bef) is the last signed-off release. Its figures follow. Its detector has the false lock of review case R17, so it must not be used where the carrier phase at start or after a freeze is arbitrary.
+Release 2.0 (run r33, commit 1d66bef) is the previous signed-off release, and the table below gives its figures. Its detector has the false lock of review case R17, so it must not be used where the carrier phase at start or after a freeze is arbitrary.
 
 ## Targets and results
 
@@ -132,7 +138,7 @@ The tools are those installed on the project's machines: Yosys (with `read_slang
 
 ## Status
 
-Release 2.1 is not signed off: no `make signoff` of it has ended in SIGNOFF PASS for all three configurations (top of this file). Release 2.0 is the last signed-off release: run r33 (commit 1d66bef) ended in SIGNOFF PASS for `gingham_eq`, `gingham_eq_freq` and `gingham_eq_taps3` by the verdict of its own `make signoff`, and `signoff run --release` then passed on each. The statements about release 2.0 below describe that run, whose RTL carries the old phase detector.
+Release 2.1 is signed off: run r40 (commit 840f3c2) ended in SIGNOFF PASS for `gingham_eq`, `gingham_eq_freq` and `gingham_eq_taps3`, with every own check passing (top of this file). Release 2.0 (run r33, commit 1d66bef) is the previous signed-off release, and the statements about release 2.0 below describe that run, whose RTL carries the old phase detector.
 
 Closed in release 2.1:
 - The phase detector uses a polarization only for an inner decision, or for a corner decision whose radial error lies in -32 to 31 (specification, section Slicer and phase detector). Its mean output has the restoring sign everywhere between -45 and +45 degrees, so the loop has no stable point but the four true ones. With the old detector the model left the loop held with most decisions wrong from 19 of 32 start phases 2.8 degrees apart, 19.7 to 70.3 degrees; with the new one all 32 lock with no wrong decision from symbol 3,000 (review case R17). The detector gain halves to 10,240 per radian, so the reset gains move to `kp` = 9 and `ki` = 11 (control word 0x0E0B0900) and the loop keeps its bandwidth, damping and phase margins. The gain table and the ranges of `kp` (6 to 13) and `ki` (5 to 18) are derived again (section Carrier loop gains).
@@ -143,16 +149,19 @@ Closed in release 2.1:
 - The documents define lock, give the acquisition figures at 200 Hz/us, say that the taps remove receiver IQ imbalance only near zero offset, give the tap update's rounding, and say what a sender may do with a word that is not taken and what must follow scan shift.
 - The global-route stage, the ECO stage and release 1.2's ECO take gates other than buffers and inverters back out of the macro pin channels after each legalization, as the clock-tree stage does. In r39 the global-route stage moved release 1.1's two `AO222x2` cells of run r36 out, and release 1.1's floorplan check passed.
 - Release 1.2's ECO script follows the new synthesis of release 1.1. It takes the first net after `packet_control` whose registers are all those of WRITE_CONTROL's execute strobe, and copies the gates that lead to it onto the new flag. A gate that feeds `freeze_loop` to `freq` and to other registers is copied for `freq`, with the load strobe as one more input. Three earlier versions were tried on r36's database and failed `equiv` or setup (`runs/r39_release.rst`).
-- The clock check writes one parasitics file per corner and mode (commit 8798a92). In r39 release 1.1's and the derivative's clock checks passed at SS and FF in both modes: insertion 217.5 ps and skew 37.9 ps at SS for release 1.1, 221.2 ps and 38.9 ps for the derivative.
+- The clock check writes one parasitics file per corner and mode (commit 8798a92). In r39 and r40 every configuration's clock checks passed at SS and FF in both modes: insertion 217.5 ps and skew 37.9 ps at SS for release 1.1 and 1.2, 221.2 ps and 38.9 ps for the derivative.
+- Release 1.1's ECO stage runs up to three rounds (commit 45af05a). In r40 the third round took release 1.1 from -0.4 ps to +3.4 ps by the ECO's own extraction, and the sign-off read +3.5 ps.
+- Release run r40: one clean checkout of commit 840f3c2 through `make signoff`, SIGNOFF PASS for all three configurations, every own check passing and rejecting its faulty input, hand-off views and model checks within 1.3 ps of flat timing (`runs/r40_release.rst`). The run was started twice on one checkout and build folder, because the first invocation's release 1.1 ECO stage was killed for lack of memory (top of this file).
+- The derivative's sections of the integration notes and the clock note give release 2.1's figures (run r39, whose layout r40 rebuilt byte for byte).
+- The count test `make count-check` runs the updater alone and checks `update_count` across all 32 carries at `TAPS` = 2 and 3. It catches `update_count` bit 18 stuck at 0, which the benches cannot reach, and rejects bit 31 stuck at 0 and a commit held low (`make count-check-fails`). CI runs both.
 - CI passed all 12 steps with an empty home on a clean clone of commit 7def5cc in 1,152 s, on one of commit 63899bc, which changes only the ECO stage and documents, in 1,333 s, on one of commit 9d7d007 in 1,082 s, and on one of commit 45af05a in 995 s, each while layout runs shared the machine.
 
 Open in release 2.1:
-- One clean `make signoff` of release 2.1 with SIGNOFF PASS for all three configurations and every own check passing. In run r39 release 1.1 and 1.2 missed setup by 1.8 ps and 0.56 ps (top of this file). On r39's release 1.1 database a third ECO round, run alone, reached +3.4 ps by the ECO stage's own extraction, which read -0.4 ps where the sign-off read -1.8 ps. Commit 45af05a lets the ECO stage run three rounds, and no `make signoff` has run with it.
-- r39 is not a run from one commit: its checkout was fast-forwarded during the run, before any stage of release 1.2 started, to a commit that changes only release 1.2's ECO script.
-- The integration notes and the clock note still give release 2.0's and 1.2.1's figures. The derivative's layout of release 2.1 is that of runs r36 and r39.
-- The ECO stage's later rounds repair on placement estimates, with the margins raised by one offset for the whole block. In r39 the first round read +5.6 ps on its own extraction before routing and -15.4 ps after it, and the second +23.4 ps on estimates and -0.4 ps after routing, so the offset does not predict the routed result.
-- Only the sign-off's default DRC draws ran on release 2.1's layouts (runs r36 and r39), with no marker. The further draws of release 2.0 judged its old layout.
-- The mutant draws of seeds 1 to 6 ran on the RTL of commit 8a5f875's detector; the sign-off's own draw (seed 0) ran in r39 on all three configurations, with every mutant caught or set aside.
+- Run r40's `make signoff` was not one uninterrupted invocation. Its first invocation lost release 1.1's ECO stage to the out-of-memory killer, because DRC draws ran beside it, and a second invocation on the same checkout and build folder finished the run. Every stage is rerun only when the content of its inputs changes, and the rerun ECO stage printed the killed one's figures, but no single invocation from an empty build folder has passed for all three configurations.
+- The sections of the integration notes and the clock note on the two-tap block still give release 1.2's layout (runs r21, r23 and r26). Release 2.1's two-tap figures are in the record of run r40.
+- The ECO stage's later rounds repair on placement estimates, with the margins raised by one offset for the whole block. In r40 the first round read +5.6 ps on its own extraction before routing and -15.4 ps after it, the second +23.4 ps on estimates and -0.4 ps after routing, and the third +21.5 ps and +3.4 ps, so the offset does not predict the routed result, and release 1.1's +3.5 ps at sign-off is a small margin for any change of the flow.
+- The derivative's layout of release 2.1 (runs r36, r39 and r40) was judged by eight DRC draws, the default and seeds 1 to 3 and 5 to 8 on r39's build, with no marker in 213 of its 364 windows (58.5% of the die). The other 151 windows are unchecked. A draw with seed 4 was stopped unfinished. Release 1.1's and 1.2's layouts of release 2.1 were judged by the sign-off's default draw alone.
+- The mutant draws of seeds 1 to 6 ran at commit 8a5f875. The RTL is unchanged since then and the testbench has only gained checks, so they were not run again. The sign-off's own draw (seed 0) ran in r40 on all three configurations, with every mutant caught or set aside.
 
 Closed in release 2.0 (the derivative `gingham_eq_taps3`, run r33, commit 1d66bef):
 - The derivative's source is a patched copy (`make taps3-source`): the WRITE_FREQ patches, then `taps3/top.patch`, which sets `TAPS` to 3 in the top and the model, and `taps3/model.patch`. Every scenario's corners are derived again at `TAPS` = 3 and printed by the generator. All twelve runs pass on the derivative's RTL with every port compared in every cycle, and the `TAPS` = 2 vectors are unchanged (review case R14).
