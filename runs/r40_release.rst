@@ -101,6 +101,12 @@ Verdicts
      - 1.3 ps
      - 1.0 ps
 
+After the second invocation, ``signoff run --release`` ran on r40's build
+for each configuration into a folder of its own, the three side by side
+at 5 threads each, in about 18 minutes. Each ended in SIGNOFF PASS with
+29, 30 and 29 checks for release 1.1, release 1.2 and the derivative,
+and nothing open.
+
 Release 1.1's ECO
 -----------------
 
@@ -241,7 +247,6 @@ from ``u_capture.error_read[35]`` to ``u_updater.product_low[2][9]``.
 What did not run
 ----------------
 
-- ``signoff run --release`` RELEASE_NOTE
 - The count test (``make count-check``) and its edited updaters came
   after commit 840f3c2, so ``make signoff`` in r40 did not run them. CI
   runs them.

@@ -18,7 +18,7 @@ Gingham-EQ is the widely linear dual-polarization equalizer with joint carrier-f
 | Static IR drop | 1.83% | 1.83% | 1.83% |
 | Timing models against flat timing | within 1.0 ps | within 1.3 ps | within 1.3 ps |
 
-`make signoff` ran twice on r40's checkout and build folder. In the first invocation, release 1.1's ECO stage was killed by the kernel's out-of-memory killer after its third round had routed, while DRC draws on an older build ran beside the run. The second invocation, with nothing else running, kept the stages whose inputs had not changed and ran release 1.1's ECO stage and everything after it anew. The rerun ECO printed the same figures in every round as the killed one. The derivative's final DEF and netlist equal runs r36's and r39's byte for byte. The record is `runs/r40_release.rst`.
+`make signoff` ran twice on r40's checkout and build folder. In the first invocation, release 1.1's ECO stage was killed by the kernel's out-of-memory killer after its third round had routed, while DRC draws on an older build ran beside the run. The second invocation, with nothing else running, kept the stages whose inputs had not changed and ran release 1.1's ECO stage and everything after it anew. The rerun ECO printed the same figures in every round as the killed one. The derivative's final DEF and netlist equal runs r36's and r39's byte for byte. `signoff run --release` then passed on each configuration's build with nothing open. The record is `runs/r40_release.rst`.
 
 Release 2.0 (run r33, commit 1d66bef) is the previous signed-off release, and the table below gives its figures. Its detector has the false lock of review case R17, so it must not be used where the carrier phase at start or after a freeze is arbitrary.
 
