@@ -7,7 +7,7 @@ at the south edge at x = 122.028 um, 12 nm west of the die's center line
 macro pin channel. A pin buffer just north of the SRAM at the middle of
 the edge drives a trunk to the root of an inverting binary tree over the
 core. The last
-inverters of that tree (the taps) drive 146 clock gates and 139 leaf
+inverters of that tree (the taps) drive 145 clock gates and 124 leaf
 buffers, which clock the 5,403 flops, and each of the 20 SRAM clock pins
 has a buffer of its own two levels above the leaves. Every clock net
 above the leaves is routed with double spacing on M4 to M7. The same
@@ -15,21 +15,20 @@ tree serves the functional mode (``core_clk``, 1.0 ns) and the scan
 shift mode (``scan_clk``, 10 ns), in which ``scan_en`` holds every clock
 gate open.
 
-The sections before Three-tap derivative give the two-tap tree of
-release 1.2's layout. Their figures come from release run r21 (commit
-bd27aa3) unless they name another run, and release 1.2.1 (run r26)
-rebuilt the same final DEF and netlist. Release 2.1 gives the two-tap
-block a layout and a tree of its own, whose clock figures are given in
-the run record of run r40, the release run. Section Three-tap derivative
-gives release 2.1's derivative, with its figures from run r39, whose
-layout r40 rebuilt byte for byte.
+Release 2.1 gives the two-tap block a layout and a tree of its own.
+Every figure in this note comes from release run r40 (commit 840f3c2)
+unless it names another run. The sections before Three-tap derivative
+take the two-tap figures from r40's clock notes, which ``make clock-note
+CLOCK_NOTE_RUN=r40`` and ``make freq-clock-note CLOCK_NOTE_RUN=r40``
+wrote on r40's final databases of release 1.1 and 1.2 after the run.
+Section Three-tap derivative gives release 2.1's derivative, with its
+figures from run r39, whose layout r40 rebuilt byte for byte.
 
-Release 1.2 (run r23) leaves the tree as built and adds one sink, the
-WRITE_FREQ packet flag, on the clock gate of the configuration unit next
-to ``packet_control``, so 5,404 flops are clocked. Its figures equal
-release 1.1's to 0.1 ps at every corner (insertion 231.0 ps at SS and
-158.2 ps at FF, skew 44.6 ps and 33.7 ps), and the ECO added no hold
-buffer. ``make freq-clock-note`` writes them for the ECO's build into
+Release 1.2 leaves the tree as built and adds one sink, the WRITE_FREQ
+packet flag, on a clock gate of the configuration unit, so 5,404 flops
+are clocked. In run r40 its figures equal release 1.1's to 0.1 ps at
+every corner (insertion 217.5 ps at SS and 146.8 ps at FF, skew 37.9 ps
+and 25.1 ps), and the ECO added no hold buffer. ``make freq-clock-note`` writes them for the ECO's build into
 ``build/freq/flow/reports/clock_note.txt``.
 
 You can produce the same figures for any build with::
@@ -56,7 +55,7 @@ Insertion and skew
 The limits are 350 ps of insertion delay to every flop and SRAM clock
 pin and 80 ps of skew over both together.
 
-.. list-table:: Insertion delay in ps, run r21, both modes
+.. list-table:: Insertion delay in ps, run r40, both modes
    :header-rows: 1
    :widths: 10 34 10 10 10 10 16
 
@@ -69,78 +68,78 @@ pin and 80 ps of skew over both together.
      - Note
    * - SS
      - 5,403 flops
-     - 194.4
-     - 216.5
-     - 231.0
-     - 36.5
+     - 189.1
+     - 203.6
+     - 217.5
+     - 28.4
      -
    * - SS
      - 20 SRAM clock pins
-     - 186.3
-     - 198.4
-     - 210.8
-     - 24.5
+     - 179.5
+     - 184.4
+     - 188.9
+     - 9.4
      - estimate
    * - SS
      - together
-     - 186.3
-     - 216.5
-     - 231.0
-     - 44.6
+     - 179.5
+     - 203.6
+     - 217.5
+     - 37.9
      - estimate
    * - TT
      - flops
-     - 154.4
-     - 170.6
-     - 182.8
-     - 28.4
+     - 148.7
+     - 160.3
+     - 170.8
+     - 22.1
      -
    * - TT
      - SRAM clock pins
+     - 141.4
      - 145.2
-     - 155.6
-     - 166.9
-     - 21.7
+     - 148.5
+     - 7.1
      - estimate
    * - TT
      - together
-     - 145.2
-     - 170.6
-     - 182.8
-     - 37.6
+     - 141.4
+     - 160.2
+     - 170.8
+     - 29.3
      - estimate
    * - FF
      - flops
-     - 133.0
-     - 147.5
-     - 158.2
-     - 25.2
+     - 127.6
+     - 137.9
+     - 146.8
+     - 19.2
      -
    * - FF
      - SRAM clock pins
-     - 124.6
-     - 134.5
-     - 145.3
-     - 20.8
+     - 121.8
+     - 125.1
+     - 127.9
+     - 6.2
      - estimate
    * - FF
      - together
-     - 124.6
-     - 147.4
-     - 158.2
-     - 33.7
+     - 121.8
+     - 137.9
+     - 146.8
+     - 25.1
      - estimate
 
 The earliest SRAM clock pins arrive ahead of the earliest flop at every
 corner, so the skew over both together is larger than that of the flops
-alone (44.6 against 36.5 ps at SS). At SS the tree leaves 119.0 ps of the
-insertion limit and 35.4 ps of the skew limit unused, against 103.9 ps
+alone (37.9 against 28.4 ps at SS). At SS the tree leaves 132.5 ps of the
+insertion limit and 42.1 ps of the skew limit unused, against 103.9 ps
 and 28.5 ps in run r16.
 
 SRAM lead
 ~~~~~~~~~
 
-.. list-table:: SRAM clock pins ahead of the flop mean in ps, run r21 (estimates)
+.. list-table:: SRAM clock pins ahead of the flop mean in ps, run r40 (estimates)
    :header-rows: 1
 
    * - Corner
@@ -148,29 +147,29 @@ SRAM lead
      - Least
      - Most
    * - SS
-     - 18.2
-     - 5.7
-     - 30.2
+     - 19.2
+     - 14.7
+     - 24.1
    * - TT
-     - 15.0
-     - 3.8
-     - 25.4
+     - 15.1
+     - 11.8
+     - 18.9
    * - FF
-     - 13.0
-     - 2.2
-     - 22.9
+     - 12.8
+     - 10.0
+     - 16.1
 
 The flow sizes each SRAM buffer towards an arrival 30 ps ahead of the
 median register arrival. All 20 of them ended at BUFx16f_ASAP7_75t_SL,
 the largest size that the flow offers them. The lead at SS averages
-18.2 ps, against 11.9 ps in run r16. Sizing alone cannot bring the SRAM
+19.2 ps, against 11.9 ps in run r16. Sizing alone cannot bring the SRAM
 pins the full 30 ps ahead while their buffers sit two levels above the
 leaves.
 
 Clock slew
 ~~~~~~~~~~
 
-.. list-table:: Worst late clock slew in ps, run r21
+.. list-table:: Worst late clock slew in ps, run r40
    :header-rows: 1
 
    * - Corner
@@ -178,33 +177,33 @@ Clock slew
      - Flop clock pins
      - SRAM clock pins (estimate)
    * - SS
-     - 58.9
-     - 60.8
-     - 21.7
+     - 53.8
+     - 55.6
+     - 21.3
    * - TT
-     - 52.0
-     - 44.6
-     - 16.8
+     - 42.8
+     - 42.7
+     - 16.2
    * - FF
-     - 52.3
-     - 36.8
-     - 14.5
+     - 42.8
+     - 37.2
+     - 13.8
 
 The SDC sets no clock-path slew limit. The sign-off judges the register
-clock pins at TT against 60 ps and reads 44.6 ps. At every corner the
-worst flop clock pin is that of ``u_filter.g_shadow[1].taps[120]``,
-which is clocked by the ICGx4 gate ``u_filter.g_shadow[1].u_gate.u_icg_copy1``,
-and at SS the output of that gate is also the worst pin of the tree. At
-TT and FF the worst pin of the tree is the input of ``clknode_0`` at
-level 3, about 80 um from the root. The flow sizes the leaf drivers and
-the taps against its 55 ps slew target on the parasitics that it
-estimates at placement, so a routed pin can exceed it, as the flops of
-that gate do at SS.
+clock pins at TT against 60 ps and reads 42.7 ps. At SS the worst flop
+clock pin is that of ``u_filter.g_shadow[0].taps[102]`` and the worst pin
+of the tree is the clock input of the gate
+``u_filter.u_active_gate.u_icg_copy10``. At TT and FF the worst flop
+clock pin is that of ``u_filter.g_shadow[1].taps[178]`` and the worst pin
+of the tree is the input of ``clknode_0`` at level 3. The flow sizes the
+leaf drivers and the taps against its 55 ps slew target on the
+parasitics that it estimates at placement, so a routed pin can exceed
+it, as a flop clock pin does at SS.
 
 Tree structure
 --------------
 
-.. list-table:: Cells by level from the clock pin, run r21
+.. list-table:: Cells by level from the clock pin, run r40
    :header-rows: 1
    :widths: 10 60 30
 
@@ -224,26 +223,26 @@ Tree structure
      - BUFx16f_ASAP7_75t_SL, one per SRAM clock pin
      - 20
    * - 9
-     - taps, INVx3 to INVx13 (41 INVx3, 4 INVx4, 9 INVx5, 11 INVx6,
-       3 INVx8, 1 INVx11, 59 INVx13)
+     - taps, INVx3 to INVx13 (37 INVx3, 6 INVx4, 9 INVx5, 3 INVx6,
+       18 INVx8, 55 INVx13)
      - 128
    * - 9
      - SRAM clock pins
      - 20
    * - 10
-     - clock gates, ICGx2 to ICGx8DC (18 ICGx2, 18 ICGx3, 14 ICGx4,
-       29 ICGx5, 16 ICGx6p67DC, 51 ICGx8DC)
-     - 146
+     - clock gates, ICGx2 to ICGx8DC (20 ICGx2, 15 ICGx3, 19 ICGx4,
+       32 ICGx5, 31 ICGx6p67DC, 28 ICGx8DC)
+     - 145
    * - 10
-     - leaf buffers, BUFx2 to BUFx16f (15 BUFx2, 3 BUFx3, 57 BUFx4f,
-       22 BUFx6f, 1 BUFx8, 41 BUFx16f)
-     - 139
+     - leaf buffers, BUFx2 to BUFx16f (5 BUFx2, 10 BUFx3, 59 BUFx4f,
+       21 BUFx6f, 1 BUFx12, 28 BUFx16f)
+     - 124
    * - 11
      - flop clock pins
      - 5,403
 
 A flop is clocked through 10 cells and an SRAM through 8. The tree holds
-415 buffers and inverters and 146 clock gates, which are copies of the
+400 buffers and inverters and 145 clock gates, which are copies of the
 40 clock gates of the RTL split by location. Each merge point of the
 binary tree is placed where the wire reach of its two branches is equal,
 so the tree is balanced by wire and not laid out as an H-tree.
@@ -255,21 +254,18 @@ The clock pin lies on the M5 track nearest the center of the south edge
 that keeps the M5 spacing to the power straps, and the edge of the
 nearest strap lies 0.5 um to its west. The middle of the edge lies under
 the SRAM ``u_capture.u_sample_b0_even_m1``, so the pin buffer
-``clktrunk`` is placed on the pin's line just north of the macro and its
-2 um halo, at (122.028, 46.295) um. The SRAM's abstract, like that of
-every SRAM of the kit, obstructs M1 to M4 only. The plan was to run the
-port's net straight north on M5 over the macro, but the global router
-took it round the macro instead. It runs east on M4 below the macro,
-about 45 um north on M5 along the macro's east edge, in the pin channel,
-and back west on M4 above it, about 10 um more than the straight route. The pin buffer's input is the only load of the port's net,
+``clktrunk`` is placed just north of the macro and its 2 um halo. The
+SRAM's abstract, like that of every SRAM of the kit, obstructs M1 to M4
+only. In run r40 the port's net runs straight north on M5 over the macro,
+as planned, and jogs 0.6 um west on M4 to the buffer's input. The pin buffer's input is the only load of the port's net,
 and so the only load that your chip-level clock drives. ``clktrunk``
-drives the trunk net to the root ``clkroot`` at about (127.6, 56.2) um,
+drives the trunk net to the root ``clkroot`` at about (116.2, 59.1) um,
 the balance point of the tree.
 
-The trunk has 71.9 um of wire in run r21 (15.1 um on M4, 56.1 um on M5
-and under 1 um on M2 and M3), against 69.7 um in run r16.
+The trunk has 64.7 um of wire in run r40 (57.8 um on M5, 5.6 um on M6
+and under 1 um each on M3 and M4), against 71.9 um in run r21.
 
-.. list-table:: Routed clock wire in um by layer, run r21
+.. list-table:: Routed clock wire in um by layer, run r40
    :header-rows: 1
 
    * - Layer
@@ -278,40 +274,40 @@ and under 1 um on M2 and M3), against 69.7 um in run r16.
      - Leaf nets
      - All
    * - M2
-     - 0.3
-     - 36.2
-     - 3,501.1
-     - 3,537.5
-   * - M3
-     - 0.5
-     - 148.6
-     - 4,021.1
-     - 4,170.2
-   * - M4
-     - 15.1
-     - 1,900.0
-     - 395.5
-     - 2,310.6
-   * - M5
-     - 56.1
-     - 1,638.8
-     - 2.7
-     - 1,697.6
-   * - M6
      - 0.0
-     - 145.0
-     - 11.9
-     - 156.9
+     - 39.9
+     - 3,512.4
+     - 3,552.3
+   * - M3
+     - 0.7
+     - 144.9
+     - 4,002.6
+     - 4,148.2
+   * - M4
+     - 0.6
+     - 1,745.4
+     - 365.4
+     - 2,111.5
+   * - M5
+     - 57.8
+     - 1,590.5
+     - 4.8
+     - 1,653.1
+   * - M6
+     - 5.6
+     - 64.7
+     - 1.0
+     - 71.2
    * - All
-     - 71.9
-     - 3,868.6
-     - 7,932.4
-     - 11,872.9
+     - 64.7
+     - 3,585.4
+     - 7,886.2
+     - 11,536.4
    * - Nets
      - 2
      - 255
-     - 305
-     - 562
+     - 289
+     - 546
 
 The trunk is the clock port's net and the trunk buffer's net to the root.
 Leaf nets are those that reach a flop or an SRAM. No clock wire lies on
@@ -323,7 +319,7 @@ Spaced clock nets
 Every clock net above the leaves carries the non-default rule
 ``CLOCK_2S``. These are the port's net, the trunk buffer's net, the
 tree's inner nets and the nets that drive the leaf buffers and clock
-gates, 257 nets in all (2 trunk and 255 inner). The 305 leaf nets, which
+gates, 257 nets in all (2 trunk and 255 inner). The 289 leaf nets, which
 reach the flops and the SRAM clock pins, keep the default rule.
 
 The rule doubles the spacing on M4 to M7 (0.048 um on M4 and M5,
@@ -339,7 +335,7 @@ so nothing in the flow or the sign-off analyses a clock net routed
 beside a switching net, and the 64-bit sample bus crosses the whole
 block. Spacing is the protection.
 
-.. list-table:: Clock net wires in um by routing rule, run r21
+.. list-table:: Clock net wires in um by routing rule, run r40
    :header-rows: 1
 
    * - Layer
@@ -347,39 +343,39 @@ block. Spacing is the protection.
      - Default
      - All
    * - M2
-     - 36.4
-     - 3,501.1
-     - 3,537.5
+     - 39.9
+     - 3,512.4
+     - 3,552.3
    * - M3
-     - 149.1
-     - 4,021.1
-     - 4,170.2
+     - 145.6
+     - 4,002.6
+     - 4,148.2
    * - M4
-     - 1,915.1
-     - 395.5
-     - 2,310.6
+     - 1,746.1
+     - 365.4
+     - 2,111.5
    * - M5
-     - 1,694.9
-     - 2.7
-     - 1,697.6
+     - 1,648.3
+     - 4.8
+     - 1,653.1
    * - M6
-     - 145.0
-     - 11.9
-     - 156.9
+     - 70.2
+     - 1.0
+     - 71.2
    * - All
-     - 3,940.5
-     - 7,932.4
-     - 11,872.9
+     - 3,650.1
+     - 7,886.2
+     - 11,536.4
    * - Nets
      - 257
-     - 305
-     - 562
+     - 289
+     - 546
 
 The sign-off's routing check holds nets with a non-default rule to the
 LEF's spacing only. The project's own check ``make checks-clock-spacing``
 (Project checks, section Clock spacing) checks the rule on the final
-database. In run r21 it passes with 257 nets on the rule, 239 of them
-with wire on M4 to M7, and it rejects its faulty input, in which the
+database. In run r40 it passes on both releases with 257 nets on the
+rule, 243 of them with wire on M4 to M7, and it rejects its faulty input, in which the
 rule asks 1.5 times its spacing.
 
 Hold buffers
@@ -393,7 +389,7 @@ step of the ECO stage. The port step puts ``hold_port_*`` buffers in
 front of flops fed from input ports, and the SRAM step puts
 ``hold_sram_*`` buffers in front of SRAM inputs.
 
-.. list-table:: Hold buffers against 7,543.1 um2 of standard cells, run r21
+.. list-table:: Hold buffers against 7,470.9 um2 of standard cells, run r40
    :header-rows: 1
 
    * - Hold buffers
@@ -401,33 +397,33 @@ front of flops fed from input ports, and the SRAM step puts
      - Area (um2)
      - Share
    * - ``hold`` and a number, every stage
-     - 1,679
-     - 122.4
-     - 1.62%
+     - 1,341
+     - 97.8
+     - 1.31%
    * - ``hold_port_*``, global route
-     - 66
-     - 4.8
-     - 0.06%
+     - 68
+     - 5.0
+     - 0.07%
    * - ``hold_sram_*``, global route (estimate)
-     - 1,494
-     - 108.9
-     - 1.44%
+     - 1,518
+     - 110.7
+     - 1.48%
    * - ``hold_eco_*``, ECO stage
      - 0
      - 0.0
      - 0.00%
    * - on register and port paths
-     - 1,571
-     - 114.5
-     - 1.52%
+     - 1,332
+     - 97.1
+     - 1.30%
    * - in front of an SRAM input (estimate)
-     - 1,668
-     - 121.6
-     - 1.61%
+     - 1,595
+     - 116.3
+     - 1.56%
    * - all (estimate)
-     - 3,239
-     - 236.1
-     - 3.13%
+     - 2,927
+     - 213.4
+     - 2.86%
 
 The limit is under 10% and the plan was 5%. In run r16 the hold buffers
 took 1.56% (1,589 buffers, 94 of them in front of an SRAM input), and
@@ -442,7 +438,7 @@ You can list the hold endpoints near zero with::
 
    python3 flow/hold_classes.py <build>/signoff/full/timing
 
-In run r21 the worst hold slack at FF is 4.0 ps, and 21 endpoints lie
+In run r40 the worst hold slack at FF is 4.0 ps, and 27 endpoints lie
 under 5 ps, the same in both modes. In run r16 the worst was 3.5 ps,
 with 61 endpoints under 5 ps.
 
@@ -450,28 +446,28 @@ with 61 endpoints under 5 ps.
    :header-rows: 1
 
    * - Class
-     - Under 5 ps, run r21
-     - Worst (ps), run r21
+     - Under 5 ps, run r40
+     - Worst (ps), run r40
      - Under 5 ps, run r16
      - Worst (ps), run r16
    * - flop to SRAM input (estimate)
      - 0
-     - 14.6
+     - 11.9
      - 37
      - 3.5
    * - flop to scan input
-     - 21
+     - 27
      - 4.0
      - 23
      - 4.0
    * - flop to data input
      - 0
-     - 5.5
+     - 7.0
      - 1
      - 4.3
    * - input port to flop
      - 0
-     - 11.9
+     - 11.2
      - 0
      - 10.4
 
@@ -480,20 +476,20 @@ that view is typical only, so the global-route stage delays every hold
 path into an SRAM input pin that is under 25 ps at FF there. The margin
 is 15 ps, 30% of the hold time, plus 10 ps because the global-route
 estimate read these paths up to 11 ps slower than extraction in trial
-run r18. In run r21 the worst SRAM input is write data bit 10 of
-``u_capture.u_sample_b0_odd_m3`` at 14.6 ps, 2 SRAM inputs lie under
+run r18. In run r40 the worst SRAM input is write data bit 1 of
+``u_capture.u_sample_b1_odd_m3`` at 11.9 ps, 6 SRAM inputs lie under
 15 ps and none under 10 ps, where run r16 had 357 under 10 ps.
 
 The endpoints left under 5 ps are scan shift paths between flops that
 are neighbours on their chain, held at the ECO stage's 4 ps margin. The
-worst runs from ``u_capture.u_sample_b1_even_m1.wdata_q[15]`` to the SI
-pin of ``u_capture.u_sample_b1_even_m1.wdata_q[9]``. The worst path into
-a data input keeps 5.5 ps.
+worst runs from ``u_config.snapshot0[11]`` to the SI pin of
+``u_updater.update_count[11]``. The worst path into a data input keeps
+7.0 ps.
 
 The input ports are delayed to 15 ps at FF in the global-route stage,
 before detailed routing, and none falls under 5 ps after it. The lowest
-is ``cfg_out_ready`` at 11.9 ps, to ``u_config.response_busy``, in both
-modes.
+is ``scan_in[6]`` at 11.2 ps, to ``u_capture.sample_read[0][1]``, in
+both modes.
 
 The tree against the plan
 -------------------------
@@ -508,10 +504,10 @@ and this section compares the two.
 
    * - Item
      - Plan
-     - As built, run r21
+     - As built, run r40
    * - trunk
      - M6 and M7, non-default rule
-     - about 72 um on M4 and M5 beside the SRAM, rule ``CLOCK_2S``
+     - about 65 um, mostly on M5 over the SRAM, rule ``CLOCK_2S``
    * - rest of the tree
      - balanced H-tree, clock gates at the leaves
      - binary inverter tree balanced by wire reach, clock gates and leaf
@@ -519,13 +515,13 @@ and this section compares the two.
        levels, default rule and mostly M2 and M3 for leaf nets
    * - insertion at SS
      - 300 ps
-     - 231.0 ps
+     - 217.5 ps
    * - SRAM lead at SS
      - about 30 ps
-     - 18.2 ps (estimate)
+     - 19.2 ps (estimate)
    * - hold buffers
      - 5% of cell area
-     - 3.13% (estimate)
+     - 2.86% (estimate)
 
 The tree as built is therefore a wire-balanced inverter tree of 11
 levels from pin to flop, routed on M2 to M6. It has the planned rule but

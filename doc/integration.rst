@@ -5,22 +5,20 @@ Gingham-EQ is a flat ASAP7 hard block with one clock, ``clk``, at
 1.0 GHz. Samples enter on the west edge, soft symbols leave on the east
 edge, the configuration streams and the reset sit on the north edge, and
 the clock and scan ports on the south edge. The two-tap block contains
-about 57,000 standard cells and the three-tap derivative about 66,000,
+about 56,000 standard cells and the three-tap derivative about 66,000,
 each with 20 SRAM macros. The sign-off corners are SS (0.63 V, 100 C)
 with 5% OCV, and for hold also FF (0.77 V, 0 C). What the ports carry,
 cycle by cycle, is given in the Gingham-EQ interface specification.
 
-The sections on the two-tap block (Release 1.2, and Abstract to What the
-block does not check) give the layout of release 1.2. Their figures come
-from release run r21 (commit bd27aa3), a clean checkout built by one
-``make signoff``, or from run r23 where they name release 1.2, and
-release 1.2.1 (run r26) rebuilt the same final DEF and netlist. Release
-2.1, which repairs the phase detector and the shift-mode constraints,
-keeps the two-tap block's ports, outline, pin sides, clock and modes but
-has its own two-tap layout, whose figures are given in the run record of
-run r40, the release run. Section Release 2.1, three taps gives release
-2.1's derivative, with its figures from run r39, whose layout r40
-rebuilt byte for byte. In every configuration of release 2.1
+Release 2.1 repairs the phase detector and the shift-mode constraints.
+It keeps the two-tap block's ports, outline, pins, clock and modes, and
+gives it a layout of its own. Every figure in these notes comes from
+release run r40 (commit 840f3c2), a clean checkout built by ``make
+signoff``, unless it names another run. The two-tap sections (Release
+1.2, and Abstract to What the block does not check) give release 1.1 from
+r40's ``build/flow`` and release 1.2 from its ECO build ``build/freq``.
+Section Release 2.1, three taps gives release 2.1's derivative, with its
+figures from run r39, whose layout r40 rebuilt byte for byte. In every configuration of release 2.1
 you must time scan shift with its own ``gingham_eq_shift.sdc``, which
 holds the scan flops' ``SE`` pins at 1, not the ``scan_en`` port. The
 clock figures are detailed in the Gingham-EQ clock note.
@@ -30,19 +28,21 @@ Release 1.2
 
 Release 1.2 adds the WRITE_FREQ message (Gingham-EQ interface
 specification, section Frequency load) as a functional ECO on release
-1.1's routed database. It adds 65 cells and one scan flop in the
+1.1's routed database. In run r40 it adds 71 cells and one scan flop in the
 configuration unit and the phase loop, and moves no other cell. Ports,
 pins, pin order, outline, placement and the clock tree are those of
 release 1.1, apart from the new flop as one more sink of the
 configuration unit's gated clock, and the sign-off's frozen check holds
 them so. The same ``make signoff`` builds both releases, and writes
 release 1.2's views into ``build/freq/flow/handoff`` with the names of
-the table below. Its timing models differ from release 1.1's by up to
-2.4 ps in an arc table at SS (1.1 ps at FF, 1.6 ps at TT), because the
-ECO's nets and the new sink change the extracted block slightly, so use
-release 1.2's own views. The model check holds them within 1.2 ps of flat
-timing at SS, FF and TT (run r23). The only change that you see at the ports is that
-scan chain 3 gains one flop (see Scan).
+the table below. Its timing models differ slightly from release 1.1's,
+because the ECO's nets and the new sink change the extracted block, so
+use release 1.2's own views. In run r23 they differed by up to 2.4 ps in
+an arc table at SS (1.1 ps at FF, 1.6 ps at TT). In
+run r40 the model check holds release 1.2's models within 1.3 ps of flat
+timing at SS and 1.2 ps at FF and TT. The only change that you see at the
+ports is that one scan chain gains one flop, chain 4 in run r40 (see
+Scan).
 
 Release 2.1, three taps
 -----------------------
@@ -214,9 +214,9 @@ by 16.6 ps.
 Against release 1.2
 ~~~~~~~~~~~~~~~~~~~
 
-The table gives what changes for you. Release 1.2's figures are those of
-the sections below, from run r21, or from run r23 where the ECO changed
-them.
+The table gives what changes for you. Release 1.2's figures in it are
+those of its own layout, from run r21, or from run r23 where the ECO
+changed them.
 
 .. list-table:: Release 1.2 against release 2.1's derivative, run r39
    :header-rows: 1
@@ -409,7 +409,7 @@ Within each edge the bits of a bus are in the order that pin placement
 chose, not in index order, so you must take each pin's place from the LEF
 abstract.
 
-.. list-table:: Signal pins, run r21
+.. list-table:: Signal pins, run r40
    :header-rows: 1
    :widths: 12 34 8 22 24
 
@@ -448,9 +448,9 @@ abstract.
 The clock pin lies 12 nm west of the middle of the south edge, on the
 M5 track nearest it that keeps the M5 spacing to the block's power
 straps. It lies below the SRAM ``u_capture.u_sample_b0_even_m1`` of the
-south row. Inside the block the clock net runs east on M4 along the
-south edge, north on M5 in the pin channel beside that SRAM and west on
-M4 above it, to the block's clock buffer at (122.04, 46.31) um. The
+south row. Inside the block the clock net runs straight north on M5 over
+that SRAM and jogs 0.6 um west on M4 above it, to the block's clock
+buffer just north of the SRAM. The
 chip's clock route must reach the pin on M5 from the south, because the
 block's LEF abstract obstructs M1 to M8 over the whole die.
 
@@ -539,41 +539,45 @@ with the netlist, the SPEF and ``gingham_eq_shift.sdc``.
 ``make model-check`` times every port of the block flat with its SPEF
 and the ``func`` SDC at SS, FF and TT, times the same ports through the
 models in a wrapper, and fails if any arc differs by more than 3 ps. In
-run r21 it compared 744 arcs of 186 ports at each corner.
+run r40 it compared 744 arcs of 186 ports at each corner.
 
-.. list-table:: Model against flat timing, run r21
+.. list-table:: Model against flat timing, run r40
    :header-rows: 1
 
    * - Corner
      - Worst difference
      - Arc
    * - SS
-     - 1.2 ps
-     - ``cfg_out_data[8]``, clock to output, late
+     - 1.3 ps
+     - ``cfg_out_data[24]``, clock to output, late
    * - FF
      - 1.2 ps
-     - ``cfg_out_data[8]``, clock to output, late
+     - ``cfg_out_data[24]``, clock to output, late
    * - TT
      - 1.2 ps
-     - ``cfg_out_data[8]``, clock to output, late
+     - ``cfg_out_data[24]``, clock to output, late
 
 Setup and hold at the inputs agree to within 0.1 ps, and the
-clock-to-output arcs of the models are up to 1.2 ps earlier than flat
-timing. ``make model-check-fails`` scales one clock-to-output table of
-the SS model by 5% and must see the check fail, which it did by 18.2 ps
-in run r21.
+clock-to-output arcs of the models are up to 1.3 ps earlier than flat
+timing. Release 1.2's models give the same worst arcs and differences.
+``make model-check-fails`` scales the late clock-to-output table of
+``out_data[5]`` in the SS model by 5% and must see the check fail, which
+it did by 16.9 ps in run r40 for both releases.
 
 Clock
 -----
 
-The block's registers receive the clock about 195 ps after ``clk`` at
-SS, and its port budgets count from the mean of those arrivals. A
+The block's registers receive the clock about 182 ps after ``clk`` at
+SS, and its port budgets count from the mean of those arrivals. The
+figures below come from the clock note of run r40, which ``make
+clock-note CLOCK_NOTE_RUN=r40`` wrote on r40's final database, and
+release 1.2's note differs from them by at most 0.1 ps. A
 neighbor that crosses at full rate must see its own port registers
 clocked at that mean arrival, so the chip tree must deliver ``clk`` to
 this block that much earlier than to the neighbor's registers. Otherwise
 you must take the difference out of the port budgets below.
 
-.. list-table:: Clock arrival after ``clk`` in ps, run r21
+.. list-table:: Clock arrival after ``clk`` in ps, run r40
    :header-rows: 1
 
    * - Corner
@@ -581,35 +585,35 @@ you must take the difference out of the port budgets below.
      - Flop mean, late
      - Budget reference
    * - SS
-     - 194.4 to 231.0
-     - 216.5
-     - 194.3
+     - 189.1 to 217.5
+     - 203.6
+     - 182.1
    * - TT
-     - 154.4 to 182.8
-     - 170.6
-     - 153.4
+     - 148.7 to 170.8
+     - 160.3
+     - 143.6
    * - FF
-     - 133.0 to 158.2
-     - 147.5
-     - 132.7
+     - 127.6 to 146.8
+     - 137.9
+     - 123.9
 
 The budget reference is the mean over the flops of the midpoint between
 the early and the late arrival, which is what the SDC's port budgets
 count from. The tree clocks the SRAMs ahead of the flops to ease hold at
-the SRAM inputs. At SS the SRAM clock pins arrive 5.7 to 30.2 ps before
-the flop mean (18.2 ps on average), and the earliest of them arrives at
-186.3 ps, before the earliest flop. At TT and FF, too, the earliest SRAM
-clock pin leads the earliest flop. The port registers sit within 19.5 ps
-of the reference at SS, against a limit of 50 ps. The clock port is
+the SRAM inputs. At SS the SRAM clock pins arrive 14.7 to 24.1 ps before
+the flop mean (19.2 ps on average), and the earliest of them arrives at
+179.5 ps, before the earliest flop. At TT and FF, too, the earliest SRAM
+clock pin leads the earliest flop. The sign-off of run r40 puts the port
+registers within 12.8 ps of the reference at SS, against a limit of
+50 ps. The clock port is
 driven by BUFx8_ASAP7_75t_R in the SDC, and the limit on insertion delay
 is 350 ps.
 
 The clock port's net ends at the block's clock buffer, which is placed
-just north of the SRAM ``u_capture.u_sample_b0_even_m1`` at
-(122.04, 46.31) um. The 257 clock nets above the leaves, from the port's
+just north of the SRAM ``u_capture.u_sample_b0_even_m1``. The 257 clock nets above the leaves, from the port's
 net down to the nets that drive the leaf buffers and clock gates, are
 routed on the non-default rule ``CLOCK_2S``. It doubles the spacing on
-M4 to M7 and keeps the default width. The 305 leaf nets, which reach the
+M4 to M7 and keeps the default width. The 289 leaf nets, which reach the
 flop and SRAM clock pins, keep the default rule. The spacing protects
 the upper clock nets from switching neighbors, because the block's
 sign-off computes no crosstalk delta delay. If you run crosstalk
@@ -623,8 +627,8 @@ from the budget reference above. The block keeps the rest, less 30 ps of
 setup uncertainty. Minimum delays are 0 in both directions, so an input
 must hold its value until the reference arrival, and every output holds
 its value until then. Hold is checked with 8 ps of uncertainty. In run
-r21 the smallest hold slack of any input port is 11.9 ps at FF, at
-``cfg_out_ready``.
+r40 the smallest hold slack of any input port is 11.2 ps at FF in both
+modes, from ``scan_in[6]`` (10.6 ps in release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -682,7 +686,7 @@ so holding it at 1 opens every gate and shifts every chain. Shift runs on
 ``clk`` at 100 MHz in the ``shift`` mode. In the ``func`` mode ``scan_en``
 must be held at 0.
 
-.. list-table:: Scan chains, run r21
+.. list-table:: Scan chains of release 1.1, run r40
    :header-rows: 1
 
    * - Chains
@@ -695,8 +699,8 @@ must be held at 0.
      - 676
      - same polarity
 
-In release 1.2 the WRITE_FREQ packet flag sits in chain 3 between two
-flops of its own clock leaf, so chain 3 has 676 flops and its
+In release 1.2 the ECO stitches the WRITE_FREQ packet flag into one
+chain. In run r40 this is chain 4, so chain 4 has 676 flops and its
 ``scan_out`` has the same polarity as its ``scan_in``. A load still takes
 676 shift cycles.
 
@@ -707,9 +711,10 @@ changes from run to run. You must take it from the final netlist of the
 release run. The project's scan check traces it there and writes it to
 ``build/checks/final/chains.json``.
 
-At FF, ``scan_en`` keeps 15.1 ps of hold slack to the scan enable of a
-flop in the ``func`` mode, and ``scan_in[0]`` keeps 32.1 ps to the first
-flop of chain 0 in both modes. Both count from a minimum input delay of 0
+At FF in run r40, ``scan_en`` keeps 12.3 ps of hold slack to the scan
+enable of a flop in the ``func`` mode, and ``scan_in[0]`` keeps 15.6 ps
+to the first flop of chain 0 in both modes (11.7 ps and 15.1 ps in
+release 1.2). Both count from a minimum input delay of 0
 at the budget reference, so drive these pins from registers clocked no
 earlier than the reference.
 
@@ -730,9 +735,9 @@ The sign-off measures power on the testbench's workload run (20,000
 cycles at 1.0 ns with ``in_valid`` held high) on the final netlist with
 extracted parasitics, in the ``func`` mode at TT (0.7 V, 25 C). Activity
 comes from a simulation without cell delays, so glitch power is left out.
-Run r21 gives 128.8 mW.
+Run r40 gives 128.2 mW for release 1.1 and 128.3 mW for release 1.2.
 
-.. list-table:: Power on the workload at TT in mW, run r21
+.. list-table:: Power of release 1.1 on the workload at TT in mW, run r40
    :header-rows: 1
    :widths: 50 15 35
 
@@ -740,13 +745,13 @@ Run r21 gives 128.8 mW.
      - Power
      - Source
    * - clock tree (buffers, inverters, clock gates)
-     - 4.7
+     - 4.5
      - Liberty
    * - flops
      - 7.8
      - Liberty
    * - other standard cells
-     - 15.8
+     - 15.5
      - Liberty
    * - SRAMs, by the kit's SRAM Liberty
      - 56.6
@@ -755,7 +760,7 @@ Run r21 gives 128.8 mW.
      - 44.0
      - sign-off setting
    * - total
-     - 128.8
+     - 128.2
      -
 
 The sign-off reports the SRAMs as one group of 100.6 mW. That group is
@@ -763,7 +768,7 @@ not a measurement to compare with the 44 mW of the SRAM estimates,
 because it contains them. The sign-off adds the estimate of each macro
 type to every instance, on top of the power that the kit's SRAM Liberty
 gives that instance at the workload's activity. Its split into internal,
-switching and leakage power (69.9, 12.2 and 2.7 mW) leaves the added
+switching and leakage power (69.5, 12.1 and 2.7 mW) leaves the added
 44.0 mW out, so those three do not add up to the total.
 
 The kit's SRAM Liberty is a typical view at 0.7 V and 25 C, the same at
@@ -776,13 +781,13 @@ at SS or from another corner. Neither figure describes a real SRAM, so
 every SRAM figure here is an estimate.
 
 Taken as the requirements intend, with the estimates as the whole power
-of the SRAMs, the block draws 28.2 mW in standard cells and 44.0 mW in
-SRAMs, 72.2 mW in all on this workload at TT. The sign-off's 128.8 mW
+of the SRAMs, the block draws 27.7 mW in standard cells and 44.0 mW in
+SRAMs, 71.7 mW in all on this workload at TT. The sign-off's 128.2 mW
 counts the SRAMs once by their Liberty and once more by the estimate, so
 it is pessimistic by the 56.6 mW of the SRAM Liberty.
 
-The static IR drop is computed at that 128.8 mW, with each supply held
-ideal at its 33 M9 pin shapes. It is 1.43% (9.99 mV) on ``VDD`` and 1.83%
+The static IR drop is computed at that 128.2 mW, with each supply held
+ideal at its 33 M9 pin shapes. In run r40 it is 1.43% (10.0 mV) on ``VDD`` and 1.83%
 (12.8 mV) on ``VSS``, both worst at SRAMs at the east end of the macro
 rows, against a limit of 3% per rail. The drop of your grid down to the
 M9 straps adds to it, so the block leaves 1.17% of a 3% budget for the
@@ -792,26 +797,30 @@ is counted twice, these drops are upper figures for the given estimates.
 What the block does not check
 -----------------------------
 
-* The DRC deck checks 65 of the die's 325 windows in each draw. Seven
-  draws on run r21's layout covered 177 windows, 54.5% of the die, with
-  no marker, and the other 148 windows are unchecked.
+* The DRC deck checks 65 of the die's 325 windows in each draw. Run
+  r40's layouts of release 1.1 and 1.2 were judged by the sign-off's
+  default draw alone, 65 windows (20% of the die) with no marker, and
+  the other 260 windows are unchecked. Seven draws on run r21's layout
+  of release 1.2 covered 177 windows, 54.5% of that layout, with no
+  marker.
   The SRAMs are empty cells, so nothing inside them is checked by DRC or
   LVS.
 * SRAM timing and power rest on the typical-only kit view at every
   corner, and power is measured at TT only.
-* The worst hold slack at FF is 4.0 ps in run r21, on a scan shift path
+* The worst hold slack at FF is 4.0 ps in run r40, on a scan shift path
   between two flops. At global route the flow delays every hold path into
   an SRAM input to 25 ps of slack at FF, which is 15 ps of margin plus
   10 ps for the error of the global-route estimate. At sign-off every
-  SRAM input keeps at least 14.6 ps at FF, and 2 of them keep less than
-  15 ps. These slacks rest on the typical-only SRAM view.
+  SRAM input keeps at least 11.9 ps at FF in run r40, and 6 of them keep
+  less than 15 ps. These slacks rest on the typical-only SRAM view.
 * The IR drop is static. Dynamic drop is not computed and current density
   is not judged.
 * The scan check simulates shift through every chain without delays.
   Capture, at-speed test and stuck-at coverage are not checked.
 * The SDC sets no slew limit on clock paths. The sign-off judges the
-  register clock pins at TT only, against 60 ps. At SS the register clock
-  pins reach 60.8 ps and inner pins of the tree 58.9 ps.
+  register clock pins at TT only, against 60 ps, and reads 42.7 ps in
+  run r40. At SS the register clock pins reach 55.6 ps and inner pins of
+  the tree 53.8 ps (clock note of run r40).
 * The port budgets hold for the drivers and loads of the table above,
   with no source latency at ``clk`` and the SDC's uncertainty of 30 ps for
   setup and 8 ps for hold. The chip's own clock skew to the neighbors is
@@ -819,5 +828,5 @@ What the block does not check
 * The kit has no antenna rules, so no antenna check is made.
 * The sign-off's routing check holds the ``CLOCK_2S`` nets to the LEF's
   spacing, not to the doubled spacing of the rule. The project's own
-  spacing check holds them to the rule, and it passed on run r21's
-  final database.
+  spacing check holds them to the rule, and it passed on run r40's
+  final databases of both releases.

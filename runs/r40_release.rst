@@ -107,6 +107,11 @@ at 5 threads each, in about 18 minutes. Each ended in SIGNOFF PASS with
 29, 30 and 29 checks for release 1.1, release 1.2 and the derivative,
 and nothing open.
 
+The clock notes of release 1.1 and 1.2 were then written on r40's final
+databases with ``make clock-note CLOCK_NOTE_RUN=r40`` and ``make
+freq-clock-note CLOCK_NOTE_RUN=r40``, which ``make signoff`` does not
+run.
+
 Release 1.1's ECO
 -----------------
 
