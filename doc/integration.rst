@@ -797,12 +797,11 @@ is counted twice, these drops are upper figures for the given estimates.
 What the block does not check
 -----------------------------
 
-* The DRC deck checks 65 of the die's 325 windows in each draw. Run
-  r40's layouts of release 1.1 and 1.2 were judged by the sign-off's
-  default draw alone, 65 windows (20% of the die) with no marker, and
-  the other 260 windows are unchecked. Seven draws on run r21's layout
-  of release 1.2 covered 177 windows, 54.5% of that layout, with no
-  marker.
+* The DRC deck checks 65 of the die's 325 windows in each draw. On run
+  r40's layouts, three draws covered 136 windows of release 1.1 (41.8% of
+  the die) and seven covered 179 of release 1.2 (55.1%), every window
+  that holds the ECO's cells among them, with no marker. The other
+  windows are unchecked.
   The SRAMs are empty cells, so nothing inside them is checked by DRC or
   LVS.
 * SRAM timing and power rest on the typical-only kit view at every

@@ -380,5 +380,5 @@ reports were not kept.
      - 0
      - +4.0 (each)
      - 0
-     - 0 in the default draws; 0 in seven further draws on the derivative's GDS
+     - 0 in the default draws; 0 in seven further draws on the derivative's GDS, two on release 1.1 and six on release 1.2
      - 7,471 (release 1.1), 7,479 (release 1.2), 8,957 (derivative)

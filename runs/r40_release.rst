@@ -187,8 +187,19 @@ killed. With the sign-off's default draw, ``flow/drc_windows.py`` counts::
    build/signoff/taps3_drc_seed3                 73     6               0     pass
    together 213 of 364 windows, 58.5% of the die
 
-The other 151 windows of the derivative are unchecked. Release 1.1's and
-1.2's layouts of r40 were judged by the sign-off's default draw alone.
+The other 151 windows of the derivative are unchecked.
+
+After the run, further draws ran on r40's own build of release 1.1
+(``make drc-draws`` with seeds 1 and 2) and of release 1.2 (seeds 1 to 6,
+as ``make freq-drc-draws`` gives them). With the default draws::
+
+   release 1.1: full, seeds 1 and 2     together 136 of 325 windows, 41.8% of the die, 0 markers
+   release 1.2: full, seeds 1 to 6      together 179 of 325 windows, 55.1% of the die, 0 markers
+
+After seeds 1 and 2, ``eco/freq_load/drc_cells.py`` failed, because 2 of
+the 9 windows that hold the ECO's 71 cells had been judged by no draw.
+With seeds 1 to 6 it passed, with every one of those windows judged by 1
+to 4 draws.
 
 Worst paths
 -----------

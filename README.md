@@ -159,7 +159,7 @@ Closed in release 2.1:
 Open in release 2.1:
 - Run r40's `make signoff` was not one uninterrupted invocation. Its first invocation lost release 1.1's ECO stage to the out-of-memory killer, because DRC draws ran beside it, and a second invocation on the same checkout and build folder finished the run. Every stage is rerun only when the content of its inputs changes, and the rerun ECO stage printed the killed one's figures, but no single invocation from an empty build folder has passed for all three configurations.
 - The ECO stage's later rounds repair on placement estimates, with the margins raised by one offset for the whole block. In r40 the first round read +5.6 ps on its own extraction before routing and -15.4 ps after it, the second +23.4 ps on estimates and -0.4 ps after routing, and the third +21.5 ps and +3.4 ps, so the offset does not predict the routed result, and release 1.1's +3.5 ps at sign-off is a small margin for any change of the flow.
-- The derivative's layout of release 2.1 (runs r36, r39 and r40) was judged by eight DRC draws, the default and seeds 1 to 3 and 5 to 8 on r39's build, with no marker in 213 of its 364 windows (58.5% of the die). The other 151 windows are unchecked. A draw with seed 4 was stopped unfinished. Release 1.1's and 1.2's layouts of release 2.1 were judged by the sign-off's default draw alone.
+- The derivative's layout of release 2.1 (runs r36, r39 and r40) was judged by eight DRC draws, the default and seeds 1 to 3 and 5 to 8 on r39's build, with no marker in 213 of its 364 windows (58.5% of the die). The other 151 windows are unchecked. A draw with seed 4 was stopped unfinished. On run r40's build, three draws (the default and seeds 1 and 2) judged 136 of release 1.1's 325 windows (41.8%), and seven (the default and seeds 1 to 6) judged 179 of release 1.2's (55.1%), with every window that holds the ECO's cells among them, with no marker. The other windows are unchecked.
 - The mutant draws of seeds 1 to 6 ran at commit 8a5f875. The RTL is unchanged since then and the testbench has only gained checks, so they were not run again. The sign-off's own draw (seed 0) ran in r40 on all three configurations, with every mutant caught or set aside.
 
 Closed in release 2.0 (the derivative `gingham_eq_taps3`, run r33, commit 1d66bef):
