@@ -73,3 +73,13 @@ freq-pull-in-fails: freq-source
 	  cat pull_in_skip.txt; echo "the pull-in test passed without the load"; exit 1; fi
 	@grep -q "does not lock with the load" $(FREQ_SOURCE)/pull_in_skip.txt || { cat $(FREQ_SOURCE)/pull_in_skip.txt; exit 1; }
 	@echo "the pull-in test fails without the load, as it must"
+
+# Acquisition and pull-in from every start phase of a grid across a quarter
+# turn: the figures of the specification, section Acquisition. It prints
+# figures and checks nothing, and takes about an hour at 14 jobs.
+PHASE_SWEEP_JOBS ?= 14
+.PHONY: freq-phase-sweep
+freq-phase-sweep: freq-source
+	cd $(FREQ_SOURCE) && PYTHONPATH=. $(PYTHON3) $(CURDIR)/eco/freq_load/phase_sweep.py -j $(PHASE_SWEEP_JOBS) \
+	  > $(CURDIR)/$(FREQ_DIR)/phase_sweep.log
+	grep -v ": lock within" $(FREQ_DIR)/phase_sweep.log
