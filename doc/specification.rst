@@ -206,12 +206,48 @@ the reset gains (``kp`` = 9, ``ki`` = 11, a natural frequency of
      - -340 MHz
 
 The figures hold for a ramp in either direction, because the ramp moves
-the offset by only 0.6 kHz in 3,000 symbols. Your acquisition firmware
-must therefore estimate the offset to within 0.5 MHz, including any drift
-between its measurement and the load, and the loop then locks within
-3,000 symbols. Without a load, the loop pulls in at least 0.8 MHz of
-either sign from a zero estimate within 8,000 symbols at the reset gains,
-and at least 2.6 MHz within 4,000 symbols at ``kp`` = 11 and ``ki`` = 15.
+the offset by only 0.6 kHz in 3,000 symbols. They hold at the start phase
+of 0.6 rad. From other start phases the loop can lock more slowly, most
+near the edge of its range, because the time to lock of a second-order
+loop depends on its start phase there.
+
+The figures that follow hold from every start phase of a sweep across a
+quarter turn. ``make freq-phase-sweep`` runs the same model in the same
+source copy from 180 start phases 0.5 degrees apart, from 0 to
+89.5 degrees. The constellation and the detector repeat every quarter
+turn, so these start phases sample the whole turn in steps of
+0.5 degrees. A start phase between two of them was not tried.
+
+* The acquisition trials take the three steps above at the reset gains,
+  offsets of +380 MHz and -340 MHz, a ramp of 200 Hz/us either way, noise
+  of 1 and 2 codes rms, and estimate errors from -0.50 to +0.50 MHz in
+  steps of 50 kHz.
+* The pull-in trials take a static offset of either sign, no load, a zero
+  ``freq`` and noise of 0, 1 and 2 codes rms. The offsets run from 0.1 to
+  0.8 MHz in steps of 0.1 MHz at the reset gains, and from 0.2 to 2.6 MHz
+  in steps of 0.2 MHz at ``kp`` = 11 and ``ki`` = 15.
+* A trial locks at the symbol after its last wrong decision, under the
+  turn by a multiple of 90 degrees that fits its last 1,000 symbols.
+  Symbols are counted from the release of the freeze. The mean ``freq``
+  error of the last 1,000 symbols must also lie within 100 kHz.
+
+Run r41 (commit 8b816f8, 52,920 trials) gives these figures from every
+start phase of the sweep:
+
+* **Acquisition.** The loop locks within 3,000 symbols when the estimate
+  error is within 0.4 MHz. The slowest of these trials locked within
+  2,865 symbols, and at 0.5 MHz the slowest took 3,888 symbols. Your
+  acquisition firmware must therefore estimate the offset to within
+  0.4 MHz, including any drift between its measurement and the load.
+* **Pull-in at the reset gains.** Without a load, the loop pulls in at
+  least 0.7 MHz of either sign from a zero ``freq`` within 8,000 symbols.
+  The slowest trial took 7,263 symbols, and at 0.8 MHz the slowest took
+  9,531 symbols.
+* **Pull-in at higher gains.** At ``kp`` = 11 and ``ki`` = 15 and without
+  a load, the loop pulls in at least 2.0 MHz of either sign from a zero
+  ``freq`` within 4,000 symbols. The slowest trial took 2,795 symbols.
+  Near the edge of this range a cycle slip can carry ``freq`` away: at
+  2.6 MHz, 9 of 1,080 trials had not locked after 10,000 symbols.
 
 Arithmetic
 ----------

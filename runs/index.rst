@@ -382,3 +382,12 @@ reports were not kept.
      - 0
      - 0 in the default draws; 0 in seven further draws on the derivative's GDS, two on release 1.1 and six on release 1.2
      - 7,471 (release 1.1), 7,479 (release 1.2), 8,957 (derivative)
+   * - `r41 <r41_phase_sweep.rst>`_
+     - 8b816f8 (release 2.1's RTL): ``make freq-phase-sweep``, the model only
+     - acquisition and pull-in from 180 start phases across a quarter turn, 52,920 trials; the figures of the specification's section Acquisition
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

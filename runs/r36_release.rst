@@ -8,7 +8,8 @@ the inputs of those stages (RTL, constraints and stage scripts) are the
 same at 63899bc, so ``flow/stage.py`` took them as up to date. Release
 1.1's ECO stage was also up to date: it had been run on r34's database
 with the committed ``flow/eco.tcl``, the first round in r34's own
-session and the second in a session of its own (``runs/r34_eco_rounds.rst``).
+session and the second in a session of its own (run record *Run r34:
+second ECO round stopped*).
 Every later stage, every sign-off run, own check, hand-off view, model
 check and proof ran in r36. It is therefore not a clean run from an
 empty build folder, and release 2.1 is not signed off by it.

@@ -227,7 +227,7 @@ Release 1.1::
      to   u_updater.update_count[11]$_SDFFE_PN0P_
      (the same path as in the functional mode)
 
-The derivative's worst paths are run r36's, which ``runs/r36_release.rst``
-lists: setup +2.5 ps at SS from ``u_updater.done_position[0]`` to
+The derivative's worst paths are run r36's, which the run record *Run
+r36: release 2.1 on run r34's build* lists: setup +2.5 ps at SS from ``u_updater.done_position[0]`` to
 ``u_filter.g_shadow[2].taps[8]``, hold +4.0 ps at FF in both modes from
 ``u_capture.error_read[35]`` to ``u_updater.product_low[2][9]``.

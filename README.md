@@ -18,7 +18,7 @@ Gingham-EQ is the widely linear dual-polarization equalizer with joint carrier-f
 | Static IR drop | 1.83% | 1.83% | 1.83% |
 | Timing models against flat timing | within 1.0 ps | within 1.3 ps | within 1.3 ps |
 
-`make signoff` ran twice on r40's checkout and build folder. In the first invocation, release 1.1's ECO stage was killed by the kernel's out-of-memory killer after its third round had routed, while DRC draws on an older build ran beside the run. The second invocation, with nothing else running, kept the stages whose inputs had not changed and ran release 1.1's ECO stage and everything after it anew. The rerun ECO printed the same figures in every round as the killed one. The derivative's final DEF and netlist equal runs r36's and r39's byte for byte. `signoff run --release` then passed on each configuration's build with nothing open. The record is `runs/r40_release.rst`.
+`make signoff` ran twice on r40's checkout and build folder. In the first invocation, release 1.1's ECO stage was killed by the kernel's out-of-memory killer after its third round had routed, while DRC draws on an older build ran beside the run. The second invocation, with nothing else running, kept the stages whose inputs had not changed and ran release 1.1's ECO stage and everything after it anew. The rerun ECO printed the same figures in every round as the killed one. The derivative's final DEF and netlist equal runs r36's and r39's byte for byte. `signoff run --release` then passed on each configuration's build with nothing open. It is recorded in the run record *Run r40: release 2.1*.
 
 Release 2.0 (run r33, commit 1d66bef) is the previous signed-off release, and the table below gives its figures. Its detector has the false lock of review case R17, so it must not be used where the carrier phase at start or after a freeze is arbitrary.
 
@@ -53,7 +53,7 @@ Every figure below is from run r33, a clean checkout of commit 1d66bef through o
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 20 of 20; with seeds 1 to 6 every survivor is caught or proved on the derivative's source but `update_count` bit 18 | sign-off mutants, r33; `make taps3-mutant-draws`, `make taps3-proofs` |
 | Timing models against flat timing | within 3 ps | 1.3 ps at SS, FF and TT | own model check, r33 |
 
-Release 1.2.1 (run r26, commit 7a4993f), the last signed-off two-tap release, is recorded in `runs/r24_r26_release.rst`. Runs r01 to r39 are recorded in `runs/`; from run r13 on, each record also gives the worst setup path at SS and the worst hold path at FF.
+Release 1.2.1 (run r26, commit 7a4993f), the last signed-off two-tap release, is recorded in the run record *Runs r24 to r26: release 1.2.1*. Runs r01 to r39 are recorded in `runs/`; from run r13 on, each record also gives the worst setup path at SS and the worst hold path at FF.
 
 ## What you need
 
@@ -74,7 +74,7 @@ The tools are those installed on the project's machines: Yosys (with `read_slang
 | `make flow-check` | Holds the placed database to the floorplan and scan targets. |
 | `make early` | Runs `signoff run --early` on the placed database. |
 | `make flow-backend` | Builds the clock tree, routes, runs the ECO stage and the V1 cut stage, fills and writes `build/flow/6_final.odb`, the netlist and the GDS. It first checks that `PYTHON_EXE` names a Python with the klayout module. |
-| `make checks` | Runs the own checks: scan shift, four-state reset, insertion and skew, hold-buffer and SLVT shares, the clock nets' spacing, the floorplan check on the final database, and a setup and hold check at every scan flop in shift mode (`doc/checks.rst`). |
+| `make checks` | Runs the own checks: scan shift, four-state reset, insertion and skew, hold-buffer and SLVT shares, the clock nets' spacing, the floorplan check on the final database, and a setup and hold check at every scan flop in shift mode (*Project checks*). |
 | `make handoff` | Writes the hand-off views of the routed block into `build/flow/handoff` (below). |
 | `make model-check` | Compares the Liberty models with flat timing of the routed block at SS, FF and TT. |
 | `make clock-note` | Writes the clock figures of the clock note to `build/flow/reports/clock_note.txt`. |
@@ -83,6 +83,7 @@ The tools are those installed on the project's machines: Yosys (with `read_slang
 | `make freq-bench`, `make freq-early` | Runs the ECO configuration's bench on the patched copy, and `--early` on its reference netlist. |
 | `make freq-checks`, `make freq-handoff`, `make freq-model-check`, `make freq-clock-note` | The own checks, the hand-off views, the model check and the clock note of the ECO's build, in `build/freq/`. |
 | `make freq-pull-in` | The model test at a Doppler ramp of 200 Hz/us: a +380 MHz or -340 MHz offset does not lock from a zero estimate and locks from a loaded one. A trial locks only with every decision of its last 1,000 symbols right. It prints the estimate errors that lock at the reset gains, within 3,000 symbols and at all, and the pull-in without a load. |
+| `make freq-phase-sweep` | Runs the bit-exact model's acquisition at the reset gains and its pull-in without a load from 180 start phases 0.5 degrees apart across a quarter turn, and prints the slowest lock at each estimate error and offset, the figures of the specification's section Acquisition. It checks nothing and took 35 minutes at 14 jobs in run r41. |
 | `make freq-drc-draws` | Runs the ECO configuration's DRC check with seeds 1 to 6 and lists which windows hold the ECO's cells and which draws judged them. |
 | `make taps3-source`, `make taps3-bench` | Copies `rtl/`, `tb/` and `model/` to `build/taps3/src`, applies the patches of `eco/freq_load/` and `taps3/top.patch`, which sets `TAPS` to 3, generates the copy's vectors with its model, and runs the derivative's bench into `build/signoff/taps3_bench`. |
 | `make taps3-place`, `make taps3-flow-ci`, `make taps3-early` | Synthesizes and places the derivative with the release 1.1 scripts at its own outline into `build/taps3/flow`, holds the placed database to the floorplan and scan targets, and runs `--early` on its synthesized netlist. |
@@ -104,7 +105,7 @@ The tools are those installed on the project's machines: Yosys (with `read_slang
 
 ## Hand-off views
 
-`make taps3-handoff` (also run by `make signoff`) writes release 2.1's views from the derivative's final database into `build/taps3/flow/handoff`. `make handoff` writes the two-tap block's into `build/flow/handoff`, and `make freq-handoff` the two-tap ECO's into `build/freq/flow/handoff`. All three use the names below, because every configuration's top module is `gingham_eq`, so only one configuration's views can sit in a library at a time. Nothing built is committed. The integration notes (`doc/integration.rst`) and the clock note (`doc/clock_note.rst`) describe how to use them.
+`make taps3-handoff` (also run by `make signoff`) writes release 2.1's views from the derivative's final database into `build/taps3/flow/handoff`. `make handoff` writes the two-tap block's into `build/flow/handoff`, and `make freq-handoff` the two-tap ECO's into `build/freq/flow/handoff`. All three use the names below, because every configuration's top module is `gingham_eq`, so only one configuration's views can sit in a library at a time. Nothing built is committed. The *Gingham-EQ integration notes* and the *Gingham-EQ clock note* describe how to use them.
 
 | File | View |
 |---|---|
@@ -143,15 +144,15 @@ Release 2.1 is signed off: run r40 (commit 840f3c2) ended in SIGNOFF PASS for `g
 Closed in release 2.1:
 - The phase detector uses a polarization only for an inner decision, or for a corner decision whose radial error lies in -32 to 31 (specification, section Slicer and phase detector). Its mean output has the restoring sign everywhere between -45 and +45 degrees, so the loop has no stable point but the four true ones. With the old detector the model left the loop held with most decisions wrong from 19 of 32 start phases 2.8 degrees apart, 19.7 to 70.3 degrees; with the new one all 32 lock with no wrong decision from symbol 3,000 (review case R17). The detector gain halves to 10,240 per radian, so the reset gains move to `kp` = 9 and `ki` = 11 (control word 0x0E0B0900) and the loop keeps its bandwidth, damping and phase margins. The gain table and the ranges of `kp` (6 to 13) and `ki` (5 to 18) are derived again (section Carrier loop gains).
 - phase_step acquires a carrier 0.5 rad off with no request, and in release 1.2 and the derivative offset_ramp acquires +380 MHz at 200 Hz/us from 0.5 rad after the three steps of section Acquisition. The generator and the bench's decision check, which reads `out_data` against the sent symbols, require every decision from symbol 3,000 to 4,999 to be right under a turn by a multiple of 90 degrees in each polarization. Both failed on the old detector (3,003 and 3,026 of 4,000 decisions wrong) and pass on the new one in all three configurations. `make decisions-fails` shows the decision check rejecting faulty inputs. The testbench file is locked, so the check sits in the bench top `gingham_eq_bench` beside it.
-- The model test `make freq-pull-in` runs at 200 Hz/us, the ramp that the specification states; it ran at 200 Hz/ns before. It counts a trial as locked only with its decisions right. At the reset gains an estimate error up to 0.50 MHz of either sign locks within 3,000 symbols and up to 0.80 MHz within 9,000, and without a load the loop pulls in at least 0.8 MHz within 8,000 symbols, and 2.6 MHz within 4,000 at `kp` = 11 and `ki` = 15.
+- The model test `make freq-pull-in` runs at 200 Hz/us, the ramp that the specification states; it ran at 200 Hz/ns before. It counts a trial as locked only with its decisions right. The acquisition and pull-in figures that hold from every start phase are in the specification's section Acquisition, from the sweep `make freq-phase-sweep` over start phases across a quarter turn (run r41).
 - The shift mode's SDC holds the scan flops' `SE` pins at 1 in place of the `scan_en` port, so that the timer passes the clock through every gate (review case R18). The hand-off's `gingham_eq_shift.sdc` is written from it. The own check `make checks-shift-endpoints` reads the timer's setup and hold slack at every scan flop's `SI` pin. On release 1.1's placed database of run r34 it found all 5,403 checked with the new SDC, and with the old SDC it found 2,923 without a check, 2,730 of them clocked straight from a clock gate. The check rejects the old SDC as its faulty input. On release 1.1's final database of run r36 the counts are the same, and the sign-off reads shift-mode hold of +4.2 ps at FF on release 1.1 and +4.0 ps on the derivative.
 - Mutant draws with seeds 1 to 6 ran again on all three configurations with the new detector. Three survivors were new. One is proved to change no port (`detector_radial`), and new updates in mixed_polarization catch the other two. Every survivor but `update_count` bit 18 is caught or proved by the benches and proofs, and the count test `make count-check` catches that one (specification, section Verification).
 - The documents define lock, give the acquisition figures at 200 Hz/us, say that the taps remove receiver IQ imbalance only near zero offset, give the tap update's rounding, and say what a sender may do with a word that is not taken and what must follow scan shift.
 - The global-route stage, the ECO stage and release 1.2's ECO take gates other than buffers and inverters back out of the macro pin channels after each legalization, as the clock-tree stage does. In r39 the global-route stage moved release 1.1's two `AO222x2` cells of run r36 out, and release 1.1's floorplan check passed.
-- Release 1.2's ECO script follows the new synthesis of release 1.1. It takes the first net after `packet_control` whose registers are all those of WRITE_CONTROL's execute strobe, and copies the gates that lead to it onto the new flag. A gate that feeds `freeze_loop` to `freq` and to other registers is copied for `freq`, with the load strobe as one more input. Three earlier versions were tried on r36's database and failed `equiv` or setup (`runs/r39_release.rst`).
+- Release 1.2's ECO script follows the new synthesis of release 1.1. It takes the first net after `packet_control` whose registers are all those of WRITE_CONTROL's execute strobe, and copies the gates that lead to it onto the new flag. A gate that feeds `freeze_loop` to `freq` and to other registers is copied for `freq`, with the load strobe as one more input. Three earlier versions were tried on r36's database and failed `equiv` or setup (run record *Run r39: release 2.1 from a clean checkout*).
 - The clock check writes one parasitics file per corner and mode (commit 8798a92). In r39 and r40 every configuration's clock checks passed at SS and FF in both modes: insertion 217.5 ps and skew 37.9 ps at SS for release 1.1 and 1.2, 221.2 ps and 38.9 ps for the derivative.
 - Release 1.1's ECO stage runs up to three rounds (commit 45af05a). In r40 the third round took release 1.1 from -0.4 ps to +3.4 ps by the ECO's own extraction, and the sign-off read +3.5 ps.
-- Release run r40: one clean checkout of commit 840f3c2 through `make signoff`, SIGNOFF PASS for all three configurations, every own check passing and rejecting its faulty input, hand-off views and model checks within 1.3 ps of flat timing (`runs/r40_release.rst`). The run was started twice on one checkout and build folder, because the first invocation's release 1.1 ECO stage was killed for lack of memory (top of this file).
+- Release run r40: one clean checkout of commit 840f3c2 through `make signoff`, SIGNOFF PASS for all three configurations, every own check passing and rejecting its faulty input, hand-off views and model checks within 1.3 ps of flat timing (run record *Run r40: release 2.1*). The run was started twice on one checkout and build folder, because the first invocation's release 1.1 ECO stage was killed for lack of memory (top of this file).
 - The integration notes and the clock note give release 2.1's figures: the two-tap block's and release 1.2's from run r40, with the clock notes of release 1.1 and 1.2 written on r40's final databases after the run, and the derivative's from run r39, whose layout r40 rebuilt byte for byte.
 - The count test `make count-check` runs the updater alone and checks `update_count` across all 32 carries at `TAPS` = 2 and 3. It catches `update_count` bit 18 stuck at 0, which the benches cannot reach, and rejects bit 31 stuck at 0 and a commit held low (`make count-check-fails`). CI runs both.
 - CI passed all 12 steps with an empty home on a clean clone of commit 7def5cc in 1,152 s, on one of commit 63899bc, which changes only the ECO stage and documents, in 1,333 s, on one of commit 9d7d007 in 1,082 s, and on one of commit 45af05a in 995 s, each while layout runs shared the machine. All 13 steps, the count test among them, passed on a clean clone of commit a39f655 in 445 s with DRC draws beside it.
