@@ -1,13 +1,35 @@
 # Timing ECO on the routed block
-set stage_libs $::env(FLOW_LIBS)
-set stage_macro_libs $::env(FLOW_MACRO_LIBS)
-source flow/corners.tcl
-suppress_message STA 1111
 
 # Run each round in a session of its own. A second round in the first
 # round's session stopped in repair_timing (RSZ-0074), because the
 # incremental global routes missed pins of nets that the first round made.
-set round [expr {[info exists ::env(FLOW_ECO_ROUND)] ? $::env(FLOW_ECO_ROUND) : 1}]
+# The stage's session reads no database and runs the rounds one after
+# another, each to its end: a round that leaves misses writes the next
+# round's number to 5_3_eco.next. When each round started the next from
+# its own session, three rounds held three databases of about 12 GB at
+# once, and in run r42 the kernel's out-of-memory killer stopped the third
+# round's session with nothing but the derivative's sign-off beside it.
+if {![info exists ::env(FLOW_ECO_ROUND)]} {
+  set next $::env(FLOW_DIR)/5_3_eco.next
+  set round 1
+  while {$round} {
+    file delete $next
+    set ::env(FLOW_ECO_ROUND) $round
+    exec openroad -no_init -no_splash -exit flow/eco.tcl >@ stdout 2>@ stderr
+    if {[file exists $next]} {
+      set round [string trim [read [set file [open $next]]]]
+      close $file
+      file delete $next
+    } else {
+      set round 0
+    }
+  }
+  exit 0
+}
+
+source flow/corners.tcl
+suppress_message STA 1111
+set round $::env(FLOW_ECO_ROUND)
 set start_stage [expr {$round == 1 ? "5_2_route" : "5_3_eco"}]
 read_stage $start_stage
 set ::clock_tree_built 1
@@ -244,10 +266,9 @@ if {[count_misses]} {
   # after the second; a third round on that database, run alone, reached
   # +3.4 ps.
   if {$round < 3 && [count_misses]} {
-    set ::env(FLOW_ECO_ROUND) [expr {$round + 1}]
-    set ::env(FLOW_LIBS) $stage_libs
-    set ::env(FLOW_MACRO_LIBS) $stage_macro_libs
-    exec openroad -no_init -no_splash -exit flow/eco.tcl >@ stdout 2>@ stderr
+    set file [open $flow_dir/5_3_eco.next w]
+    puts $file [expr {$round + 1}]
+    close $file
     exit 0
   }
 }
