@@ -391,3 +391,12 @@ reports were not kept.
      - not run
      - not run
      - not run
+   * - `r42 <r42_release.rst>`_
+     - 32fa60a, fast-forwarded to 09a6681 (the ECO rounds one after another) for the second invocation
+     - clean checkout, ``make signoff`` started twice on one checkout and build folder: release 1.1's ECO stage killed for lack of memory in its third round in the first, with nothing else on the machine; SIGNOFF PASS for all three configurations in the second, every own check passed; every final DEF and netlist equal to r40's
+     - +3.5 (release 1.1), +3.2 (release 1.2), +2.5 (derivative)
+     - 0
+     - +4.0 (each)
+     - 0
+     - 0 in the default draws
+     - 7,471 (release 1.1), 7,479 (release 1.2), 8,957 (derivative)

@@ -31,6 +31,12 @@ within 1.3 ps of flat timing at SS, FF and TT and rejected the faulty
 model, the survivor proofs passed and their variants failed as they
 must, and release 1.2's model test ``make freq-pull-in`` passed.
 
+Run r42 later lost the same stage in the same way with nothing beside
+the run. The cause was that each ECO round started the next from its own
+session and waited, so three sessions held the database at the third
+round; the DRC draws were not needed for the kill (run record *Run r42:
+release 2.1 with the ECO rounds run one after another*).
+
 Verdicts
 --------
 

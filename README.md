@@ -18,7 +18,9 @@ Gingham-EQ is the widely linear dual-polarization equalizer with joint carrier-f
 | Static IR drop | 1.83% | 1.83% | 1.83% |
 | Timing models against flat timing | within 1.0 ps | within 1.3 ps | within 1.3 ps |
 
-`make signoff` ran twice on r40's checkout and build folder. In the first invocation, release 1.1's ECO stage was killed by the kernel's out-of-memory killer after its third round had routed, while DRC draws on an older build ran beside the run. The second invocation, with nothing else running, kept the stages whose inputs had not changed and ran release 1.1's ECO stage and everything after it anew. The rerun ECO printed the same figures in every round as the killed one. The derivative's final DEF and netlist equal runs r36's and r39's byte for byte. `signoff run --release` then passed on each configuration's build with nothing open. It is recorded in the run record *Run r40: release 2.1*.
+`make signoff` ran twice on r40's checkout and build folder. In the first invocation, release 1.1's ECO stage was killed by the kernel's out-of-memory killer in its third round. The second invocation kept the stages whose inputs had not changed and ran release 1.1's ECO stage and everything after it anew, with the same figures in every round. `signoff run --release` then passed on each configuration's build with nothing open. It is recorded in the run record *Run r40: release 2.1*.
+
+Run r42 (clean checkout of commit 32fa60a, nothing else on the machine) lost release 1.1's ECO stage the same way, which showed the cause: each round started the next from its own session and waited, so the third round ran with three sessions holding the block's database, beside the derivative's sign-off. The rounds now run one after another (commit 09a6681). r42's second invocation, on that commit and the same build folder, gave SIGNOFF PASS for all three configurations, with every final DEF and netlist equal to r40's byte for byte (run record *Run r42: release 2.1 with the ECO rounds run one after another*).
 
 Release 2.0 (run r33, commit 1d66bef) is the previous signed-off release, and the table below gives its figures. Its detector has the false lock of review case R17, so it must not be used where the carrier phase at start or after a freeze is arbitrary.
 
@@ -153,12 +155,13 @@ Closed in release 2.1:
 - The clock check writes one parasitics file per corner and mode (commit 8798a92). In r39 and r40 every configuration's clock checks passed at SS and FF in both modes: insertion 217.5 ps and skew 37.9 ps at SS for release 1.1 and 1.2, 221.2 ps and 38.9 ps for the derivative.
 - Release 1.1's ECO stage runs up to three rounds (commit 45af05a). In r40 the third round took release 1.1 from -0.4 ps to +3.4 ps by the ECO's own extraction, and the sign-off read +3.5 ps.
 - Release run r40: one clean checkout of commit 840f3c2 through `make signoff`, SIGNOFF PASS for all three configurations, every own check passing and rejecting its faulty input, hand-off views and model checks within 1.3 ps of flat timing (run record *Run r40: release 2.1*). The run was started twice on one checkout and build folder, because the first invocation's release 1.1 ECO stage was killed for lack of memory (top of this file).
+- Release 1.1's ECO stage runs its rounds one after another from a session that reads no database (commit 09a6681). Before, each round started the next and waited, and in runs r40 and r42 the third round was killed for lack of memory. In r42 the stage printed r40's figures in every round and the final layouts of all three configurations equal r40's byte for byte.
 - The integration notes and the clock note give release 2.1's figures: the two-tap block's and release 1.2's from run r40, with the clock notes of release 1.1 and 1.2 written on r40's final databases after the run, and the derivative's from run r39, whose layout r40 rebuilt byte for byte.
 - The count test `make count-check` runs the updater alone and checks `update_count` across all 32 carries at `TAPS` = 2 and 3. It catches `update_count` bit 18 stuck at 0, which the benches cannot reach, and rejects bit 31 stuck at 0 and a commit held low (`make count-check-fails`). CI runs both.
 - CI passed all 12 steps with an empty home on a clean clone of commit 7def5cc in 1,152 s, on one of commit 63899bc, which changes only the ECO stage and documents, in 1,333 s, on one of commit 9d7d007 in 1,082 s, and on one of commit 45af05a in 995 s, each while layout runs shared the machine. All 13 steps, the count test among them, passed on a clean clone of commit a39f655 in 445 s with DRC draws beside it.
 
 Open in release 2.1:
-- Run r40's `make signoff` was not one uninterrupted invocation. Its first invocation lost release 1.1's ECO stage to the out-of-memory killer, because DRC draws ran beside it, and a second invocation on the same checkout and build folder finished the run. Every stage is rerun only when the content of its inputs changes, and the rerun ECO stage printed the killed one's figures, but no single invocation from an empty build folder has passed for all three configurations.
+- No single uninterrupted `make signoff` from an empty build folder has passed for all three configurations in release 2.1. In runs r40 and r42 the first invocation lost release 1.1's ECO stage to the out-of-memory killer, because the ECO rounds nested, and a second invocation on the same checkout and build folder finished the run. The rounds now run one after another, and in r42's second invocation the ECO stage's largest session reached 12.4 GB, but no invocation from an empty build folder has run with the fix.
 - The ECO stage's later rounds repair on placement estimates, with the margins raised by one offset for the whole block. In r40 the first round read +5.6 ps on its own extraction before routing and -15.4 ps after it, the second +23.4 ps on estimates and -0.4 ps after routing, and the third +21.5 ps and +3.4 ps, so the offset does not predict the routed result, and release 1.1's +3.5 ps at sign-off is a small margin for any change of the flow.
 - The derivative's layout of release 2.1 (runs r36, r39 and r40) was judged by eight DRC draws, the default and seeds 1 to 3 and 5 to 8 on r39's build, with no marker in 213 of its 364 windows (58.5% of the die). The other 151 windows are unchecked. A draw with seed 4 was stopped unfinished. On run r40's build, three draws (the default and seeds 1 and 2) judged 136 of release 1.1's 325 windows (41.8%), and seven (the default and seeds 1 to 6) judged 179 of release 1.2's (55.1%), with every window that holds the ECO's cells among them, with no marker. The other windows are unchecked.
 - The mutant draws of seeds 1 to 6 ran at commit 8a5f875. The RTL is unchanged since then and the testbench has only gained checks, so they were not run again. The sign-off's own draw (seed 0) ran in r40 on all three configurations, with every mutant caught or set aside.
