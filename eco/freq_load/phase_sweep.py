@@ -1,15 +1,17 @@
-# Carrier acquisition and pull-in over start phases across a quarter turn
+# Carrier acquisition and pull-in over start phases and noise draws
 #
 # Run in the patched source copy of release 1.2 by make freq-phase-sweep.
-# It measures, with the bit-exact model, the figures of the specification,
-# section Acquisition, from every start phase of a grid across a quarter
-# turn. The phase detector's decisions repeat every quarter turn, so the
-# grid covers every start phase to its step. It prints figures and checks
-# nothing.
+# It measures with the bit-exact model the figures of the specification,
+# section Acquisition. The phase detector's decisions repeat every quarter
+# turn, so the start phases fill a quarter turn: it is cut into bins of
+# PHASE_STEP, and each case runs DRAWS trials in every bin, each at its own
+# random phase inside the bin and with its own noise draw. It prints
+# figures and checks nothing.
 
 import argparse
 import math
 import multiprocessing
+import random
 import sys
 
 from model import gingham_eq as eq
@@ -27,22 +29,39 @@ RUN_GAINS = (11, 15)
 LOCK_HZ = 100e3
 TAIL_SYMBOLS = 1000
 
-# Start phases in degrees, PHASE_STEP apart across a quarter turn
+# Start phase bins in degrees across a quarter turn
 PHASE_STEP = 0.5
-PHASES = [n * PHASE_STEP for n in range(int(90 / PHASE_STEP))]
+PHASE_BINS = int(90 / PHASE_STEP)
 
 # Acquisition: the three steps of section Acquisition at the reset gains,
 # both large offsets, a ramp of 200 Hz/us either way
 ACQUISITION_ERRORS_HZ = [n * 50e3 for n in range(-10, 11)]
 ACQUISITION_NOISE = (1.0, 2.0)
 ACQUISITION_SYMBOLS = 6000
+ACQUISITION_DRAWS = 2
 
 # Pull-in of a static offset from a zero freq, without a load
 PULL_IN = {
     RESET_GAINS: ([n * 100e3 for n in range(1, 9)], 16000),
-    RUN_GAINS: ([n * 200e3 for n in range(1, 14)], 10000),
+    RUN_GAINS: ([n * 200e3 for n in range(1, 12)], 10000),
 }
 PULL_IN_NOISE = (0.0, 1.0, 2.0)
+PULL_IN_DRAWS = 3
+
+# The table of section Acquisition: the model test's channel, start phase
+# 0.6 rad and noise of 2 codes rms, at the reset gains
+TABLE_PHASE_DEG = math.degrees(0.6)
+TABLE_ERRORS_HZ = [n * 50e3 for n in range(-20, 21)]
+TABLE_NOISE = 2.0
+TABLE_SYMBOLS = 11000
+TABLE_DRAWS = 100
+
+# Limits of the figures, in symbols
+FAST_LIMIT = 3000
+SLOW_LIMIT = 9000
+NO_LOCK_LIMIT = TABLE_SYMBOLS - TAIL_SYMBOLS
+RESET_PULL_IN_LIMIT = 8000
+RUN_PULL_IN_LIMIT = 4000
 
 
 def lock_symbol(run, release_index, length, mean_error_hz):
@@ -79,7 +98,7 @@ def trial(args):
     run.reset(4)
     channel = Channel(seed, offset_hz=offset_hz, ramp_hz_per_s=ramp_hz_per_s,
                       phase=math.radians(phase_deg), noise=noise)
-    acquire(run, channel, error_hz, kp=gains[0], ki=gains[1], load=kind == "acquisition")
+    acquire(run, channel, error_hz, kp=gains[0], ki=gains[1], load=kind != "pull-in")
     release_index = len(run.source.sent)
     errors_hz = []
     for _ in range(length):
@@ -89,80 +108,142 @@ def trial(args):
     return args, (lock_symbol(run, release_index, length, mean_error_hz), errors_hz[-1])
 
 
-def cases():
-    seed = 7000
-    for offset_hz, _, _ in ACQUISITIONS:
-        for error_hz in ACQUISITION_ERRORS_HZ:
-            for ramp in (DOPPLER_RAMP, -DOPPLER_RAMP):
-                for noise in ACQUISITION_NOISE:
-                    for phase in PHASES:
+def start_phases(seed, draws):
+    """Start phases in degrees, draws of them at random inside every bin of the quarter turn."""
+    draw = random.Random(seed)
+    return [(step + draw.random()) * PHASE_STEP for step in range(PHASE_BINS) for _ in range(draws)]
+
+
+def cases(only):
+    seed = 20000
+
+    # table at the model test's channel
+    if only in (None, "table"):
+        for offset_hz, _, _ in ACQUISITIONS:
+            for error_hz in TABLE_ERRORS_HZ:
+                for ramp in (DOPPLER_RAMP, -DOPPLER_RAMP):
+                    for _ in range(TABLE_DRAWS):
                         seed += 1
-                        yield ("acquisition", offset_hz, error_hz, ramp, phase, noise, RESET_GAINS,
-                               ACQUISITION_SYMBOLS, seed)
-    for gains, (offsets, length) in PULL_IN.items():
-        for magnitude in offsets:
-            for sign in (1, -1):
-                for noise in PULL_IN_NOISE:
-                    for phase in PHASES:
+                        yield ("table", offset_hz, error_hz, ramp, TABLE_PHASE_DEG, TABLE_NOISE, RESET_GAINS,
+                               TABLE_SYMBOLS, seed)
+
+    # acquisition from every start phase
+    if only in (None, "acquisition"):
+        for offset_hz, _, _ in ACQUISITIONS:
+            for error_hz in ACQUISITION_ERRORS_HZ:
+                for ramp in (DOPPLER_RAMP, -DOPPLER_RAMP):
+                    for noise in ACQUISITION_NOISE:
                         seed += 1
-                        yield ("pull-in", sign * magnitude, 0.0, 0.0, phase, noise, gains, length, seed)
+                        for phase in start_phases(seed, ACQUISITION_DRAWS):
+                            seed += 1
+                            yield ("acquisition", offset_hz, error_hz, ramp, phase, noise, RESET_GAINS,
+                                   ACQUISITION_SYMBOLS, seed)
+
+    # pull-in from every start phase
+    if only in (None, "pull-in"):
+        for gains, (offsets, length) in PULL_IN.items():
+            for magnitude in offsets:
+                for sign in (1, -1):
+                    for noise in PULL_IN_NOISE:
+                        seed += 1
+                        for phase in start_phases(seed, PULL_IN_DRAWS):
+                            seed += 1
+                            yield ("pull-in", sign * magnitude, 0.0, 0.0, phase, noise, gains, length, seed)
 
 
 def describe(args, lock):
-    kind, offset_hz, error_hz, ramp, phase, noise, gains, length, _ = args
-    what = (f"{offset_hz / 1e6:+.0f} MHz, estimate {error_hz / 1e6:+.2f} MHz off, ramp {ramp / 1e6:+.0f} Hz/us"
-            if kind == "acquisition" else f"{offset_hz / 1e6:+.1f} MHz")
-    state = f"lock within {lock} symbols" if lock is not None else f"no lock within {length} symbols"
-    return (f"phase_sweep: {kind} {what}, kp {gains[0]} ki {gains[1]}, start phase {phase:.1f} degrees, "
-            f"noise {noise:.0f}: {state}")
+    kind, offset_hz, error_hz, ramp, phase, noise, gains, length, seed = args
+    what = (f"{offset_hz / 1e6:+.1f} MHz" if kind == "pull-in" else
+            f"{offset_hz / 1e6:+.0f} MHz, estimate {error_hz / 1e6:+.2f} MHz off, ramp {ramp / 1e6:+.0f} Hz/us")
+    state = f"lock within {lock} symbols" if lock is not None else f"no lock within {length - TAIL_SYMBOLS} symbols"
+    return (f"phase_sweep: {kind} {what}, kp {gains[0]} ki {gains[1]}, start phase {phase:.3f} degrees, "
+            f"noise {noise:.0f}, seed {seed}: {state}")
 
 
-def report(results, kind, gains, key, unit, scale, limit):
-    """Print the slowest lock at each magnitude and the largest magnitude that locks within limit."""
-    worst = {}
+def tally(results, select, key):
+    """Group the lock symbols of the selected trials by key; None stands for a trial that did not lock."""
+    groups = {}
     for args, (lock, _) in results:
-        if args[0] != kind or args[6] != gains:
-            continue
-        magnitude = round(abs(key(args)) / scale, 3)
-        slowest, failed, count = worst.get(magnitude, (0, 0, 0))
-        if lock is None:
-            failed += 1
-        else:
-            slowest = max(slowest, lock)
-        worst[magnitude] = (slowest, failed, count + 1)
-    reach = None
-    print(f"phase_sweep: {kind} at kp {gains[0]} ki {gains[1]}, slowest lock over every start phase:")
-    for magnitude in sorted(worst):
-        slowest, failed, count = worst[magnitude]
-        note = f"{failed} of {count} trials not locked" if failed else f"all {count} trials locked"
-        print(f"phase_sweep:   {magnitude:.2f} {unit}: {note}, the slowest within {slowest} symbols")
-        if failed or slowest > limit:
+        if select(args):
+            groups.setdefault(key(args), []).append(lock)
+    return groups
+
+
+def line(label, locks, limits):
+    failed = sum(lock is None for lock in locks)
+    slowest = max((lock for lock in locks if lock is not None), default=0)
+    later = ", ".join(f"{sum(lock is None or lock > limit for lock in locks)} later than {limit}" for limit in limits)
+    print(f"phase_sweep:   {label}: {len(locks)} trials, {failed} not locked, slowest {slowest}, {later}")
+
+
+def reach(groups, limit):
+    """Largest magnitude up to which every trial of both signs locked within limit, and its slowest lock."""
+    best = None
+    for magnitude in sorted({abs(key) for key in groups}):
+        locks = [lock for key, series in groups.items() if abs(key) <= magnitude for lock in series]
+        if any(lock is None or lock > limit for lock in locks):
             break
-        reach = (magnitude, max(worst[m][0] for m in worst if m <= magnitude))
-    if reach is None:
-        print(f"phase_sweep:   no magnitude locks within {limit} symbols from every start phase")
+        best = (magnitude, max(locks), len(locks))
+    return best
+
+
+def report_reach(groups, limit, unit):
+    best = reach(groups, limit)
+    if best is None:
+        print(f"phase_sweep:   no magnitude locks within {limit} symbols in every trial")
     else:
-        print(f"phase_sweep:   up to {reach[0]:.2f} {unit} of either sign locks within {reach[1]} symbols "
-              f"(limit {limit}) from every start phase")
+        print(f"phase_sweep:   up to {best[0]:.2f} {unit} of either sign every one of {best[2]} trials locked "
+              f"within {limit} symbols, the slowest within {best[1]}")
+
+
+def report_table(results):
+    print(f"phase_sweep: table, start phase 0.6 rad, noise {TABLE_NOISE:.0f}, kp {RESET_GAINS[0]} "
+          f"ki {RESET_GAINS[1]}, both ramps, {TABLE_DRAWS} draws each:")
+    for offset_hz, _, _ in ACQUISITIONS:
+        groups = tally(results, lambda args: args[0] == "table" and args[1] == offset_hz,
+                       lambda args: round(args[2] / 1e6, 3))
+        for error in sorted(groups):
+            line(f"{offset_hz / 1e6:+.0f} MHz, estimate {error:+.2f} MHz off", groups[error],
+                 (FAST_LIMIT, SLOW_LIMIT, NO_LOCK_LIMIT))
+    groups = tally(results, lambda args: args[0] == "table", lambda args: round(args[2] / 1e6, 3))
+    for limit in (FAST_LIMIT, SLOW_LIMIT):
+        report_reach(groups, limit, "MHz estimate error")
+
+
+def report_sweep(results, kind, gains, field, unit, limit):
+    print(f"phase_sweep: {kind} at kp {gains[0]} ki {gains[1]} from every start phase bin:")
+    groups = tally(results, lambda args: args[0] == kind and args[6] == gains,
+                   lambda args: round(args[field] / 1e6, 3))
+    for magnitude in sorted({abs(key) for key in groups}):
+        locks = [lock for key, series in groups.items() if abs(key) == magnitude for lock in series]
+        line(f"{magnitude:.2f} {unit}", locks, (limit,))
+    report_reach(groups, limit, unit)
 
 
 def main(argv):
     parser = argparse.ArgumentParser(prog="phase_sweep.py")
     parser.add_argument("-j", "--jobs", type=int, default=12)
+    parser.add_argument("--only", choices=("table", "acquisition", "pull-in"), help="run one part alone")
     parser.add_argument("--quiet", action="store_true", help="print only the trials that do not lock")
     options = parser.parse_args(argv)
-    print(f"phase_sweep: {len(PHASES)} start phases {PHASE_STEP} degrees apart from 0 to "
-          f"{PHASES[-1]} degrees", flush=True)
+    print(f"phase_sweep: {PHASE_BINS} start phase bins of {PHASE_STEP} degrees across a quarter turn, "
+          f"{ACQUISITION_DRAWS} acquisition and {PULL_IN_DRAWS} pull-in trials in each, each with its own "
+          f"phase in the bin and its own noise draw", flush=True)
+
+    # run every trial
     results = []
     with multiprocessing.Pool(options.jobs) as pool:
-        for args, result in pool.imap(trial, cases(), chunksize=8):
+        for args, result in pool.imap(trial, cases(options.only), chunksize=8):
             results.append((args, result))
             if not options.quiet or result[0] is None:
                 print(describe(args, result[0]), flush=True)
     print(f"phase_sweep: {len(results)} trials")
-    report(results, "acquisition", RESET_GAINS, lambda args: args[2], "MHz estimate error", 1e6, 3000)
-    report(results, "pull-in", RESET_GAINS, lambda args: args[1], "MHz", 1e6, 8000)
-    report(results, "pull-in", RUN_GAINS, lambda args: args[1], "MHz", 1e6, 4000)
+
+    # report the figures
+    report_table(results)
+    report_sweep(results, "acquisition", RESET_GAINS, 2, "MHz estimate error", FAST_LIMIT)
+    report_sweep(results, "pull-in", RESET_GAINS, 1, "MHz", RESET_PULL_IN_LIMIT)
+    report_sweep(results, "pull-in", RUN_GAINS, 1, "MHz", RUN_PULL_IN_LIMIT)
     return 0
 
 
