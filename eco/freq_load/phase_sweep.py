@@ -63,6 +63,15 @@ NO_LOCK_LIMIT = TABLE_SYMBOLS - TAIL_SYMBOLS
 RESET_PULL_IN_LIMIT = 8000
 RUN_PULL_IN_LIMIT = 4000
 
+# Largest magnitude of each stated figure, run again with more trials
+# because a cycle slip there is rarest and costs the most
+EDGE_TABLE_ERRORS_HZ = (0.40e6, 0.75e6)
+EDGE_TABLE_DRAWS = 300
+EDGE_ACQUISITION_ERROR_HZ = 0.35e6
+EDGE_RESET_PULL_IN_HZ = 0.7e6
+EDGE_RUN_PULL_IN_HZ = 2.0e6
+EDGE_DRAWS = 6
+
 
 def lock_symbol(run, release_index, length, mean_error_hz):
     """Symbols from the release to the last wrong decision, or None if the trial has not locked."""
@@ -115,40 +124,69 @@ def start_phases(seed, draws):
 
 
 def cases(only):
+    """Every trial of the sweep; the seeds do not depend on the part selected."""
     seed = 20000
 
     # table at the model test's channel
-    if only in (None, "table"):
-        for offset_hz, _, _ in ACQUISITIONS:
-            for error_hz in TABLE_ERRORS_HZ:
-                for ramp in (DOPPLER_RAMP, -DOPPLER_RAMP):
-                    for _ in range(TABLE_DRAWS):
-                        seed += 1
+    for offset_hz, _, _ in ACQUISITIONS:
+        for error_hz in TABLE_ERRORS_HZ:
+            for ramp in (DOPPLER_RAMP, -DOPPLER_RAMP):
+                for _ in range(TABLE_DRAWS):
+                    seed += 1
+                    if only in (None, "table"):
                         yield ("table", offset_hz, error_hz, ramp, TABLE_PHASE_DEG, TABLE_NOISE, RESET_GAINS,
                                TABLE_SYMBOLS, seed)
 
     # acquisition from every start phase
-    if only in (None, "acquisition"):
-        for offset_hz, _, _ in ACQUISITIONS:
-            for error_hz in ACQUISITION_ERRORS_HZ:
-                for ramp in (DOPPLER_RAMP, -DOPPLER_RAMP):
-                    for noise in ACQUISITION_NOISE:
+    for offset_hz, _, _ in ACQUISITIONS:
+        for error_hz in ACQUISITION_ERRORS_HZ:
+            for ramp in (DOPPLER_RAMP, -DOPPLER_RAMP):
+                for noise in ACQUISITION_NOISE:
+                    seed += 1
+                    for phase in start_phases(seed, ACQUISITION_DRAWS):
                         seed += 1
-                        for phase in start_phases(seed, ACQUISITION_DRAWS):
-                            seed += 1
+                        if only in (None, "acquisition"):
                             yield ("acquisition", offset_hz, error_hz, ramp, phase, noise, RESET_GAINS,
                                    ACQUISITION_SYMBOLS, seed)
 
     # pull-in from every start phase
-    if only in (None, "pull-in"):
-        for gains, (offsets, length) in PULL_IN.items():
-            for magnitude in offsets:
-                for sign in (1, -1):
-                    for noise in PULL_IN_NOISE:
+    for gains, (offsets, length) in PULL_IN.items():
+        for magnitude in offsets:
+            for sign in (1, -1):
+                for noise in PULL_IN_NOISE:
+                    seed += 1
+                    for phase in start_phases(seed, PULL_IN_DRAWS):
                         seed += 1
-                        for phase in start_phases(seed, PULL_IN_DRAWS):
-                            seed += 1
+                        if only in (None, "pull-in"):
                             yield ("pull-in", sign * magnitude, 0.0, 0.0, phase, noise, gains, length, seed)
+
+    # more trials at the largest magnitude of each figure
+    if only not in (None, "edge"):
+        return
+    for magnitude in EDGE_TABLE_ERRORS_HZ:
+        for offset_hz, _, _ in ACQUISITIONS:
+            for sign in (1, -1):
+                for ramp in (DOPPLER_RAMP, -DOPPLER_RAMP):
+                    for _ in range(EDGE_TABLE_DRAWS):
+                        seed += 1
+                        yield ("table", offset_hz, sign * magnitude, ramp, TABLE_PHASE_DEG, TABLE_NOISE,
+                               RESET_GAINS, TABLE_SYMBOLS, seed)
+    for offset_hz, _, _ in ACQUISITIONS:
+        for sign in (1, -1):
+            for ramp in (DOPPLER_RAMP, -DOPPLER_RAMP):
+                for noise in ACQUISITION_NOISE:
+                    seed += 1
+                    for phase in start_phases(seed, EDGE_DRAWS):
+                        seed += 1
+                        yield ("acquisition", offset_hz, sign * EDGE_ACQUISITION_ERROR_HZ, ramp, phase, noise,
+                               RESET_GAINS, ACQUISITION_SYMBOLS, seed)
+    for gains, magnitude in ((RESET_GAINS, EDGE_RESET_PULL_IN_HZ), (RUN_GAINS, EDGE_RUN_PULL_IN_HZ)):
+        for sign in (1, -1):
+            for noise in PULL_IN_NOISE:
+                seed += 1
+                for phase in start_phases(seed, EDGE_DRAWS):
+                    seed += 1
+                    yield ("pull-in", sign * magnitude, 0.0, 0.0, phase, noise, gains, PULL_IN[gains][1], seed)
 
 
 def describe(args, lock):
@@ -223,12 +261,12 @@ def report_sweep(results, kind, gains, field, unit, limit):
 def main(argv):
     parser = argparse.ArgumentParser(prog="phase_sweep.py")
     parser.add_argument("-j", "--jobs", type=int, default=12)
-    parser.add_argument("--only", choices=("table", "acquisition", "pull-in"), help="run one part alone")
+    parser.add_argument("--only", choices=("table", "acquisition", "pull-in", "edge"), help="run one part alone")
     parser.add_argument("--quiet", action="store_true", help="print only the trials that do not lock")
     options = parser.parse_args(argv)
     print(f"phase_sweep: {PHASE_BINS} start phase bins of {PHASE_STEP} degrees across a quarter turn, "
-          f"{ACQUISITION_DRAWS} acquisition and {PULL_IN_DRAWS} pull-in trials in each, each with its own "
-          f"phase in the bin and its own noise draw", flush=True)
+          f"{ACQUISITION_DRAWS} acquisition and {PULL_IN_DRAWS} pull-in trials in each and {EDGE_DRAWS} at the "
+          f"largest magnitude of each figure, each with its own phase in the bin and its own noise draw", flush=True)
 
     # run every trial
     results = []
