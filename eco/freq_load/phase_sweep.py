@@ -64,12 +64,12 @@ RESET_PULL_IN_LIMIT = 8000
 RUN_PULL_IN_LIMIT = 4000
 
 # Largest magnitude of each stated figure, run again with more trials
-# because a cycle slip there is rarest and costs the most
-EDGE_TABLE_ERRORS_HZ = (0.40e6, 0.75e6)
+# because a late lock from a cycle slip is rare and most likely there
+EDGE_TABLE_ERRORS_HZ = (0.35e6, 0.70e6)
 EDGE_TABLE_DRAWS = 300
 EDGE_ACQUISITION_ERROR_HZ = 0.35e6
 EDGE_RESET_PULL_IN_HZ = 0.7e6
-EDGE_RUN_PULL_IN_HZ = 2.0e6
+EDGE_RUN_PULL_IN_HZ = 1.8e6
 EDGE_DRAWS = 6
 
 
