@@ -63,13 +63,21 @@ NO_LOCK_LIMIT = TABLE_SYMBOLS - TAIL_SYMBOLS
 RESET_PULL_IN_LIMIT = 8000
 RUN_PULL_IN_LIMIT = 4000
 
-# Largest magnitude of each stated figure, run again with more trials
-# because a late lock from a cycle slip is rare and most likely there
-EDGE_TABLE_ERRORS_HZ = (0.35e6, 0.70e6)
+# More trials at the largest magnitude of each figure and one step beyond
+# it, because a late lock from a cycle slip is rare and most likely there
+EDGE_CASES = (
+    ("table", 0.40e6),
+    ("table", 0.75e6),
+    ("acquisition", 0.35e6),
+    ("reset pull-in", 0.7e6),
+    ("run pull-in", 2.0e6),
+    ("table", 0.35e6),
+    ("table", 0.70e6),
+    ("acquisition", 0.40e6),
+    ("reset pull-in", 0.8e6),
+    ("run pull-in", 1.8e6),
+)
 EDGE_TABLE_DRAWS = 300
-EDGE_ACQUISITION_ERROR_HZ = 0.35e6
-EDGE_RESET_PULL_IN_HZ = 0.7e6
-EDGE_RUN_PULL_IN_HZ = 1.8e6
 EDGE_DRAWS = 6
 
 
@@ -160,33 +168,36 @@ def cases(only):
                         if only in (None, "pull-in"):
                             yield ("pull-in", sign * magnitude, 0.0, 0.0, phase, noise, gains, length, seed)
 
-    # more trials at the largest magnitude of each figure
+    # more trials at the edge of each figure
     if only not in (None, "edge"):
         return
-    for magnitude in EDGE_TABLE_ERRORS_HZ:
-        for offset_hz, _, _ in ACQUISITIONS:
+    for part, magnitude in EDGE_CASES:
+        if part == "table":
+            for offset_hz, _, _ in ACQUISITIONS:
+                for sign in (1, -1):
+                    for ramp in (DOPPLER_RAMP, -DOPPLER_RAMP):
+                        for _ in range(EDGE_TABLE_DRAWS):
+                            seed += 1
+                            yield ("table", offset_hz, sign * magnitude, ramp, TABLE_PHASE_DEG, TABLE_NOISE,
+                                   RESET_GAINS, TABLE_SYMBOLS, seed)
+        elif part == "acquisition":
+            for offset_hz, _, _ in ACQUISITIONS:
+                for sign in (1, -1):
+                    for ramp in (DOPPLER_RAMP, -DOPPLER_RAMP):
+                        for noise in ACQUISITION_NOISE:
+                            seed += 1
+                            for phase in start_phases(seed, EDGE_DRAWS):
+                                seed += 1
+                                yield ("acquisition", offset_hz, sign * magnitude, ramp, phase, noise,
+                                       RESET_GAINS, ACQUISITION_SYMBOLS, seed)
+        else:
+            gains = RESET_GAINS if part == "reset pull-in" else RUN_GAINS
             for sign in (1, -1):
-                for ramp in (DOPPLER_RAMP, -DOPPLER_RAMP):
-                    for _ in range(EDGE_TABLE_DRAWS):
-                        seed += 1
-                        yield ("table", offset_hz, sign * magnitude, ramp, TABLE_PHASE_DEG, TABLE_NOISE,
-                               RESET_GAINS, TABLE_SYMBOLS, seed)
-    for offset_hz, _, _ in ACQUISITIONS:
-        for sign in (1, -1):
-            for ramp in (DOPPLER_RAMP, -DOPPLER_RAMP):
-                for noise in ACQUISITION_NOISE:
+                for noise in PULL_IN_NOISE:
                     seed += 1
                     for phase in start_phases(seed, EDGE_DRAWS):
                         seed += 1
-                        yield ("acquisition", offset_hz, sign * EDGE_ACQUISITION_ERROR_HZ, ramp, phase, noise,
-                               RESET_GAINS, ACQUISITION_SYMBOLS, seed)
-    for gains, magnitude in ((RESET_GAINS, EDGE_RESET_PULL_IN_HZ), (RUN_GAINS, EDGE_RUN_PULL_IN_HZ)):
-        for sign in (1, -1):
-            for noise in PULL_IN_NOISE:
-                seed += 1
-                for phase in start_phases(seed, EDGE_DRAWS):
-                    seed += 1
-                    yield ("pull-in", sign * magnitude, 0.0, 0.0, phase, noise, gains, PULL_IN[gains][1], seed)
+                        yield ("pull-in", sign * magnitude, 0.0, 0.0, phase, noise, gains, PULL_IN[gains][1], seed)
 
 
 def describe(args, lock):
@@ -265,8 +276,8 @@ def main(argv):
     parser.add_argument("--quiet", action="store_true", help="print only the trials that do not lock")
     options = parser.parse_args(argv)
     print(f"phase_sweep: {PHASE_BINS} start phase bins of {PHASE_STEP} degrees across a quarter turn, "
-          f"{ACQUISITION_DRAWS} acquisition and {PULL_IN_DRAWS} pull-in trials in each and {EDGE_DRAWS} at the "
-          f"largest magnitude of each figure, each with its own phase in the bin and its own noise draw", flush=True)
+          f"{ACQUISITION_DRAWS} acquisition and {PULL_IN_DRAWS} pull-in trials in each and {EDGE_DRAWS} more at the "
+          f"edge of each figure, each with its own phase in the bin and its own noise draw", flush=True)
 
     # run every trial
     results = []
