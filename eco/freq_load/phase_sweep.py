@@ -12,6 +12,7 @@ import argparse
 import math
 import multiprocessing
 import random
+import re
 import sys
 
 from model import gingham_eq as eq
@@ -62,6 +63,10 @@ SLOW_LIMIT = 9000
 NO_LOCK_LIMIT = TABLE_SYMBOLS - TAIL_SYMBOLS
 RESET_PULL_IN_LIMIT = 8000
 RUN_PULL_IN_LIMIT = 4000
+
+# A figure is stated only where its slowest trial leaves this part of the
+# limit to spare, as room for noise draws that the sweep did not try
+SPARE = 0.1
 
 # More trials at the largest magnitude of each figure and one step beyond
 # it, because a late lock from a cycle slip is rare and most likely there
@@ -226,11 +231,11 @@ def line(label, locks, limits):
 
 
 def reach(groups, limit):
-    """Largest magnitude up to which every trial of both signs locked within limit, and its slowest lock."""
+    """Largest magnitude up to which every trial of both signs locked with SPARE of limit to spare."""
     best = None
     for magnitude in sorted({abs(key) for key in groups}):
         locks = [lock for key, series in groups.items() if abs(key) <= magnitude for lock in series]
-        if any(lock is None or lock > limit for lock in locks):
+        if any(lock is None or lock > limit * (1 - SPARE) for lock in locks):
             break
         best = (magnitude, max(locks), len(locks))
     return best
@@ -239,15 +244,15 @@ def reach(groups, limit):
 def report_reach(groups, limit, unit):
     best = reach(groups, limit)
     if best is None:
-        print(f"phase_sweep:   no magnitude locks within {limit} symbols in every trial")
+        print(f"phase_sweep:   no magnitude locks within {limit} symbols with {SPARE:.0%} to spare in every trial")
     else:
-        print(f"phase_sweep:   up to {best[0]:.2f} {unit} of either sign every one of {best[2]} trials locked "
-              f"within {limit} symbols, the slowest within {best[1]}")
+        print(f"phase_sweep:   figure: up to {best[0]:.2f} {unit} of either sign every one of {best[2]} trials "
+              f"locked within {limit} symbols, the slowest within {best[1]}")
 
 
 def report_table(results):
     print(f"phase_sweep: table, start phase 0.6 rad, noise {TABLE_NOISE:.0f}, kp {RESET_GAINS[0]} "
-          f"ki {RESET_GAINS[1]}, both ramps, {TABLE_DRAWS} draws each:")
+          f"ki {RESET_GAINS[1]}, both ramps:")
     for offset_hz, _, _ in ACQUISITIONS:
         groups = tally(results, lambda args: args[0] == "table" and args[1] == offset_hz,
                        lambda args: round(args[2] / 1e6, 3))
@@ -269,12 +274,50 @@ def report_sweep(results, kind, gains, field, unit, limit):
     report_reach(groups, limit, unit)
 
 
+TRIAL_LINE = re.compile(
+    r"phase_sweep: (?P<kind>table|acquisition|pull-in) (?P<offset>[+-][0-9.]+) MHz"
+    r"(?:, estimate (?P<error>[+-][0-9.]+) MHz off, ramp (?P<ramp>[+-][0-9]+) Hz/us)?"
+    r", kp (?P<kp>[0-9]+) ki (?P<ki>[0-9]+), start phase (?P<phase>[0-9.]+) degrees, noise (?P<noise>[0-9]+)"
+    r", seed (?P<seed>[0-9]+): (?:lock within (?P<lock>[0-9]+)|no lock within [0-9]+) symbols$")
+
+
+def read_logs(paths):
+    """Trials printed by earlier runs; the length and the final error are not printed and stay None."""
+    results = []
+    for path in paths:
+        with open(path) as log:
+            for text in log:
+                if ", seed " not in text:
+                    continue
+                match = TRIAL_LINE.match(text.rstrip("\n"))
+                if match is None:
+                    raise ValueError(f"{path}: cannot read the trial line {text.strip()!r}")
+                fields = match.groupdict()
+                args = (fields["kind"], float(fields["offset"]) * 1e6, float(fields["error"] or 0) * 1e6,
+                        float(fields["ramp"] or 0) * 1e6, float(fields["phase"]), float(fields["noise"]),
+                        (int(fields["kp"]), int(fields["ki"])), None, int(fields["seed"]))
+                results.append((args, (None if fields["lock"] is None else int(fields["lock"]), None)))
+    seeds = [args[8] for args, _ in results]
+    if len(set(seeds)) != len(seeds):
+        raise ValueError("a seed appears twice in the logs")
+    return results
+
+
 def main(argv):
     parser = argparse.ArgumentParser(prog="phase_sweep.py")
     parser.add_argument("-j", "--jobs", type=int, default=12)
     parser.add_argument("--only", choices=("table", "acquisition", "pull-in", "edge"), help="run one part alone")
     parser.add_argument("--quiet", action="store_true", help="print only the trials that do not lock")
+    parser.add_argument("--from-log", nargs="+", metavar="LOG", help="report on the trials of earlier logs")
     options = parser.parse_args(argv)
+
+    # report on earlier runs
+    if options.from_log:
+        results = read_logs(options.from_log)
+        print(f"phase_sweep: {len(results)} trials from {len(options.from_log)} logs")
+        report(results)
+        return 0
+
     print(f"phase_sweep: {PHASE_BINS} start phase bins of {PHASE_STEP} degrees across a quarter turn, "
           f"{ACQUISITION_DRAWS} acquisition and {PULL_IN_DRAWS} pull-in trials in each and {EDGE_DRAWS} more at the "
           f"edge of each figure, each with its own phase in the bin and its own noise draw", flush=True)
@@ -287,13 +330,15 @@ def main(argv):
             if not options.quiet or result[0] is None:
                 print(describe(args, result[0]), flush=True)
     print(f"phase_sweep: {len(results)} trials")
+    report(results)
+    return 0
 
-    # report the figures
+
+def report(results):
     report_table(results)
     report_sweep(results, "acquisition", RESET_GAINS, 2, "MHz estimate error", FAST_LIMIT)
     report_sweep(results, "pull-in", RESET_GAINS, 1, "MHz", RESET_PULL_IN_LIMIT)
     report_sweep(results, "pull-in", RUN_GAINS, 1, "MHz", RUN_PULL_IN_LIMIT)
-    return 0
 
 
 if __name__ == "__main__":
