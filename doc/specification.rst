@@ -174,80 +174,94 @@ The loop has locked when ``freq`` follows the offset and every decision
 is right under one rotation by a multiple of 90 degrees. The block does
 not resolve that rotation, so the demapper must. The estimate error is
 the estimate less the offset, and it must be small enough for the loop
-to lock at the gains in use. The bit-exact model test
-``python3 -m model.pull_in``, run in the patched source copy of release
-1.2 (``build/freq/src``), acquires offsets of +380 MHz and -340 MHz with a
-Doppler ramp of 200 Hz/us, a start phase of 0.6 rad and noise of 2 codes
-rms. It counts a trial as locked when the 1,000-symbol means of the
-``freq`` error stay within 100 kHz and the last 1,000 decisions are right,
-and it steps the estimate error outwards by 50 kHz until a trial fails.
-The figures below are from ``make freq-pull-in`` at commit 7def5cc. At
-the reset gains (``kp`` = 9, ``ki`` = 11, a natural frequency of
-0.87 MHz at a damping of 0.70) it gives these figures:
+to lock at the gains in use. The model test ``make freq-pull-in`` checks
+that offsets of +380 MHz and -340 MHz lock from a loaded estimate and
+not from a zero ``freq``.
+
+The figures below are from run r43 of ``make freq-phase-sweep``, which
+runs the bit-exact model in the patched source copy of release 1.2
+(``build/freq/src``). Every trial has its own noise draw. A trial locks
+at the symbol after its last wrong decision, under the turn by a
+multiple of 90 degrees that fits its last 1,000 symbols, and the mean
+``freq`` error of those 1,000 symbols must also lie within 100 kHz.
+Symbols are counted from the release of the freeze. Noise can make the
+loop slip a cycle before it locks, which adds hundreds to thousands of
+symbols. Such a slip is rare and most likely near the edge of the loop's
+range, so the sweep runs more trials at the largest magnitude of each
+figure and one step beyond it. Each figure was met by every one of its
+trials, the slowest of them with at least a tenth of the time to spare.
+
+At the channel of the model test (offsets of +380 MHz and -340 MHz, a
+Doppler ramp of 200 Hz/us either way, a start phase of 0.6 rad and noise
+of 2 codes rms) and at the reset gains (``kp`` = 9, ``ki`` = 11, a
+natural frequency of 0.87 MHz at a damping of 0.70), the sweep runs 100
+trials for each offset, ramp direction and estimate error from -1.00 to
++1.00 MHz in steps of 50 kHz. It runs 300 more for each offset and ramp
+direction at 0.35, 0.40, 0.70 and 0.75 MHz of either sign. It gives
+these figures:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 16 56
 
    * - Estimate error
-     - Locks within
-     - Note
-   * - -0.50 to +0.50 MHz
-     - 3,000 symbols
-     - Both offsets
-   * - -0.80 to +0.80 MHz
-     - 9,000 symbols
-     - Both offsets
-   * - -1.00 and +0.95 MHz
-     - no lock within 10,000 symbols
-     - +380 MHz
-   * - -0.85 and +1.00 MHz
-     - no lock within 10,000 symbols
-     - -340 MHz
+     - Trials
+     - Outcome
+   * - -0.35 to +0.35 MHz
+     - 8,400
+     - Every trial locked within 3,000 symbols, the slowest within
+       2,214.
+   * - -0.70 to +0.70 MHz
+     - 18,800
+     - Every trial locked within 9,000 symbols, the slowest within
+       7,518.
+   * - -0.85 and +0.90 MHz
+     - 400 each
+     - 8 and 9 trials did not lock within 10,000 symbols.
+   * - -1.00 and +1.00 MHz
+     - 400 each
+     - 356 and 264 trials did not lock within 10,000 symbols.
 
-The figures hold for a ramp in either direction, because the ramp moves
-the offset by only 0.6 kHz in 3,000 symbols. They hold at the start phase
-of 0.6 rad. From other start phases the loop can lock more slowly, most
-near the edge of its range, because the time to lock of a second-order
-loop depends on its start phase there.
+At 0.40 MHz every one of 3,200 trials locked within 3,000 symbols, and at
+0.75 MHz every one of 3,200 within 9,000, but with less than a tenth of
+the time to spare (slowest 2,760 and 8,845). The figures hold for a ramp
+in either direction, because the ramp moves the offset by only 0.6 kHz
+in 3,000 symbols.
 
-The figures that follow hold from every start phase of a sweep across a
-quarter turn. ``make freq-phase-sweep`` runs the same model in the same
-source copy from 180 start phases 0.5 degrees apart, from 0 to
-89.5 degrees. The constellation and the detector repeat every quarter
-turn, so these start phases sample the whole turn in steps of
-0.5 degrees. A start phase between two of them was not tried.
+The figures that follow hold from every start phase as well. The
+constellation and the detector repeat every quarter turn, so the sweep
+cuts a quarter turn into 180 bins of 0.5 degrees and runs several trials
+in every bin, each at its own random phase inside the bin.
 
 * The acquisition trials take the three steps above at the reset gains,
-  offsets of +380 MHz and -340 MHz, a ramp of 200 Hz/us either way, noise
-  of 1 and 2 codes rms, and estimate errors from -0.50 to +0.50 MHz in
-  steps of 50 kHz.
+  offsets of +380 MHz and -340 MHz, a ramp of 200 Hz/us either way and
+  noise of 1 and 2 codes rms. The estimate errors run from -0.50 to
+  +0.50 MHz in steps of 50 kHz with two trials in every bin, and eight at
+  0.35 and 0.40 MHz of either sign.
 * The pull-in trials take a static offset of either sign, no load, a zero
-  ``freq`` and noise of 0, 1 and 2 codes rms. The offsets run from 0.1 to
-  0.8 MHz in steps of 0.1 MHz at the reset gains, and from 0.2 to 2.6 MHz
-  in steps of 0.2 MHz at ``kp`` = 11 and ``ki`` = 15.
-* A trial locks at the symbol after its last wrong decision, under the
-  turn by a multiple of 90 degrees that fits its last 1,000 symbols.
-  Symbols are counted from the release of the freeze. The mean ``freq``
-  error of the last 1,000 symbols must also lie within 100 kHz.
+  ``freq`` and noise of 0, 1 and 2 codes rms, with three trials in every
+  bin. The offsets run from 0.1 to 0.8 MHz in steps of 0.1 MHz at the
+  reset gains, with nine trials in every bin at 0.7 and 0.8 MHz, and from
+  0.2 to 2.2 MHz in steps of 0.2 MHz at ``kp`` = 11 and ``ki`` = 15, with
+  nine at 1.8 and 2.0 MHz.
 
-Run r41 (commit 8b816f8, 52,920 trials) gives these figures from every
-start phase of the sweep:
+The sweep gives these figures from every start phase:
 
 * **Acquisition.** The loop locks within 3,000 symbols when the estimate
-  error is within 0.4 MHz. The slowest of these trials locked within
-  2,865 symbols, and at 0.5 MHz the slowest took 3,888 symbols. Your
-  acquisition firmware must therefore estimate the offset to within
-  0.4 MHz, including any drift between its measurement and the load.
+  error is within 0.35 MHz. Every one of 60,480 trials did, the slowest
+  within 2,690 symbols. At 0.40 MHz, 1 of 23,040 trials took longer,
+  the slowest 3,141 symbols. Your acquisition firmware must therefore
+  estimate the offset to within 0.35 MHz, including any drift between
+  its measurement and the load.
 * **Pull-in at the reset gains.** Without a load, the loop pulls in at
   least 0.7 MHz of either sign from a zero ``freq`` within 8,000 symbols.
-  The slowest trial took 7,263 symbols, and at 0.8 MHz the slowest took
-  9,531 symbols.
+  Every one of 29,160 trials did, the slowest within 7,089 symbols. At
+  0.8 MHz, 88 of 9,720 trials took longer, the slowest 9,738 symbols.
 * **Pull-in at higher gains.** At ``kp`` = 11 and ``ki`` = 15 and without
-  a load, the loop pulls in at least 2.0 MHz of either sign from a zero
-  ``freq`` within 4,000 symbols. The slowest trial took 2,795 symbols.
-  Near the edge of this range a cycle slip can carry ``freq`` away: at
-  2.6 MHz, 9 of 1,080 trials had not locked after 10,000 symbols.
+  a load, the loop pulls in at least 1.8 MHz of either sign from a zero
+  ``freq`` within 4,000 symbols. Every one of 35,640 trials did, the
+  slowest within 2,546 symbols. At 2.0 MHz, 4 of 9,720 trials took
+  longer, and one of them had not locked after 9,000 symbols.
 
 Arithmetic
 ----------

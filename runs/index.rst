@@ -400,3 +400,12 @@ reports were not kept.
      - 0
      - 0 in the default draws
      - 7,471 (release 1.1), 7,479 (release 1.2), 8,957 (derivative)
+   * - `r43 <r43_noise_draws.rst>`_
+     - d668faf and 81b25d4 (release 2.1's RTL): ``make freq-phase-sweep``, the model only
+     - acquisition and pull-in over noise draws and start phases, 208,520 trials; the figures of the specification's section Acquisition
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -5,9 +5,10 @@ Run r41 ran ``make freq-phase-sweep`` at commit 8b816f8 in the main
 checkout, on the patched source copy of release 1.2 that ``make
 freq-source`` wrote, at 14 jobs with nothing else on the machine. It took
 35 minutes 23 seconds and ran 52,920 trials of the bit-exact model. No
-layout, bench or sign-off ran. Its figures are those of the
-specification, section Acquisition, which says what the trials were and
-when a trial locks.
+layout, bench or sign-off ran. Each of its trials had one noise draw,
+and run r43 (*Run r43: acquisition figures over noise draws*) replaced
+its figures in the specification, section Acquisition, with figures that
+hold over noise draws as well.
 
 Why
 ---

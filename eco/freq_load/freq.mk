@@ -74,9 +74,9 @@ freq-pull-in-fails: freq-source
 	@grep -q "does not lock with the load" $(FREQ_SOURCE)/pull_in_skip.txt || { cat $(FREQ_SOURCE)/pull_in_skip.txt; exit 1; }
 	@echo "the pull-in test fails without the load, as it must"
 
-# Acquisition and pull-in from every start phase of a grid across a quarter
-# turn: the figures of the specification, section Acquisition. It prints
-# figures and checks nothing, and took 35 minutes at 14 jobs in run r41.
+# Acquisition and pull-in over noise draws and start phases: the figures
+# of the specification, section Acquisition. It prints figures and checks
+# nothing. In run r43 its trials took 3 h 14 min at 14 jobs.
 PHASE_SWEEP_JOBS ?= 14
 .PHONY: freq-phase-sweep
 freq-phase-sweep: freq-source

@@ -84,8 +84,8 @@ The tools are those installed on the project's machines: Yosys (with `read_slang
 | `make freq-backend` | Runs the ECO stage (`eco/freq_load/eco.tcl`) on `build/flow/6_final.odb`, then the frozen V1 cut, final and GDS stages, all in `build/freq/flow`, and draws the routed picture with the ECO's cells ringed. |
 | `make freq-bench`, `make freq-early` | Runs the ECO configuration's bench on the patched copy, and `--early` on its reference netlist. |
 | `make freq-checks`, `make freq-handoff`, `make freq-model-check`, `make freq-clock-note` | The own checks, the hand-off views, the model check and the clock note of the ECO's build, in `build/freq/`. |
-| `make freq-pull-in` | The model test at a Doppler ramp of 200 Hz/us: a +380 MHz or -340 MHz offset does not lock from a zero estimate and locks from a loaded one. A trial locks only with every decision of its last 1,000 symbols right. It prints the estimate errors that lock at the reset gains, within 3,000 symbols and at all, and the pull-in without a load. |
-| `make freq-phase-sweep` | Runs the bit-exact model's acquisition at the reset gains and its pull-in without a load from 180 start phases 0.5 degrees apart across a quarter turn, and prints the slowest lock at each estimate error and offset, the figures of the specification's section Acquisition. It checks nothing and took 35 minutes at 14 jobs in run r41. |
+| `make freq-pull-in` | The model test at a Doppler ramp of 200 Hz/us: a +380 MHz or -340 MHz offset does not lock from a zero estimate and locks from a loaded one. A trial locks only with every decision of its last 1,000 symbols right. It also prints the estimate errors that lock at the reset gains and the pull-in without a load, each from one noise draw, which are not the specification's figures. |
+| `make freq-phase-sweep` | Runs the bit-exact model's acquisition and pull-in over noise draws, at the model test's channel and from start phases in 180 bins across a quarter turn, with more trials at the edge of each figure, and prints the slowest lock and the late trials at each estimate error and offset and the figures of the specification's section Acquisition. It checks nothing and took 3 h 14 min at 14 jobs in the two parts of run r43. |
 | `make freq-drc-draws` | Runs the ECO configuration's DRC check with seeds 1 to 6 and lists which windows hold the ECO's cells and which draws judged them. |
 | `make taps3-source`, `make taps3-bench` | Copies `rtl/`, `tb/` and `model/` to `build/taps3/src`, applies the patches of `eco/freq_load/` and `taps3/top.patch`, which sets `TAPS` to 3, generates the copy's vectors with its model, and runs the derivative's bench into `build/signoff/taps3_bench`. |
 | `make taps3-place`, `make taps3-flow-ci`, `make taps3-early` | Synthesizes and places the derivative with the release 1.1 scripts at its own outline into `build/taps3/flow`, holds the placed database to the floorplan and scan targets, and runs `--early` on its synthesized netlist. |
@@ -146,7 +146,7 @@ Release 2.1 is signed off: run r40 (commit 840f3c2) ended in SIGNOFF PASS for `g
 Closed in release 2.1:
 - The phase detector uses a polarization only for an inner decision, or for a corner decision whose radial error lies in -32 to 31 (specification, section Slicer and phase detector). Its mean output has the restoring sign everywhere between -45 and +45 degrees, so the loop has no stable point but the four true ones. With the old detector the model left the loop held with most decisions wrong from 19 of 32 start phases 2.8 degrees apart, 19.7 to 70.3 degrees; with the new one all 32 lock with no wrong decision from symbol 3,000 (review case R17). The detector gain halves to 10,240 per radian, so the reset gains move to `kp` = 9 and `ki` = 11 (control word 0x0E0B0900) and the loop keeps its bandwidth, damping and phase margins. The gain table and the ranges of `kp` (6 to 13) and `ki` (5 to 18) are derived again (section Carrier loop gains).
 - phase_step acquires a carrier 0.5 rad off with no request, and in release 1.2 and the derivative offset_ramp acquires +380 MHz at 200 Hz/us from 0.5 rad after the three steps of section Acquisition. The generator and the bench's decision check, which reads `out_data` against the sent symbols, require every decision from symbol 3,000 to 4,999 to be right under a turn by a multiple of 90 degrees in each polarization. Both failed on the old detector (3,003 and 3,026 of 4,000 decisions wrong) and pass on the new one in all three configurations. `make decisions-fails` shows the decision check rejecting faulty inputs. The testbench file is locked, so the check sits in the bench top `gingham_eq_bench` beside it.
-- The model test `make freq-pull-in` runs at 200 Hz/us, the ramp that the specification states; it ran at 200 Hz/ns before. It counts a trial as locked only with its decisions right. The acquisition and pull-in figures that hold from every start phase are in the specification's section Acquisition, from the sweep `make freq-phase-sweep` over start phases across a quarter turn (run r41).
+- The model test `make freq-pull-in` runs at 200 Hz/us, the ramp that the specification states; it ran at 200 Hz/ns before. It counts a trial as locked only with its decisions right. The acquisition and pull-in figures are in the specification's section Acquisition, from the sweep `make freq-phase-sweep` over noise draws and start phases (run r43). Each rests on thousands of trials with their own noise draws, every one of which met it with a tenth of the time to spare.
 - The shift mode's SDC holds the scan flops' `SE` pins at 1 in place of the `scan_en` port, so that the timer passes the clock through every gate (review case R18). The hand-off's `gingham_eq_shift.sdc` is written from it. The own check `make checks-shift-endpoints` reads the timer's setup and hold slack at every scan flop's `SI` pin. On release 1.1's placed database of run r34 it found all 5,403 checked with the new SDC, and with the old SDC it found 2,923 without a check, 2,730 of them clocked straight from a clock gate. The check rejects the old SDC as its faulty input. On release 1.1's final database of run r36 the counts are the same, and the sign-off reads shift-mode hold of +4.2 ps at FF on release 1.1 and +4.0 ps on the derivative.
 - Mutant draws with seeds 1 to 6 ran again on all three configurations with the new detector. Three survivors were new. One is proved to change no port (`detector_radial`), and new updates in mixed_polarization catch the other two. Every survivor but `update_count` bit 18 is caught or proved by the benches and proofs, and the count test `make count-check` catches that one (specification, section Verification).
 - The documents define lock, give the acquisition figures at 200 Hz/us, say that the taps remove receiver IQ imbalance only near zero offset, give the tap update's rounding, and say what a sender may do with a word that is not taken and what must follow scan shift.
@@ -164,6 +164,7 @@ Open in release 2.1:
 - No single uninterrupted `make signoff` from an empty build folder has passed for all three configurations in release 2.1. In runs r40 and r42 the first invocation lost release 1.1's ECO stage to the out-of-memory killer, because the ECO rounds nested, and a second invocation on the same checkout and build folder finished the run. The rounds now run one after another, and in r42's second invocation the ECO stage's largest session reached 12.4 GB, but no invocation from an empty build folder has run with the fix.
 - The ECO stage's later rounds repair on placement estimates, with the margins raised by one offset for the whole block. In r40 the first round read +5.6 ps on its own extraction before routing and -15.4 ps after it, the second +23.4 ps on estimates and -0.4 ps after routing, and the third +21.5 ps and +3.4 ps, so the offset does not predict the routed result, and release 1.1's +3.5 ps at sign-off is a small margin for any change of the flow.
 - The derivative's layout of release 2.1 (runs r36, r39 and r40) was judged by eight DRC draws, the default and seeds 1 to 3 and 5 to 8 on r39's build, with no marker in 213 of its 364 windows (58.5% of the die). The other 151 windows are unchecked. A draw with seed 4 was stopped unfinished. On run r40's build, three draws (the default and seeds 1 and 2) judged 136 of release 1.1's 325 windows (41.8%), and seven (the default and seeds 1 to 6) judged 179 of release 1.2's (55.1%), with every window that holds the ECO's cells among them, with no marker. The other windows are unchecked.
+- The acquisition and pull-in figures of the specification's section Acquisition come from the bit-exact model in run r43, not from the RTL, and no test holds the section's figures to the sweep. They rest on the noise draws and start phases that the sweep tried. A cycle slip grows rarer with a smaller estimate error or offset, but a draw that the sweep did not try can still lock later than a figure.
 - The mutant draws of seeds 1 to 6 ran at commit 8a5f875. The RTL is unchanged since then and the testbench has only gained checks, so they were not run again. The sign-off's own draw (seed 0) ran in r40 on all three configurations, with every mutant caught or set aside.
 
 Closed in release 2.0 (the derivative `gingham_eq_taps3`, run r33, commit 1d66bef):
